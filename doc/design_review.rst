@@ -1,0 +1,230 @@
+==========================
+Cranefly-PTW Design Review
+==========================
+
+1 First review
+==============
+
+The plan was reviewed before any design work by working concrete cases through
+it step by step, and every fault below was shown with its failing case. The
+fixes are part of Cranefly-PTW Specification. A case stays open until the test
+or run that covers it exists and passes, and the results are entered in
+Cranefly-PTW Specification, Section 13. The cases of the first review are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The valid bits live in SRAMs without reset, so after a core reset alone
+       and a new root for context 3, the first request for context 3 hits an
+       entry from before the reset and returns the old page.
+     - high
+     - After core_rst_n is released, every slice writes an invalid word into
+       all 256 sets of its four ways and the context table clears all 512
+       entries, and the request ports and cfg_in stay not ready for those 256
+       cycles.
+     - test=core_reset, with a page cached before the reset walked again and
+       a request in the first cycle after the sweep
+   * - DR-2
+     - After a core reset alone the core side of a FIFO restarts at pointer 0
+       and old words are delivered again, and an R beat of an earlier read is
+       routed by its ID to a new walk. After a fabric reset alone the
+       outstanding reads are lost and their walks wait forever.
+     - high
+     - Either reset clears both sides of each FIFO. After a core reset alone
+       the fabric side drops the beats of orphaned reads and issues no read
+       with an orphan's ID until it has returned. After a fabric reset alone
+       every walk waiting for a fetch ends with a bus error.
+     - test=core_reset, test=fabric_reset, test=axi_reset
+   * - DR-3
+     - A stale hit waits in response port 2 with rsp2_ready low while the
+       shootdown for its page is applied, broadcast, acknowledged and
+       completed, and the port takes the stale translation afterwards.
+     - high
+     - A response looked up before a shootdown counts as drained only once it
+       has been handed over at its pin.
+     - test=sd_drain, and the message model
+   * - DR-4
+     - Acknowledgments are counted against tracker entries, so a stray second
+       pulse from port 9 completes the next shootdown without port 9's real
+       acknowledgment.
+     - high
+     - Every port counts the broadcasts that it has not acknowledged. A pulse
+       on a count of zero is a protocol error and is ignored, and a port's
+       mask bit can be set only while its count is zero.
+     - test=acks
+   * - DR-5
+     - An unmapped page faults and the fault is cached, so after the page is
+       mapped, which needs no shootdown, every retry still returns the fault.
+       A transient bus error sticks in the same way.
+     - medium
+     - A walk that ends in a fault or a bus error responds and never fills.
+     - test=faults
+   * - DR-6
+     - A new root for context 6 waits at the context-table arbiter while the
+       next packet, a context shootdown, is applied, and a walk after the
+       shootdown reads the old root and fills a stale entry.
+     - high
+     - A context-table write is in the SRAM before the configuration decoder
+       passes any later packet on, and its ACK follows the write.
+     - test=shootdown, with a root write and a shootdown for one context back
+       to back under misses for that context
+   * - DR-7
+     - With one FIFO a request port and heads for slices 1, 1, 3 and 3, two
+       slices sit idle. For pages spread evenly over the slices a 4x4
+       crossbar fed from one FIFO a port saturates at 0.655 of its outputs,
+       near 2.6 translations a cycle.
+     - high
+     - A queue for each port and slice, a queue for each slice and port pair
+       at the response crossbar, separable round-robin allocators, and a
+       throughput figure that states its address distribution. The request
+       side was later changed again, see R2-3.
+     - test=workload
+   * - DR-8
+     - With page-number bits 7 to 0 as the set index, the hash can use only
+       bits 35 to 8, so all 256 pages of a 1 MB buffer land in one slice and
+       the block gives one hit a cycle.
+     - medium
+     - The slice number folds page-number bits 1 and 0 with the higher bits,
+       the set index is bits 9 to 2 and the tag bits 35 to 10.
+     - test=workload, and a testbench check that the four pages of an
+       aligned group reach four slices
+   * - DR-9
+     - A request for page P misses in the cycle before P's fill is written and
+       reaches the scheduler after the fill. It either takes a second walker
+       and fills P into two ways of one set, or joins a walker that has
+       already answered and is never answered itself.
+     - medium
+     - A miss whose page was filled between its lookup and its arrival at the
+       scheduler goes back for a fresh lookup, and no miss joins a walker
+       that has already filled.
+     - test=fill_race, with a request for P at every cycle offset around the
+       fill, and the pipeline model
+   * - DR-10
+     - A partition holds about 1,500 cells and 0.76 mW of SRAM power in every
+       1,000 um2, the spine's north half about a quarter of that, so the hot
+       spot lies in the partition column. An all-layer keep-out cannot go
+       inside a hardened partition, and a channel of 12 um cannot hold it.
+     - high
+     - The channel between u_slice0 and u_slice1 is widened to 35 um and
+       holds the keep-out. Both partitions' SRAM rows border it, u_slice0 in
+       R0 with its row along its south edge and u_slice1 mirrored.
+     - Power map of the first top placement, and the floorplan check of the
+       keep-out's place, size and layers
+   * - DR-11
+     - The hit path holds eight register stages from pin to pin, so
+       rsp{k}_valid first rises in cycle 8 and not 7, and two wire stages
+       would take it to 10.
+     - medium
+     - The plan states eight cycles and keeps one wire stage, for the
+       response return from the far slice.
+     - test=workload, whose hit_latency_cycles is held to 9, and the latency
+       check of every uncontended hit
+   * - DR-12
+     - With the four SRAMs 5 um apart, the 801 nets of the three inner macros
+       must cross the westmost macro on M6, which needs about 98% of the free
+       M6 tracks there.
+     - medium
+     - The macros stand about 15 um apart, so each one's pins escape on M5 in
+       its own slot with its way's tag compare, and the partition outline is
+       sized again at 54% with that row.
+     - Congestion map and overflow of the partition's global route at the
+       first placement
+
+2 Second review
+===============
+
+The plan with the fixes of the first review was reviewed again in the same way,
+together with the reset and acknowledgment rules that those fixes had added.
+Its cases are given in the following table, each covered by a run of the
+top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A port that is enabled while it still owes a pulse for a broadcast that
+       it saw while disabled has that pulse taken as its acknowledgment of a
+       newer shootdown, which completes early.
+     - high
+     - Counters count every broadcast for every port, enabled or not. A port
+       is enabled only at a count of zero, and ACK_CLEAR clears a disabled
+       port that has been reset or no longer answers.
+     - test=acks
+   * - R2-2
+     - With eight shootdowns held and one endpoint port dead, cfg_in_ready
+       stays low, so the register write that would disable that port never
+       arrives and configuration stops.
+     - high
+     - A full tracker does not stall cfg_in. A shootdown that finds eight held
+       is answered at once with SD_BUSY and dropped.
+     - test=cfg
+   * - R2-3
+     - With every port sending a request each cycle to pages spread evenly
+       over the slices, four-entry queues for each port and slice stop near
+       3.6 translations a cycle against the goal of 3.95.
+     - high
+     - A shared pool of 56 entries a port with an order list for each slice
+       and a maximum-size matching, sized with a cycle model of the workload,
+       and a new count of the top's cells.
+     - test=workload
+   * - R2-4
+     - After a fabric reset alone the subordinate can still return a beat of a
+       read issued before the reset, which the master takes as the data of a
+       new read with the same ID.
+     - high
+     - fabric_rst_n is the ARESETn of the AXI4 interface and also resets the
+       subordinate, so no beat of an earlier read returns.
+     - test=fabric_reset
+   * - R2-5
+     - After a core reset the counters restart at zero while endpoint ports
+       still owe acknowledgments from before, and those pulses are credited to
+       new shootdowns.
+     - high
+     - Every port is disabled after a core reset, and management enables a
+       port only after it has been reset or has sent every acknowledgment
+       that it owed.
+     - test=core_reset
+   * - R2-6
+     - A core reset alone clears the AR output register and withdraws
+       axi_arvalid before axi_arready, which AXI4 does not allow.
+     - high
+     - The AR output register is not cleared by the core reset. The address
+       stays presented until axi_arready, and the read becomes an orphan.
+     - test=axi_reset
+
+3 Changes to the architecture
+=============================
+
+The following table gives the change of the architecture made after the first
+review and the review case that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 20 20
+
+   * - Change
+     - Reason
+     - Review
+     - Covered by
+   * - The 16 four-entry queues of each request port and their separable
+       allocator are replaced by a shared pool of 56 entries a port with four
+       order lists and a maximum-size matching. The queues for each slice and
+       port pair at the response crossbar are replaced by a response buffer of
+       10 entries a port with reservations.
+     - Hit throughput near 3.6 against 3.95
+     - R2-3
+     - test=workload, test=backpressure

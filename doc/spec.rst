@@ -1,0 +1,808 @@
+==========================
+Cranefly-PTW Specification
+==========================
+
+1 Design
+========
+
+Cranefly-PTW is the fabric page-table walker and shootdown engine of the GPU
+scale-up switch. It translates 48-bit fabric virtual addresses for the 36
+endpoint ports of the switch and runs translation shootdowns for them. Requests
+arrive on four request ports and are spread over four walker slices by a hash of
+the virtual page number. Each slice answers from its walk cache, or walks
+four-level page tables with a 4 KB granule and fills the cache with the leaf
+entry. The block is built in ASAP7 for a core clock of 900 MHz.
+
+A shootdown arrives as a packet on the configuration interface. The block
+removes the covered translations from the slices, broadcasts one 96-bit
+invalidation to all 36 endpoint ports, counts their acknowledgments and reports
+completion once every enabled port has acknowledged and every walk that began
+before the shootdown has retired or been dropped. No stale entry can then fill
+the cache.
+
+The ports, field layouts and registers are specified in Cranefly-PTW Interface.
+This document gives the design, its floorplan, clocking, power and test, and the
+derivation of its main sizes.
+
+2 Levels
+========
+
+The design has two levels. The top level ``cranefly_ptw`` holds the ports, the
+request and response crossbars, the AXI4 read master, the context table, the
+configuration interface and the shootdown tracker. The hardened partition
+``ptw_slice`` is placed four times as ``u_slice0`` to ``u_slice3``, with
+``u_slice0`` at the north. Slice ``k`` owns the pages whose hash is ``k`` and
+receives ``k`` on its port ``slice_id``.
+
+The partition is instantiated with no parameter override. Its parameter
+``WALKERS`` sets the number of walk engines. It is 8 by plan and is set between
+6 and 12 after trial synthesis by changing its default.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other. Their periods
+and uncertainties are given in the following table.
+
+==========  ===============  ================  ==================  =================
+Clock       Mode func        Mode shift        Setup uncertainty   Hold uncertainty
+==========  ===============  ================  ==================  =================
+core_clk    1.111 ns         10 ns             33 ps               8 ps
+fabric_clk  1.333 ns         10 ns             27 ps               8 ps
+==========  ===============  ================  ==================  =================
+
+Only the AXI4 side of the read master and the fabric side of its two
+asynchronous FIFOs run on fabric_clk. Everything else, the partitions included,
+runs on core_clk. Every crossing between the two clocks passes through
+``ptw_sync`` or ``ptw_async_fifo`` and is held to one core_clk period.
+
+3.2 Resets
+----------
+
+Each clock has its own active-low reset, ``core_rst_n`` and ``fabric_rst_n``. A
+reset is asserted asynchronously and released through ``ptw_reset_sync``, two
+flip-flops with asynchronous clear in the reset's own domain. While scan_mode is
+1 the wrapper passes the pin straight through, so the reset pins act directly on
+the logic under test. Every other register has a synchronous reset from that
+synchronizer, or no reset, so every one of them can become a scan flip-flop.
+
+The ready outputs ``req{k}_ready``, ``cfg_in_ready`` and ``axi_rready`` are the
+AND of their register and the asynchronously asserted synchronizer output of
+their domain.
+``axi_arvalid`` is gated by the fabric synchronizer in the same way. They
+therefore fall as soon as the reset is asserted, and no port accepts a transfer
+while the logic behind it is in reset.
+
+Each slice takes a synchronous reset on its port ``core_rst_n`` from a top
+register placed beside the partition, and registers it once more at its own
+boundary before use.
+
+The SRAMs have no reset. After core_rst_n is released, every slice writes an
+invalid word into all 256 sets of its four ways, and the context table clears
+all 512 root pointers. Both sweeps take 256 cycles and run together. The request
+ports and cfg_in stay not ready until both have finished.
+
+3.3 Reset of one domain alone
+-----------------------------
+
+A reset of one domain alone leaves the other domain running. Either reset clears
+both sides of each asynchronous FIFO, through a synchronized copy of the reset
+in the other domain. The effect of each reset alone is given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - Core domain
+     - Fabric domain
+   * - core_rst_n alone
+     - All core state is cleared. Requests, responses and shootdowns in flight
+       are lost, and no reply is sent for them. The sweeps run again, and every
+       acknowledgment port is disabled afterwards.
+     - Keeps running. Reads not yet issued are dropped with the FIFO contents.
+       Every issued read that has not returned becomes an orphan. Its R beat is
+       accepted and dropped, and no read with an orphan's ID is issued until
+       that orphan has returned. An address already presented on AR stays
+       presented, unchanged, until axi_arready, and that read becomes an orphan.
+   * - fabric_rst_n alone
+     - Keeps running. Every walk that waits for a fetch ends with a bus error.
+       Every fetch made while the fabric side is in reset, or has just left
+       it, also ends with a bus error. Hits are served as usual.
+     - All fabric state is cleared. axi_arvalid and axi_rready are low.
+       fabric_rst_n is the ARESETn of the AXI4 interface and also resets the
+       subordinate, so no beat of an earlier read returns afterwards.
+
+3.4 Modes
+---------
+
+The block has two modes, set by the test pins as the following table shows.
+
+==========  =======  =========  =================================================
+Mode        scan_en  scan_mode  Use
+==========  =======  =========  =================================================
+func        0        0          normal operation, and the timing of capture
+shift       1        1          scan shift, both clocks at 10 ns from the tester
+==========  =======  =========  =================================================
+
+Capture cycles run with scan_en at 0 and are timed by mode func. Clock gates
+are ICG cells behind the wrapper ``ptw_clock_gate``, with their test enable on
+scan_en, so every gated clock runs during shift.
+
+4 Units
+=======
+
+4.1 Top level
+-------------
+
+The top holds the units in the following table, each in a file of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Unit
+     - Clock
+     - Function
+   * - ptw_req_port (4)
+     - core
+     - Pin register with the slice hash, and a shared pool of 56 request
+       entries that holds one order list for each slice
+   * - ptw_req_xbar
+     - core
+     - Maximum-size matching of the four ports to the four slices, slot
+       grants, and one request crossbar register for each slice
+   * - ptw_rsp_xbar
+     - core
+     - Port reservations and their delay lines, and a response buffer of 10
+       entries for each port
+   * - ptw_rsp_port (4)
+     - core
+     - Output register with its handshake, fed from the response buffer with
+       bypass
+   * - ptw_fetch_arb
+     - core
+     - A four-entry fetch queue for each slice, context reads, table fetches
+       in round robin, return of data by slice and walker, record of the AXI4
+       IDs outstanding
+   * - ptw_axi_rd
+     - fabric
+     - AR and R channels, word select, and the two asynchronous FIFOs
+   * - ptw_ctx_table
+     - core
+     - 512 root pointers in two 256x64 SRAMs, even contexts in the first and
+       odd ones in the second, reads for the slices and writes from
+       configuration
+   * - ptw_cfg
+     - core
+     - Packet decoder and encoder, registers, shootdown intake and completion
+       packets
+   * - ptw_sd_tracker
+     - core
+     - Eight shootdowns in order, slice notice, drain count, broadcast and
+       completion
+   * - ptw_ack_count
+     - core
+     - 36 acknowledgment counters and the reduction that completes a
+       shootdown
+
+4.2 Partition
+-------------
+
+Each slice holds the units in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Function
+   * - ptw_slice_in
+     - Boundary registers and the 16-entry request queue
+   * - ptw_wc_pipe
+     - Lookup, fill and invalidation pipeline over the four ways
+   * - ptw_sram_256x128 (4)
+     - Wrapper of one way's SRAM
+   * - ptw_walk_sched
+     - Miss allocation, merge of misses into a walk of the same page, fetch
+       arbitration among the walkers
+   * - ptw_walker (WALKERS)
+     - One four-level walk
+   * - ptw_slice_sd
+     - Shootdown handling, walk epochs, drop marks and drain report
+   * - ptw_slice_out
+     - Merge of hit and walk responses, output boundary registers
+
+4.3 Wrappers
+------------
+
+Every SRAM, clock gate and synchronizer stands behind one of the wrappers in the
+following table.
+
+=================  ==========================================================
+Wrapper            Contents
+=================  ==========================================================
+ptw_sram_256x128   one fakeram_256x128 macro, a walk-cache way
+ptw_sram_256x64    one fakeram_256x64 macro, half of the context table
+ptw_clock_gate     one ICGx1_ASAP7_75t_L with its test enable
+ptw_sync           two-flip-flop synchronizer of a level
+ptw_reset_sync     reset synchronizer with its scan bypass
+ptw_async_fifo     eight-entry FIFO with Gray pointers through ptw_sync
+=================  ==========================================================
+
+5 Walk cache and hit path
+=========================
+
+5.1 Walk cache
+--------------
+
+Each slice has a walk cache of 256 sets of four ways. One 128-bit word in each
+way holds a valid bit, the context number, the tag and the 64-bit leaf entry.
+The slice number is the XOR of all 18 bit pairs of the virtual page number, so
+the four pages of every aligned group of four fall in four different slices. The set index is
+page-number bits 9 to 2 and the tag is bits 35 to 10. The slice recovers bits 1
+and 0 from its own number and the upper bits.
+
+The SRAM read, the tag compare and the way select are done in one cycle. A fill
+goes to an invalid way, or else to the way named by a round-robin pointer. The
+SRAMs are single-port, so a fill, an invalidation, a sweep write, the re-lookup
+of a waiting miss and the output of a walk response each take a lookup slot that
+the slice asks the top for. A request that arrives always gets the SRAM in the
+cycle after it is sampled.
+
+5.2 Hit path
+------------
+
+A hit returns in eight cycles without contention. The request is taken at the
+pin in cycle 0, and rsp{k}_valid is high in cycle 8. The following table gives
+the work of each cycle, where cycle n follows clock edge n.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 48 44
+
+   * - Cycle
+     - Work in the cycle
+     - Register loaded at its end
+   * - 0
+     - Handshake at the pin, slice hash on the input side
+     - Port register (ptw_req_port)
+   * - 1
+     - Pool write or bypass, matching, select of the granted head register
+     - Request crossbar register (ptw_req_xbar)
+   * - 2
+     - Wire up the spine to the slice
+     - Slice input register (edge E)
+   * - 3
+     - Queue bypass, SRAM address and enable
+     - SRAM input (E+1)
+   * - 4
+     - SRAM read, tag compare, way select
+     - Hit register (E+2)
+   * - 5
+     - Response merge
+     - Slice output register (E+3)
+   * - 6
+     - Wire from the slice, response buffer write with bypass
+     - Response register of the port (ptw_rsp_xbar)
+   * - 7
+     - Wire to the pin
+     - Output register (ptw_rsp_port)
+   * - 8
+     - rsp{k}_valid is high
+     -
+
+Of the nine cycles allowed, one is kept for a repeater stage on the far slice's
+wires. The matching uses only registered state and the port register, and the
+head registers hold the request data, so the grant path is the matching followed
+by a five-way select.
+
+5.3 Request side
+----------------
+
+Each request port has a pool of 56 entries shared by four order lists, one for
+each slice. Each list keeps its oldest entry in a head register. After the head
+is granted, the head register is refilled from the pool in the next cycle, so a
+list can be granted at most every other cycle. A request in the port register
+whose list is empty is eligible in the same cycle. The port's ready is
+registered and is high when the pool can take two more entries and the block is
+out of reset with its sweeps done. The write enables of the pool entries go
+through ``ptw_clock_gate``.
+
+In every cycle ``ptw_req_xbar`` chooses a maximum-size matching between the four
+ports and the four slices, with at most one grant for each port and each slice.
+It chooses among the 24 permutations and rotates its first choice every cycle
+for fairness. Port p and slice s are eligible together when the list of p for s
+has a head or a bypass, s has a request credit and p has a free response
+reservation. A slice with a queued slot request gets its slot instead and takes
+no request in that cycle. A slot that may carry a response also removes its port
+from that cycle's matching and reserves the port's response slot.
+
+5.4 Response side
+-----------------
+
+For each slice, ``ptw_rsp_xbar`` keeps a delay line of the port reserved by each
+grant, so the top knows which port a slice output belongs to when it arrives at
+its fixed latency. Each port has a response buffer of 10 entries. The matching
+and the slot reservations ensure that at most one response is written into a
+buffer in a cycle. A port's reservation count covers the buffered responses and
+those in flight, and the allocator grants a port only while it has room. A
+reserved slot that returns no response frees its reservation at that time.
+
+A hit under a miss is answered at once, so responses can leave a port out of
+order. They are matched by the requester's tag.
+
+6 Walks and faults
+==================
+
+A miss takes a free walker. The walker reads the context's root pointer from the
+context table and then fetches one entry at each of the four levels, at the
+table base plus eight times the index. The indices are virtual-address bits 47
+to 39, 38 to 30, 29 to 21 and 20 to 12. Every table fetch is a single-beat
+32-byte AXI4 read, and the master keeps the 64-bit word that holds the entry.
+
+A walk ends in one of the four outcomes in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Status
+     - Cause
+     - Cache
+   * - OK
+     - Every entry on the path is valid and the last one is a page
+     - Filled, then the response is sent
+   * - CTX_FAULT
+     - The valid bit of the root pointer is clear
+     - Not filled
+   * - XLATE_FAULT
+     - An entry whose bits 1 and 0 are not both set, which covers a clear
+       valid bit, a block entry above the last level and a last-level entry
+       that is not a page
+     - Not filled
+   * - BUS_ERROR
+     - An AXI4 response other than OKAY, or a fetch during or just after a
+       fabric reset
+     - Not filled
+
+A walk that ends in a fault or a bus error responds and never fills, so a page
+that is mapped later is walked again on its next request.
+
+A miss to a page that a walker is walking waits for that walker and takes its
+result. A miss whose page was filled between its own lookup and its arrival at
+the scheduler goes back for a fresh lookup. No miss joins a walker that has
+already filled. One page is therefore never filled twice into a set, and no
+waiter is left without a response. While every walker is busy, misses wait in
+the 16-entry request queue and are looked up again when a walker frees, and the
+hits behind them go ahead.
+
+7 Shootdowns
+============
+
+7.1 Steps
+---------
+
+A shootdown is handled in five steps.
+
+1. The configuration interface delivers it to the tracker, which holds up to
+   eight. A shootdown that finds eight held is answered with SD_BUSY at once
+   and dropped, so a full tracker never stalls cfg_in. Every accepted
+   shootdown takes the next 16-bit sequence number.
+2. The tracker sends the oldest shootdown not yet sent to all four slices in
+   the same cycle, and the next one only after all four have applied it. Each
+   slice applies it in order with its lookups. It invalidates the matching
+   cache entries, treats lookups that match it as misses until it is applied,
+   and marks the matching walks that began before it as dropped. A dropped
+   walk never fills and never responds with its current result. It restarts
+   once its outstanding fetch has returned, and its waiters keep waiting. A
+   walk that completed before the shootdown and matches it is redone instead
+   of answered.
+3. Once every slice has applied it, and every response written into a
+   response buffer before the last slice applied it has been handed over at
+   its pin, the tracker puts it on inv_valid and inv_data for one cycle.
+4. Every endpoint port acknowledges the invalidations in the order of the
+   bus, with one pulse on its bit of ack_valid.
+5. The shootdown completes once all four slices report that every walk that
+   began before it has retired or been dropped, and every port enabled in
+   PORT_ENABLE has acknowledged it. Completions leave in order as SD_DONE packets on cfg_out.
+
+A slice reports a shootdown applied once no cache entry matches it and every
+response that the slice produced before the shootdown arrived has left on its
+output lane. It reports the shootdown drained once every walk that began before
+it and was not dropped has retired. Both reports are pulses in shootdown order.
+
+7.2 Acknowledgment counters
+---------------------------
+
+Each of the 36 endpoint ports has a 4-bit counter of the broadcasts that it has
+not yet acknowledged. A broadcast adds one to every port's counter, enabled or
+not, and the counter saturates at 15. A pulse takes one away. A pulse on a
+counter at zero, counted before a broadcast in the same cycle, sets the port's
+bit in PROTO_ERROR and is otherwise ignored.
+
+Because every port acknowledges in bus order, port p has acknowledged the oldest
+broadcast shootdown once its counter is at most one less than the number of
+shootdowns broadcast and not yet completed. Only the enabled ports are required.
+A port's enable bit can be set only while its counter is zero, so a pulse that a
+port owed from before can never be taken for a later shootdown. ACK_CLEAR clears
+the counter of a disabled port that has been reset or has drained. After a core
+reset every port is disabled.
+
+7.3 Order of context writes
+---------------------------
+
+A context-table write is in the SRAM before the configuration decoder takes the
+next packet, and its ACK is sent after the write. A shootdown that follows a new
+root pointer therefore never lets a walk read the old one.
+
+The shootdown protocol and the slice pipeline that reads and writes the cache
+are model-checked in Murphi before their RTL is written, with ``make model``.
+
+8 Floorplan
+===========
+
+8.1 Partition outline
+---------------------
+
+The partition is near square and sized for 54% starting utilization, counted as
+standard cells, taps and macros over the core at the start of global placement.
+The following table gives the first estimate. The mean cell area is taken as
+0.125 um2, which fits a netlist with one scan flip-flop of 0.36 um2 in every
+eight cells and combinational cells near 0.09 um2. Trial synthesis replaces the
+estimate with the measured cell area.
+
+=====================================  ==============
+Item                                   Area
+=====================================  ==============
+Standard cells, 24,000 at 0.125 um2    3,000 um2
+Taps and end caps                      about 100 um2
+Four 256x128 SRAMs, 16.72 x 84.0 um    5,618 um2
+Sum                                    8,718 um2
+Core at 54%                            16,144 um2
+=====================================  ==============
+
+The SRAM row sets the width. Each macro has 267 signal pins on M4 along its west
+edge, which escape on M5 in a slot of 15 um west of the macro. Four macros with
+their slots need 126.9 um. With about 2 um to spare at the east edge, the
+outline is 128.79 um wide (2,385 sites) and 125.55 um high (465 rows), which
+gives 16,170 um2 and 53.9% at the start.
+
+The four SRAMs stand in R0 in one row along the south edge, on a pitch of about
+31.7 um, with their west edges at about 15.0, 46.7, 78.4 and 110.2 um. Each
+way's tag compare lies in its slot. The way select and the rest of the logic lie
+north of the row and west of it. All partition pins are on the west edge, which
+abuts the spine. Signals use M1 to M6.
+
+8.2 Die
+-------
+
+The die is a 2:1 rectangle with its long side north to south. The four
+partitions stand in one column along the east side, and the spine to their west
+holds all the top's logic over the full height. The height follows from the
+column as the following table shows, and the width is half the height.
+
+==========================================  ==========
+Item                                        Height
+==========================================  ==========
+Margin at the south and the north edge      2 x 10 um
+Four partitions                             502.2 um
+Channel between u_slice0 and u_slice1       35 um
+Channels between the other partitions       2 x 12 um
+Die height                                  581.2 um
+==========================================  ==========
+
+The die is therefore 290.6 um by 581.2 um. With a margin of 10 um at the west
+and the east edge, the spine is 141.8 um wide. The top routes signals on M2 to
+M7 and keeps M8 and M9 for power.
+
+8.3 Partition column
+--------------------
+
+The partitions are placed as the following table gives, with each lower-left
+corner in die coordinates.
+
+=========  ==================  ===========  ===========================
+Instance   Lower-left corner   Orientation  SRAM row
+=========  ==================  ===========  ===========================
+u_slice0   151.81, 445.65 um   R0           south edge, on the channel
+u_slice1   151.81, 285.10 um   MX           north edge, on the channel
+u_slice2   151.81, 147.55 um   R0           south edge
+u_slice3   151.81, 10.00 um    R0           south edge
+=========  ==================  ===========  ===========================
+
+The channel between u_slice0 and u_slice1 is 35 um high and holds the keep-out.
+The other two channels are plain channels of 12 um. The SRAM rows of u_slice0
+and u_slice1 both border the wide channel, so the keep-out sits beside the SRAM
+power of two partitions.
+
+8.4 Keep-out
+------------
+
+A keep-out of 25 um by 25 um on all layers is reserved for the switch's process
+and thermal monitor at the die's hot spot. The partitions are denser in power
+than the spine, so the hot spot lies in the partition column, and the keep-out
+stands in the wide channel, 5 um from each partition. It lies in the north half
+and away from the die's center. Its first estimate is x from 203.71 to 228.71 um
+and y from 415.65 to 440.65 um. It is moved along the channel to the peak of the
+power map of the first top placement. The power mesh leaves it out, and the
+invalidation bus and the acknowledgment reduction are routed around it.
+
+8.5 Spine
+---------
+
+The spine is arranged by data flow from south to north, as the following table
+gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Contents
+   * - South end
+     - Request and response ports with their pins on the south edge, the
+       request pools, the matching and the request crossbar registers, the
+       response buffers
+   * - Middle, at the west edge
+     - Fetch arbiter, AXI4 master and configuration with their pins on the
+       west edge, the two context-table SRAMs, the clock and reset pins
+   * - North half
+     - Shootdown tracker and acknowledgment counters with their pins on the
+       north edge
+
+Each slice's reset register stands beside the west edge of its partition. The
+request crossbar registers stand at the south end with the matching, and cycle
+2 of the hit path is the wire from them to the slice.
+
+9 Clock
+=======
+
+core_clk enters at the middle of the west edge and is distributed up and down the
+spine to the top's registers and to the clock pin of each partition, at the
+middle of its west edge. The top's tree is balanced against each partition's
+internal insertion delay, which is read from its timing views. fabric_clk
+enters beside core_clk and serves only the AXI4 unit. The port budgets are
+counted against the mean clock arrival at the port registers.
+
+10 Power
+========
+
+The top has a mesh on M8 and M9 that covers the die except the keep-out. It is
+fed on its M9 straps at the bump sites that the top's power-grid script places,
+which are the sources of the drop analysis. A partition's grid has rails on M1
+and M2 and straps on M5 and M6, and its supply pins are on M6. The spine's rows
+have the same rails and straps, and via stacks join both to the mesh.
+
+The static drop limit of 3% of the supply on each rail is shared between the
+levels, since their drops add. The following table gives the shares and the
+macro powers that the analysis assumes.
+
+===============================  ==============================
+Item                             Figure
+===============================  ==============================
+Static drop in a partition       1% of the supply, each rail
+Static drop at the top           2% of the supply, each rail
+Each 256x128 SRAM                3 mW
+Each 256x64 SRAM                 1.5 mW
+SRAM power in a partition        12 mW
+SRAM power in the block          51 mW
+===============================  ==============================
+
+LVT is the base threshold and RVT is free. SLVT is held to 32% of the cells or
+fewer at each level.
+
+11 Test
+=======
+
+The design has full scan in 24 chains. Every slice has four core_clk chains,
+which the top takes straight to its ports. The top adds six core_clk chains and
+two fabric_clk chains. The assignment of chains to scan ports is given in
+Cranefly-PTW Interface, Section 1.3. No chain crosses a clock domain or ends on
+the first stage of a synchronizer. The chains are stitched by location after
+the first global placement.
+
+Clock gates are ICG cells behind ``ptw_clock_gate`` and pass the clock while
+scan_en is 1. The reset synchronizers are bypassed by scan_mode, so the reset
+pins are controllable during test.
+
+12 Sizes and margins
+====================
+
+12.1 Cells
+----------
+
+The requirements estimate about 24,000 cells a partition and 15,000 of the
+top's own, about 111,000 placed cells in all. The ceilings of the specification
+are 48,000 cells a partition and 30,000 of the top's own. The request side of
+the top has grown since that estimate. Its storage alone is given in the following
+table.
+
+=======================================  ============================  =============
+Storage                                  Count                         Flip-flops
+=======================================  ============================  =============
+Request pools, entry data                4 ports x 56 x 61 bits        13,664
+Request pools, list links                4 ports x 56 x 6 bits         1,344
+Head registers                           4 ports x 4 lists x 61 bits   976
+Response buffers                         4 ports x 10 x 80 bits        3,200
+Sum                                                                    19,184
+=======================================  ============================  =============
+
+Each port also reads one entry out of 56 in every cycle to refill a head
+register. The top's own count is therefore expected well above the first
+estimate of 15,000, and it may reach its ceiling of 30,000. The count is taken
+from trial synthesis. The measured counts are entered in the following table.
+
+===========================  ==========  ========  ===================  ============
+Level                        Estimate    Ceiling   Trial synthesis      Placed
+===========================  ==========  ========  ===================  ============
+ptw_slice, each              24,000      48,000    not measured         not measured
+cranefly_ptw, own cells      15,000      30,000    not measured         not measured
+All levels                   111,000     none      not measured         not measured
+===========================  ==========  ========  ===================  ============
+
+12.2 SRAMs
+----------
+
+The block holds 18 SRAM macros, as the following table gives. Their views are
+abstract and have a typical corner only, so every timing and power figure that
+rests on them is an estimate.
+
+=================  ======  ================  ===========  =====================
+Macro              Count   Size              Signal pins  Use
+=================  ======  ================  ===========  =====================
+fakeram_256x128    16      16.72 x 84.0 um   267          walk-cache ways
+fakeram_256x64     2       16.72 x 42.0 um   139          context table
+=================  ======  ================  ===========  =====================
+
+12.3 Request pool
+-----------------
+
+The request side is sized with a cycle model of the workload run. Every port
+offers a request in every cycle, and the slice of each request is drawn
+independently and evenly from the four. Every request hits. The model holds each
+port's pool with its four order lists and the refill bubble of the head
+registers, the maximum-size matching with its rotating first choice, and the
+registered ready that needs room for two entries. The following table gives the
+throughput of the block at each storage size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 22 26
+
+   * - Request storage
+     - Entries
+     - Translations a cycle
+   * - One four-entry queue for each port and slice, separable allocator
+     - 16 a port
+     - about 3.6
+   * - Shared pool with four order lists and the refill bubble
+     - 56 a port
+     - about 3.96
+   * - Output queue at each slice, written by all four ports
+     - about 90 a slice
+     - 3.95
+
+The pool of 56 gives about 3.96 translations a cycle against the goal of 3.95.
+Pools of 40 and 48 entries give about 3.95 and 3.96 in the same model, and the
+spread between random seeds is about 0.01, so 56 keeps a margin over it. The
+plan's four-entry queues stop near 3.6, and an output-queued crossbar would need
+about 90 entries a slice with four writes a cycle.
+
+12.4 Other sizes
+----------------
+
+The remaining sizes and margins are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Item
+     - Figure
+     - Derivation
+   * - Hit latency
+     - 8 of 9 cycles
+     - Eight register stages from pin to pin, one cycle kept for a repeater
+       stage
+   * - Response buffer
+     - 10 a port
+     - A reservation is held for about eight cycles from grant to handover
+       of an uncontended hit, and two entries absorb slot grants and a short
+       stall of rsp{k}_ready
+   * - Request credits
+     - 16 a slice
+     - One for each entry of the slice's request queue, well above the loop
+       from grant to credit return of a hit
+   * - Fetch queue
+     - 4 a slice
+     - Fetch credits, one a queue entry
+   * - Walkers
+     - WALKERS = 8
+     - By plan, set between 6 and 12 after trial synthesis, which sets the
+       miss throughput
+   * - AXI4 reads outstanding
+     - 4 x WALKERS
+     - One a walker, the ID being the slice and walker numbers
+   * - Asynchronous FIFOs
+     - 8 entries
+     - AR from core to fabric, R from fabric to core
+   * - Shootdowns held
+     - 8
+     - Tracker entries, sequence numbers of 16 bits
+   * - Acknowledgment counters
+     - 4 bits
+     - An enabled port owes at most eight, a disabled one saturates at 15
+   * - Partition boundary
+     - 0.667 ns
+     - The top takes 60% of the 1.111 ns period on each boundary path, so the
+       partition's external delay is 0.667 ns in both directions
+   * - Static drop
+     - 1% and 2%
+     - The 3% of each rail shared between the partition and the top
+   * - SLVT share
+     - 32% of cells
+     - At most, at each level
+
+13 Measured results
+===================
+
+The figures in the following table are measured by the named runs and are
+entered as the runs pass. None has been measured yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 28 18
+
+   * - Figure
+     - Target
+     - Run
+     - Measured
+   * - Hit translations a cycle
+     - 3.95 or more
+     - test=workload
+     - not measured
+   * - Hit latency without contention
+     - 9 cycles or fewer
+     - test=workload
+     - not measured
+   * - Cells, partition and top
+     - Section 12.1
+     - trial synthesis, final placement
+     - not measured
+   * - SLVT share, each level
+     - 32% or less
+     - final placement
+     - not measured
+   * - Partition utilization at the start
+     - 54%
+     - first placement
+     - not measured
+   * - Static drop, partition
+     - 1% or less
+     - partition sign-off
+     - not measured
+   * - Static drop, top
+     - 2% or less
+     - top sign-off
+     - not measured
+   * - Worst setup and hold slack, modes func and shift
+     - 0 ps or more
+     - sign-off of each level
+     - not measured
+   * - Power in the workload
+     - none
+     - test=workload on the final netlist
+     - not measured
+   * - Scan chain lengths
+     - none
+     - scan stitching
+     - not measured
+   * - Protocol models
+     - no error, no deadlock
+     - make model
+     - not run
