@@ -1,0 +1,245 @@
+// ============================================================================
+// ptw_req_xbar.sv : request allocator and crossbar to the slices
+// ============================================================================
+
+module ptw_req_xbar
+  import ptw_pkg::*;
+(
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+
+  input  logic [PORTS-1:0][SLICES-1:0]              head_valid,
+  input  logic [PORTS-1:0][SLICES-1:0]              bypass,
+  input  logic [PORTS-1:0][SLICES-1:0][SREQ_W-1:0]  head_data,
+  input  logic [PORTS-1:0][SREQ_W-1:0]              port_data,
+  output logic [PORTS-1:0][SLICES-1:0]              grant,
+
+  input  logic [PORTS-1:0]                          port_room,
+  output logic [PORTS-1:0]                          reserve,
+
+  output logic [SLICES-1:0]                         lane_valid,
+  output logic [SLICES-1:0]                         lane_slot,
+  output logic [SLICES-1:0][1:0]                    lane_port,
+  output logic [SLICES-1:0][SREQ_W-1:0]             lane_data,
+  output logic [SLICES-1:0]                         lane_reserve,
+
+  input  logic [SLICES-1:0]                         in_credit,
+  input  logic [SLICES-1:0]                         slot_req,
+  input  logic [SLICES-1:0][1:0]                    slot_port,
+  input  logic [SLICES-1:0]                         slot_rsp
+);
+
+  localparam int PERMS   = 24;
+  localparam int CREDITS = 16;
+
+  // Slice of each port in each permutation, port 0 in the low bits
+  localparam logic [7:0] PERM_TABLE [PERMS] = '{
+    8'hE4, 8'hB4, 8'hD8, 8'h78, 8'h9C, 8'h6C, 8'hE1, 8'hB1,
+    8'hC9, 8'h39, 8'h8D, 8'h2D, 8'hD2, 8'h72, 8'hC6, 8'h36,
+    8'h4E, 8'h1E, 8'h93, 8'h63, 8'h87, 8'h27, 8'h4B, 8'h1B
+  };
+
+  // --------------------------------------------------------------------------
+  // Slot request queues
+  // --------------------------------------------------------------------------
+  logic [SLICES-1:0]      slot_head_valid;
+  logic [SLICES-1:0][1:0] slot_head_port;
+  logic [SLICES-1:0]      slot_head_rsp;
+  logic [SLICES-1:0]      slot_grant;
+
+  for (genvar s = 0; s < SLICES; s++) begin : gen_slot_queue
+    ptw_top_fifo #(
+      .WIDTH (3),
+      .DEPTH (4),
+      .GATED (1'b0)
+    ) u_queue (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (1'b0),
+      .push       (slot_req[s]),
+      .push_data  ({slot_rsp[s], slot_port[s]}),
+      .pop        (slot_grant[s]),
+      .head_valid (slot_head_valid[s]),
+      .head_data  ({slot_head_rsp[s], slot_head_port[s]}),
+      // verilator lint_off PINCONNECTEMPTY
+      .count      ()
+      // verilator lint_on PINCONNECTEMPTY
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot grants
+  // --------------------------------------------------------------------------
+  // Slots that carry a response compete for their port, one a port a cycle,
+  // from a rotating first slice.
+  logic [1:0]                   slot_turn_q;
+  logic [PORTS-1:0][SLICES-1:0] slot_winner;
+  logic [PORTS-1:0]             slot_takes_port;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_turn_q <= '0;
+    end else begin
+      slot_turn_q <= slot_turn_q + 2'd1;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      logic [SLICES-1:0] contender;
+      logic              taken;
+      for (int s = 0; s < SLICES; s++) begin
+        contender[s] = slot_head_valid[s] & slot_head_rsp[s]
+                     & (slot_head_port[s] == 2'(q)) & port_room[q];
+      end
+      slot_winner[q] = '0;
+      taken          = 1'b0;
+      for (int i = 0; i < SLICES; i++) begin
+        logic [1:0] s;
+        s = slot_turn_q + 2'(i);
+        if (contender[s] & ~taken) begin
+          slot_winner[q][s] = 1'b1;
+          taken             = 1'b1;
+        end
+      end
+      slot_takes_port[q] = taken;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      logic won;
+      won = 1'b0;
+      for (int q = 0; q < PORTS; q++) begin
+        won = won | slot_winner[q][s];
+      end
+      slot_grant[s] = slot_head_valid[s] & (~slot_head_rsp[s] | won);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Request credits
+  // --------------------------------------------------------------------------
+  logic [SLICES-1:0][4:0] credit_q;
+  logic [SLICES-1:0]      credit_ok_q;
+
+  // The grant enters the credit check last, as it is the latest signal
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!rst_n) begin
+        credit_q[s]    <= 5'(CREDITS);
+        credit_ok_q[s] <= 1'b1;
+      end else begin
+        credit_q[s]    <= credit_q[s] - 5'(lane_valid[s]) + 5'(in_credit[s]);
+        credit_ok_q[s] <= in_credit[s] | (credit_q[s] > 5'd1)
+                        | ((credit_q[s] == 5'd1) & ~lane_valid[s]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Eligibility
+  // --------------------------------------------------------------------------
+  logic [PORTS-1:0][SLICES-1:0] eligible;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        eligible[p][s] = (head_valid[p][s] | bypass[p][s])
+                       & credit_ok_q[s] & ~slot_head_valid[s]
+                       & port_room[p] & ~slot_takes_port[p];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Maximum-size matching
+  // --------------------------------------------------------------------------
+  // Every permutation is scored by how many of its pairs are eligible. The
+  // largest score wins, and ties go to the first permutation at or after a
+  // pointer that moves on every cycle.
+  logic [PERMS-1:0] first_mask_q;
+  logic [PERMS-1:0] score4;
+  logic [PERMS-1:0] score3;
+  logic [PERMS-1:0] score2;
+  logic [PERMS-1:0] score1;
+  logic [PERMS-1:0] best;
+  logic [PERMS-1:0] masked;
+  logic [PERMS-1:0] candidates;
+  logic [PERMS-1:0] chosen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || first_mask_q[PERMS-1:PERMS-2] == 2'b10) begin
+      first_mask_q <= '1;
+    end else begin
+      first_mask_q <= {first_mask_q[PERMS-2:0], 1'b0};
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < PERMS; k++) begin
+      logic [PORTS-1:0] hit;
+      for (int p = 0; p < PORTS; p++) begin
+        hit[p] = eligible[p][PERM_TABLE[k][2*p +: 2]];
+      end
+      score4[k] = &hit;
+      score3[k] = (hit[0] & hit[1] & (hit[2] | hit[3]))
+                | (hit[2] & hit[3] & (hit[0] | hit[1]));
+      score2[k] = (hit[0] & (hit[1] | hit[2] | hit[3]))
+                | (hit[1] & (hit[2] | hit[3]))
+                | (hit[2] & hit[3]);
+      score1[k] = |hit;
+    end
+  end
+
+  assign best       = (|score4) ? score4
+                    : (|score3) ? score3
+                    : (|score2) ? score2
+                    : score1;
+  assign masked     = best & first_mask_q;
+  assign candidates = (|masked) ? masked : best;
+  assign chosen     = candidates & ~(candidates - PERMS'(1));
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        logic picked;
+        picked = 1'b0;
+        for (int k = 0; k < PERMS; k++) begin
+          if (PERM_TABLE[k][2*p +: 2] == 2'(s)) begin
+            picked = picked | chosen[k];
+          end
+        end
+        grant[p][s] = picked & eligible[p][s];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Crossbar select
+  // --------------------------------------------------------------------------
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      logic [1:0] port;
+      lane_data[s] = '0;
+      port         = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        lane_data[s] = lane_data[s]
+                     | (head_data[p][s] & {SREQ_W{grant[p][s] & head_valid[p][s]}})
+                     | (port_data[p] & {SREQ_W{grant[p][s] & ~head_valid[p][s]}});
+        port         = port | (2'(p) & {2{grant[p][s]}});
+      end
+      lane_valid[s]   = |{grant[3][s], grant[2][s], grant[1][s], grant[0][s]};
+      lane_slot[s]    = slot_grant[s];
+      lane_port[s]    = slot_grant[s] ? slot_head_port[s] : port;
+      lane_reserve[s] = lane_valid[s] | (slot_grant[s] & slot_head_rsp[s]);
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      reserve[p] = (|grant[p]) | slot_takes_port[p];
+    end
+  end
+
+endmodule
