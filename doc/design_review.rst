@@ -175,7 +175,7 @@ top-level testbench.
    * - R2-3
      - With every port sending a request each cycle to pages spread evenly
        over the slices, four-entry queues for each port and slice stop near
-       3.6 translations a cycle against the goal of 3.95.
+       3.0 translations a cycle against the goal of 3.95.
      - high
      - A shared pool of 56 entries a port with an order list for each slice
        and a maximum-size matching, sized with a cycle model of the workload,
@@ -225,6 +225,6 @@ review and the review case that covers it.
        order lists and a maximum-size matching. The queues for each slice and
        port pair at the response crossbar are replaced by a response buffer of
        10 entries a port with reservations.
-     - Hit throughput near 3.6 against 3.95
+     - Hit throughput near 3.0 against 3.95
      - R2-3
      - test=workload, test=backpressure

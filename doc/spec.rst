@@ -679,19 +679,16 @@ throughput of the block at each storage size.
      - Translations a cycle
    * - One four-entry queue for each port and slice, separable allocator
      - 16 a port
-     - about 3.6
+     - about 3.03
    * - Shared pool with four order lists and the refill bubble
      - 56 a port
      - about 3.96
-   * - Output queue at each slice, written by all four ports
-     - about 90 a slice
-     - 3.95
 
-The pool of 56 gives about 3.96 translations a cycle against the goal of 3.95.
-Pools of 40 and 48 entries give about 3.95 and 3.96 in the same model, and the
-spread between random seeds is about 0.01, so 56 keeps a margin over it. The
-plan's four-entry queues stop near 3.6, and an output-queued crossbar would need
-about 90 entries a slice with four writes a cycle.
+The pool of 56 gives 3.961 to 3.972 translations a cycle over three seeds of
+100,000 cycles (``model/request_pool.py``) against the goal of 3.95. Pools of 40
+and 48 entries give about 3.95 and 3.96 in the same model, and the spread between
+seeds is about 0.01, so 56 keeps a margin over it. The plan's four-entry queues
+stop near 3.03 in the same model.
 
 12.4 Other sizes
 ----------------

@@ -1,0 +1,18 @@
+# ============================================================================
+# Makefile : Cranefly-PTW build, test and sign-off entry points
+# ============================================================================
+
+BUILD ?= build
+
+.PHONY: all test model signoff clean
+
+all: test
+
+-include tools/tools.mk
+-include tb/tb.mk
+-include model/model.mk
+-include flow/flow.mk
+-include flow/layout.mk
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,97 @@
+{
+  "top": "cranefly_ptw",
+  "files": [
+    "rtl/ptw_pkg.sv",
+    "rtl/ptw_clock_gate.sv",
+    "rtl/ptw_rr_arbiter.sv",
+    "rtl/ptw_sram_256x128.sv",
+    "rtl/ptw_slice_in.sv",
+    "rtl/ptw_wc_pipe.sv",
+    "rtl/ptw_walker.sv",
+    "rtl/ptw_walk_sched.sv",
+    "rtl/ptw_slice_sd.sv",
+    "rtl/ptw_slice_out.sv",
+    "rtl/ptw_slice.sv",
+    "rtl/ptw_sync.sv",
+    "rtl/ptw_reset_sync.sv",
+    "rtl/ptw_async_fifo.sv",
+    "rtl/ptw_top_fifo.sv",
+    "rtl/ptw_sram_256x64.sv",
+    "rtl/ptw_req_port.sv",
+    "rtl/ptw_req_xbar.sv",
+    "rtl/ptw_rsp_xbar.sv",
+    "rtl/ptw_rsp_port.sv",
+    "rtl/ptw_fetch_arb.sv",
+    "rtl/ptw_axi_rd.sv",
+    "rtl/ptw_ctx_table.sv",
+    "rtl/ptw_cfg.sv",
+    "rtl/ptw_sd_tracker.sv",
+    "rtl/ptw_ack_count.sv",
+    "rtl/ptw_top_lane.sv",
+    "rtl/cranefly_ptw.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 1.333,
+      "target_ns": 1.333
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "cranefly_ptw_tb",
+    "files": [
+      "tb/ptw_tb_pkg.sv",
+      "tb/ptw_ref_model.sv",
+      "tb/ptw_axi_subordinate.sv",
+      "tb/cranefly_ptw_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/ptw_ref_model.sv",
+  "macros": [
+    "ptw_slice",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/cranefly_ptw/settings.tcl",
+    "sdc": [
+      "constraints/cranefly_ptw.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_translations_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

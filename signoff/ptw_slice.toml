@@ -1,0 +1,54 @@
+# ============================================================================
+# ptw_slice.toml : sign-off configuration of the walker slice
+# ============================================================================
+
+include = "signoff/ptw_slice.limits.toml"
+design  = "designs/ptw_slice.json"
+
+[files]
+synth = "build/synth/ptw_slice/netlist.v"
+def   = "build/layout/ptw_slice/6_final.def"
+gds   = "build/layout/ptw_slice/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ptw_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ptw_slice.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The top takes 60% of the period on each boundary path, so the partition
+# keeps 0.667 ns of external delay on every data port in both directions.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 8.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
