@@ -76,6 +76,7 @@ module cranefly_ptw
   // Resets
   // --------------------------------------------------------------------------
   logic core_reset_n;
+  logic core_ready_reset_n;
   logic fabric_reset_n;
 
   ptw_reset_sync u_core_reset (
@@ -83,6 +84,16 @@ module cranefly_ptw
     .rst_n      (core_rst_n),
     .scan_mode  (scan_mode),
     .rst_sync_n (core_reset_n)
+  );
+
+  // The request and configuration readies take their own copy of the core
+  // reset, so that the gate at each ready pin is not behind the buffer tree
+  // of the whole domain's reset.
+  ptw_reset_sync u_core_ready_reset (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (core_ready_reset_n)
   );
 
   ptw_reset_sync u_fabric_reset (
@@ -114,26 +125,23 @@ module cranefly_ptw
   // Request ports
   // --------------------------------------------------------------------------
   logic                                      open;
-  logic [PORTS-1:0][SLICES-1:0]              head_valid;
-  logic [PORTS-1:0][SLICES-1:0]              bypass;
-  logic [PORTS-1:0][SLICES-1:0][SREQ_W-1:0]  head_data;
-  logic [PORTS-1:0][SREQ_W-1:0]              port_data;
+  logic [PORTS-1:0][SLICES-1:0]              offer_valid;
+  logic [PORTS-1:0][SLICES-1:0][SREQ_W-1:0]  offer_data;
   logic [PORTS-1:0][SLICES-1:0]              grant;
 
   for (genvar p = 0; p < PORTS; p++) begin : gen_req_port
     ptw_req_port u_req_port (
-      .clk        (core_clk),
-      .rst_n      (core_reset_n),
-      .scan_en    (scan_en),
-      .open       (open),
-      .req_valid  (req_valid[p]),
-      .req_data   (req_data[p]),
-      .req_ready  (req_ready[p]),
-      .head_valid (head_valid[p]),
-      .bypass     (bypass[p]),
-      .head_data  (head_data[p]),
-      .port_data  (port_data[p]),
-      .grant      (grant[p])
+      .clk         (core_clk),
+      .rst_n       (core_reset_n),
+      .ready_rst_n (core_ready_reset_n),
+      .scan_en     (scan_en),
+      .open        (open),
+      .req_valid   (req_valid[p]),
+      .req_data    (req_data[p]),
+      .req_ready   (req_ready[p]),
+      .offer_valid (offer_valid[p]),
+      .offer_data  (offer_data[p]),
+      .grant       (grant[p])
     );
   end
 
@@ -155,10 +163,8 @@ module cranefly_ptw
   ptw_req_xbar u_req_xbar (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
-    .head_valid   (head_valid),
-    .bypass       (bypass),
-    .head_data    (head_data),
-    .port_data    (port_data),
+    .offer_valid  (offer_valid),
+    .offer_data   (offer_data),
     .grant        (grant),
     .port_room    (port_room),
     .reserve      (reserve),
@@ -560,6 +566,7 @@ module cranefly_ptw
     ptw_rsp_port u_rsp_port (
       .clk        (core_clk),
       .rst_n      (core_reset_n),
+      .scan_en    (scan_en),
       .head_valid (buffer_valid[p]),
       .head_data  (buffer_data[p]),
       .pop        (buffer_pop[p]),
@@ -707,6 +714,7 @@ module cranefly_ptw
   ptw_cfg u_cfg (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .ready_rst_n       (core_ready_reset_n),
     .cfg_in_valid      (cfg_in_valid),
     .cfg_in_last       (cfg_in_last),
     .cfg_in_data       (cfg_in_data),

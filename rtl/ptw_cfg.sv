@@ -7,6 +7,7 @@ module ptw_cfg
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  ready_rst_n,
 
   // Packet interface
   input  logic                                  cfg_in_valid,
@@ -102,7 +103,7 @@ module ptw_cfg
   logic        in_last_q;
   logic [63:0] in_data_q;
 
-  assign cfg_in_ready = ready_q & rst_n;
+  assign cfg_in_ready = ready_q & ready_rst_n;
   assign accept       = cfg_in_valid & cfg_in_ready;
 
   always_ff @(posedge clk) begin
@@ -127,10 +128,12 @@ module ptw_cfg
   // register, and stops at 2, past the longest packet.
   logic [1:0]  beat_q;
   logic [27:0] header_q;
-  logic [27:0] header;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [17:0] header;
+  // verilator lint_on UNUSEDSIGNAL
   logic        complete;
 
-  assign header   = (beat_q == 2'd0) ? in_data_q[27:0] : header_q;
+  assign header   = (beat_q == 2'd0) ? in_data_q[17:0] : header_q[17:0];
   assign complete = in_valid_q & in_last_q;
 
   always_ff @(posedge clk) begin
@@ -177,10 +180,10 @@ module ptw_cfg
   assign length_ok = (beat_q == (two_beats ? 2'd1 : 2'd0));
 
   logic        cmd_valid_q;
-  logic [7:0]  cmd_opcode_q;
-  logic [7:0]  cmd_id_q;
-  logic [11:0] cmd_field_q;
-  logic [63:0] cmd_data_q;
+  logic [7:0]  cmd_opcode;
+  logic [7:0]  cmd_id;
+  logic [11:0] cmd_field;
+  logic [63:0] cmd_data;
   logic        cmd_bad_q;
   logic        waiting_q;
   logic        executed;
@@ -197,14 +200,17 @@ module ptw_cfg
 
   always_ff @(posedge clk) begin
     if (complete) begin
-      cmd_opcode_q <= opcode;
-      cmd_id_q     <= header[15:8];
-      cmd_field_q  <= header[27:16];
-      cmd_data_q   <= in_data_q;
-      cmd_bad_q    <= ~known | ~length_ok
-                    | ((opcode == OP_SHOOTDOWN) & (header[17:16] == 2'd3));
+      cmd_bad_q <= ~known | ~length_ok
+                 | ((opcode == OP_SHOOTDOWN) & (header[17:16] == 2'd3));
     end
   end
+
+  // cfg_in stays not ready from a packet's last beat until its command is
+  // done, so the header register and the input register hold the command.
+  assign cmd_opcode = header_q[7:0];
+  assign cmd_id     = header_q[15:8];
+  assign cmd_field  = header_q[27:16];
+  assign cmd_data   = in_data_q;
 
   // --------------------------------------------------------------------------
   // Register read
@@ -215,7 +221,7 @@ module ptw_cfg
   always_comb begin
     read_value = '0;
     read_known = 1'b1;
-    case (cmd_field_q)
+    case (cmd_field)
       REG_ID:          read_value = ID_VALUE;
       REG_PORT_ENABLE: read_value = 64'(port_enable);
       REG_ACK_CLEAR:   read_value = '0;
@@ -239,25 +245,25 @@ module ptw_cfg
   logic        is_shootdown;
   logic        reply_load;
   logic        reply_two;
-  logic [63:0] reply_header;
+  logic [17:0] reply_header;
   logic [63:0] reply_data;
   logic [1:0]  write_result;
   logic        silent;
 
   assign act          = cmd_valid_q & ~waiting_q;
-  assign is_reg_write = ~cmd_bad_q & (cmd_opcode_q == OP_REG_WRITE);
-  assign is_reg_read  = ~cmd_bad_q & (cmd_opcode_q == OP_REG_READ);
-  assign is_ctx_write = ~cmd_bad_q & (cmd_opcode_q == OP_CTX_WRITE);
-  assign is_ctx_read  = ~cmd_bad_q & (cmd_opcode_q == OP_CTX_READ);
-  assign is_shootdown = ~cmd_bad_q & (cmd_opcode_q == OP_SHOOTDOWN);
+  assign is_reg_write = ~cmd_bad_q & (cmd_opcode == OP_REG_WRITE);
+  assign is_reg_read  = ~cmd_bad_q & (cmd_opcode == OP_REG_READ);
+  assign is_ctx_write = ~cmd_bad_q & (cmd_opcode == OP_CTX_WRITE);
+  assign is_ctx_read  = ~cmd_bad_q & (cmd_opcode == OP_CTX_READ);
+  assign is_shootdown = ~cmd_bad_q & (cmd_opcode == OP_SHOOTDOWN);
 
-  assign enable_write      = act & is_reg_write & (cmd_field_q == REG_PORT_ENABLE);
-  assign clear_write       = act & is_reg_write & (cmd_field_q == REG_ACK_CLEAR);
-  assign error_clear_write = act & is_reg_write & (cmd_field_q == REG_PROTO_ERROR);
-  assign write_data        = cmd_data_q[ACK_PORTS-1:0];
+  assign enable_write      = act & is_reg_write & (cmd_field == REG_PORT_ENABLE);
+  assign clear_write       = act & is_reg_write & (cmd_field == REG_ACK_CLEAR);
+  assign error_clear_write = act & is_reg_write & (cmd_field == REG_PROTO_ERROR);
+  assign write_data        = cmd_data[ACK_PORTS-1:0];
 
   always_comb begin
-    case (cmd_field_q)
+    case (cmd_field)
       REG_PORT_ENABLE: write_result = enable_refused ? RES_REFUSED : RES_OK;
       REG_ACK_CLEAR:   write_result = clear_refused ? RES_REFUSED : RES_OK;
       REG_PROTO_ERROR: write_result = RES_OK;
@@ -266,16 +272,16 @@ module ptw_cfg
   end
 
   assign ctx_write_valid  = act & is_ctx_write;
-  assign ctx_write_ctx    = cmd_field_q[CTX_W-1:0];
-  assign ctx_write_data   = cmd_data_q;
+  assign ctx_write_ctx    = cmd_field[CTX_W-1:0];
+  assign ctx_write_data   = cmd_data;
   assign ctx_lookup_valid = act & is_ctx_read;
-  assign ctx_lookup_ctx   = cmd_field_q[CTX_W-1:0];
+  assign ctx_lookup_ctx   = cmd_field[CTX_W-1:0];
 
   assign sd_push  = act & is_shootdown & ~sd_full;
-  assign sd_scope = cmd_field_q[1:0];
-  assign sd_ctx   = cmd_field_q[10:2];
-  assign sd_vpn   = cmd_data_q[VPN_W-1:0];
-  assign sd_id    = cmd_id_q;
+  assign sd_scope = cmd_field[1:0];
+  assign sd_ctx   = cmd_field[10:2];
+  assign sd_vpn   = cmd_data[VPN_W-1:0];
+  assign sd_id    = cmd_id;
 
   // A shootdown that is taken answers later with its completion
   assign silent   = sd_push;
@@ -293,30 +299,30 @@ module ptw_cfg
   always_comb begin
     reply_load   = 1'b0;
     reply_two    = 1'b0;
-    reply_header = {48'd0, cmd_id_q, OP_ACK};
+    reply_header = {2'd0, cmd_id, OP_ACK};
     reply_data   = '0;
     if (waiting_q & ctx_write_done) begin
       reply_load = 1'b1;
     end else if (waiting_q & ctx_lookup_done) begin
       reply_load   = 1'b1;
       reply_two    = 1'b1;
-      reply_header = {48'd0, cmd_id_q, OP_READ_DATA};
+      reply_header = {2'd0, cmd_id, OP_READ_DATA};
       reply_data   = ctx_lookup_data;
     end else if (act) begin
       if (cmd_bad_q) begin
         reply_load   = 1'b1;
-        reply_header = {46'd0, RES_ERROR, cmd_id_q, OP_ACK};
+        reply_header = {RES_ERROR, cmd_id, OP_ACK};
       end else if (is_reg_write) begin
         reply_load   = 1'b1;
-        reply_header = {46'd0, write_result, cmd_id_q, OP_ACK};
+        reply_header = {write_result, cmd_id, OP_ACK};
       end else if (is_reg_read) begin
         reply_load   = 1'b1;
         reply_two    = 1'b1;
-        reply_header = {46'd0, read_known ? RES_OK : RES_ERROR, cmd_id_q, OP_READ_DATA};
+        reply_header = {read_known ? RES_OK : RES_ERROR, cmd_id, OP_READ_DATA};
         reply_data   = read_value;
       end else if (is_shootdown & sd_full) begin
         reply_load   = 1'b1;
-        reply_header = {48'd0, cmd_id_q, OP_SD_BUSY};
+        reply_header = {2'd0, cmd_id, OP_SD_BUSY};
       end
     end
   end
@@ -328,7 +334,7 @@ module ptw_cfg
   // --------------------------------------------------------------------------
   logic        reply_valid_q;
   logic        reply_two_q;
-  logic [63:0] reply_header_q;
+  logic [17:0] reply_header_q;
   logic [63:0] reply_data_q;
   logic        reply_sent;
 
@@ -390,7 +396,7 @@ module ptw_cfg
         cfg_out_data <= {32'd0, done_seq, done_id, OP_SD_DONE};
       end else if (reply_valid_q) begin
         cfg_out_last <= ~reply_two_q;
-        cfg_out_data <= reply_header_q;
+        cfg_out_data <= 64'(reply_header_q);
       end
     end
   end

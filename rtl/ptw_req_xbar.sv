@@ -8,10 +8,8 @@ module ptw_req_xbar
   input  logic                                      clk,
   input  logic                                      rst_n,
 
-  input  logic [PORTS-1:0][SLICES-1:0]              head_valid,
-  input  logic [PORTS-1:0][SLICES-1:0]              bypass,
-  input  logic [PORTS-1:0][SLICES-1:0][SREQ_W-1:0]  head_data,
-  input  logic [PORTS-1:0][SREQ_W-1:0]              port_data,
+  input  logic [PORTS-1:0][SLICES-1:0]              offer_valid,
+  input  logic [PORTS-1:0][SLICES-1:0][SREQ_W-1:0]  offer_data,
   output logic [PORTS-1:0][SLICES-1:0]              grant,
 
   input  logic [PORTS-1:0]                          port_room,
@@ -123,16 +121,26 @@ module ptw_req_xbar
   logic [SLICES-1:0][4:0] credit_q;
   logic [SLICES-1:0]      credit_ok_q;
 
-  // The grant enters the credit check last, as it is the latest signal
+  // Both outcomes are formed ahead of the grant, which only selects one
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
+      logic [4:0] kept;
+      logic [4:0] spent;
+      logic       kept_ok;
+      logic       spent_ok;
+      kept     = credit_q[s] + 5'(in_credit[s]);
+      spent    = in_credit[s] ? credit_q[s] : credit_q[s] - 5'd1;
+      kept_ok  = in_credit[s] | (credit_q[s] != 5'd0);
+      spent_ok = in_credit[s] | (credit_q[s] > 5'd1);
       if (!rst_n) begin
         credit_q[s]    <= 5'(CREDITS);
         credit_ok_q[s] <= 1'b1;
+      end else if (lane_valid[s]) begin
+        credit_q[s]    <= spent;
+        credit_ok_q[s] <= spent_ok;
       end else begin
-        credit_q[s]    <= credit_q[s] - 5'(lane_valid[s]) + 5'(in_credit[s]);
-        credit_ok_q[s] <= in_credit[s] | (credit_q[s] > 5'd1)
-                        | ((credit_q[s] == 5'd1) & ~lane_valid[s]);
+        credit_q[s]    <= kept;
+        credit_ok_q[s] <= kept_ok;
       end
     end
   end
@@ -145,7 +153,7 @@ module ptw_req_xbar
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       for (int s = 0; s < SLICES; s++) begin
-        eligible[p][s] = (head_valid[p][s] | bypass[p][s])
+        eligible[p][s] = offer_valid[p][s]
                        & credit_ok_q[s] & ~slot_head_valid[s]
                        & port_room[p] & ~slot_takes_port[p];
       end
@@ -164,9 +172,11 @@ module ptw_req_xbar
   logic [PERMS-1:0] score2;
   logic [PERMS-1:0] score1;
   logic [PERMS-1:0] best;
-  logic [PERMS-1:0] masked;
   logic [PERMS-1:0] candidates;
   logic [PERMS-1:0] chosen;
+  logic [3:1]       level_any;
+  logic [3:0]       level_ahead;
+  logic             ahead;
 
   always_ff @(posedge clk) begin
     if (!rst_n || first_mask_q[PERMS-1:PERMS-2] == 2'b10) begin
@@ -192,13 +202,39 @@ module ptw_req_xbar
     end
   end
 
-  assign best       = (|score4) ? score4
-                    : (|score3) ? score3
-                    : (|score2) ? score2
-                    : score1;
-  assign masked     = best & first_mask_q;
-  assign candidates = (|masked) ? masked : best;
-  assign chosen     = candidates & ~(candidates - PERMS'(1));
+  // Whether each score level has a permutation, and one at or after the
+  // pointer, is found for all levels side by side, so the level choice and
+  // the pointer choice are one select ahead of a single search.
+  assign level_any   = {|score4, |score3, |score2};
+  assign level_ahead = {|(score4 & first_mask_q), |(score3 & first_mask_q),
+                        |(score2 & first_mask_q), |(score1 & first_mask_q)};
+
+  assign best  = level_any[3] ? score4
+               : level_any[2] ? score3
+               : level_any[1] ? score2
+               : score1;
+  assign ahead = level_any[3] ? level_ahead[3]
+               : level_any[2] ? level_ahead[2]
+               : level_any[1] ? level_ahead[1]
+               : level_ahead[0];
+
+  assign candidates = ahead ? (best & first_mask_q) : best;
+
+  // First candidate, searched in four groups of six
+  always_comb begin
+    logic [3:0] group_any;
+    group_any = '0;
+    for (int g = 0; g < 4; g++) begin
+      group_any[g] = |candidates[6*g +: 6];
+    end
+    for (int g = 0; g < 4; g++) begin
+      for (int k = 0; k < 6; k++) begin
+        chosen[6*g+k] = candidates[6*g+k]
+                      & ~|(group_any & 4'((1 << g) - 1))
+                      & ~|(candidates[6*g +: 6] & 6'((1 << k) - 1));
+      end
+    end
+  end
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -224,9 +260,7 @@ module ptw_req_xbar
       lane_data[s] = '0;
       port         = '0;
       for (int p = 0; p < PORTS; p++) begin
-        lane_data[s] = lane_data[s]
-                     | (head_data[p][s] & {SREQ_W{grant[p][s] & head_valid[p][s]}})
-                     | (port_data[p] & {SREQ_W{grant[p][s] & ~head_valid[p][s]}});
+        lane_data[s] = lane_data[s] | (offer_data[p][s] & {SREQ_W{grant[p][s]}});
         port         = port | (2'(p) & {2{grant[p][s]}});
       end
       lane_valid[s]   = |{grant[3][s], grant[2][s], grant[1][s], grant[0][s]};

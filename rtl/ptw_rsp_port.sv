@@ -7,6 +7,7 @@ module ptw_rsp_port
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             head_valid,
   input  logic [RSP_W-1:0] head_data,
@@ -32,10 +33,19 @@ module ptw_rsp_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      rsp_data <= head_data;
-    end
+  // The data register is gated rather than enabled, so rsp_ready drives one
+  // gate instead of a select on every bit.
+  logic data_clk;
+
+  ptw_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    rsp_data <= head_data;
   end
 
 endmodule

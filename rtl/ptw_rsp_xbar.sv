@@ -5,8 +5,9 @@
 module ptw_rsp_xbar
   import ptw_pkg::*;
 #(
-  parameter int BUFFER  = 10,
-  parameter int COUNT_W = $clog2(BUFFER + 1)
+  parameter int BUFFER  = 7,
+  parameter int RESERVE = BUFFER + 1,
+  parameter int COUNT_W = $clog2(RESERVE + 1)
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -75,6 +76,10 @@ module ptw_rsp_xbar
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : gen_buffer
+    logic [$clog2(BUFFER + 1)-1:0] count;
+
+    assign buffered[p] = COUNT_W'(count);
+
     ptw_top_fifo #(
       .WIDTH (RSP_W),
       .DEPTH (BUFFER)
@@ -87,7 +92,7 @@ module ptw_rsp_xbar
       .pop        (pop[p]),
       .head_valid (head_valid[p]),
       .head_data  (head_data[p]),
-      .count      (buffered[p])
+      .count      (count)
     );
   end
 
@@ -95,21 +100,34 @@ module ptw_rsp_xbar
   // Reservation counts
   // --------------------------------------------------------------------------
   // A reservation is held from the grant until the response is handed over at
-  // the pin, or until its slot comes back empty.
+  // the pin, or until its slot comes back empty. The output register holds one
+  // reserved response whenever the buffer holds any, so the buffer needs one
+  // entry fewer than the reservations.
   logic [PORTS-1:0][COUNT_W-1:0] reserved_q;
   logic [PORTS-1:0]              room_q;
 
-  // The grant enters the room check last, as it is the latest signal
+  // The three possible counts and their room checks are formed ahead of the
+  // grant and of rsp_ready, which arrive last and only select one of them.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       logic [COUNT_W-1:0] kept;
-      kept = reserved_q[p] - COUNT_W'(handover[p]) - COUNT_W'(release_slot[p]);
+      logic [COUNT_W-1:0] up;
+      logic [COUNT_W-1:0] down;
+      kept = reserved_q[p] - COUNT_W'(release_slot[p]);
+      up   = kept + COUNT_W'(1);
+      down = kept - COUNT_W'(1);
       if (!rst_n) begin
         reserved_q[p] <= '0;
         room_q[p]     <= 1'b0;
+      end else if (reserve[p] & ~handover[p]) begin
+        reserved_q[p] <= up;
+        room_q[p]     <= (up < COUNT_W'(RESERVE));
+      end else if (handover[p] & ~reserve[p]) begin
+        reserved_q[p] <= down;
+        room_q[p]     <= (down < COUNT_W'(RESERVE));
       end else begin
-        reserved_q[p] <= kept + COUNT_W'(reserve[p]);
-        room_q[p]     <= reserve[p] ? (kept < COUNT_W'(BUFFER - 1)) : (kept < COUNT_W'(BUFFER));
+        reserved_q[p] <= kept;
+        room_q[p]     <= (kept < COUNT_W'(RESERVE));
       end
     end
   end

@@ -45,7 +45,11 @@ module ptw_top_fifo #(
       if (do_pop) begin
         read_ring <= {read_ring[DEPTH-2:0], read_ring[DEPTH-1]};
       end
-      count_q <= count_q + COUNT_W'(push) - COUNT_W'(do_pop);
+      if (push & ~do_pop) begin
+        count_q <= count_q + COUNT_W'(1);
+      end else if (do_pop & ~push) begin
+        count_q <= count_q - COUNT_W'(1);
+      end
     end
   end
 
