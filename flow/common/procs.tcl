@@ -1,0 +1,237 @@
+# ============================================================================
+# procs.tcl : database queries shared by the layout stages
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Stage results
+# ----------------------------------------------------------------------------
+proc save_stage {name} {
+  write_db  [file join $::results_dir $name.odb]
+  write_def [file join $::results_dir $name.def]
+  puts "saved stage $name"
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value pitch} {
+  return [expr {round(ceil($value / $pitch - 1e-9)) * $pitch}]
+}
+
+proc snap_down {value pitch} {
+  return [expr {round(floor($value / $pitch + 1e-9)) * $pitch}]
+}
+
+# ----------------------------------------------------------------------------
+# Instances by kind
+# ----------------------------------------------------------------------------
+proc macros_of_master {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_inst_names $found]
+}
+
+# Cells fed by this macro's outputs and by no other macro
+proc readers_of {macro} {
+  set readers [dict create]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {$inst ne $macro && ![[$inst getMaster] isBlock]} {
+        dict set readers [$inst getName] $inst
+      }
+    }
+  }
+  set own {}
+  dict for {name inst} $readers {
+    set sources {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} {
+          lappend sources [[$driver getInst] getName]
+        }
+      }
+    }
+    if {[llength [lsort -unique $sources]] == 1} {
+      lappend own $inst
+    }
+  }
+  return $own
+}
+
+proc compare_inst_names {a b} {
+  return [string compare -nocase [$a getName] [$b getName]]
+}
+
+# Scan twin of a flop master, from the settings' name pattern; empty if none.
+proc scan_twin {master} {
+  lassign $::scan_swap_pattern plain scan
+  set name [$master getName]
+  if {![regsub "^$plain" $name $scan twin]} {
+    return ""
+  }
+  set twin_master [[ord::get_db] findMaster $twin]
+  if {$twin_master eq "NULL"} {
+    return ""
+  }
+  return $twin_master
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Standard-cell area with every flop counted as its scan twin, so that the
+# core is sized for the netlist as it enters global placement.
+proc standard_cell_area_after_scan {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set twin [scan_twin $master]
+    if {$twin ne ""} {
+      set master $twin
+    }
+    set area [expr {$area + [master_area $master]}]
+  }
+  return $area
+}
+
+proc macro_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set area [expr {$area + [master_area [$inst getMaster]]}]
+    }
+  }
+  return $area
+}
+
+# Cells, taps and macros over the core, in percent
+proc core_utilization_pct {} {
+  set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER}} {
+      continue
+    }
+    set used [expr {$used + [master_area $master]}]
+  }
+  return [expr {100.0 * $used / $core_area}]
+}
+
+# ----------------------------------------------------------------------------
+# Blocks and obstructions
+# ----------------------------------------------------------------------------
+# Placement blockage and an obstruction on every routing layer
+proc add_keep_out {box_um} {
+  set block [ord::get_db_block]
+  lassign [lmap value $box_um {dbu $value}] x1 y1 x2 y2
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getRoutingLevel] > 0} {
+      odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Registers and clocks
+# ----------------------------------------------------------------------------
+proc is_flop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"}]
+}
+
+proc is_scan_flop {inst} {
+  return [expr {[is_flop $inst] && [[$inst getMaster] findMTerm SI] ne "NULL"}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# Clock port that reaches a clock pin, through buffers, inverters and gates
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# Register name to clock port, for every flop of the block
+proc register_clocks {} {
+  set clocks [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_flop $inst]} {
+      dict set clocks [$inst getName] [clock_port_of [$inst findITerm CLK]]
+    }
+  }
+  return $clocks
+}
+
+# A synchronizer's first stage takes its data straight from a register of
+# another clock.
+proc is_first_stage {inst clocks} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set source [[$driver getInst] getName]
+  return [expr {[dict exists $clocks $source]
+                && [dict get $clocks $source] ne [dict get $clocks [$inst getName]]}]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}

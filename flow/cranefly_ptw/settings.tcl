@@ -1,0 +1,50 @@
+# ============================================================================
+# settings.tcl : cranefly_ptw layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set core_margin         2.16
+set row_height          0.27
+set macro_grid          0.432
+set partition_master    ptw_slice
+set wide_channel        35.1
+set channel             10.8
+set spine_minimum       140.0
+set keep_out_size       25.0
+set context_master      fakeram_256x64
+set context_inset       30.24
+set context_gap         10.8
+set macro_halo          1.08
+set tap_distance        25
+set facing_band         21.6
+set pin_layers          {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# Edges of the port groups; the west edge holds the rest
+set pin_groups {
+  bottom {req* rsp*}
+  top    {inv_* ack_*}
+}
+set west_middle {axi_* cfg_*}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set bump_pitch          50.0
+set bump_pad            16.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_swap_pattern   {DFFHQN SDFH}
+set scan_enable_port    scan_en
+set scan_chains         {core_clk {16 17 18 19 20 21} fabric_clk {22 23}}
+
+# ----------------------------------------------------------------------------
+# Placement and routing
+# ----------------------------------------------------------------------------
+set signal_layers       [split $::env(SIGNAL_LAYERS) -]
+set clock_layers        [split $::env(CLOCK_LAYERS) -]
+set place_density       0.50
