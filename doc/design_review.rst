@@ -162,8 +162,9 @@ top-level testbench.
      - high
      - Counters count every broadcast for every port, enabled or not. A port
        is enabled only at a count of zero, and ACK_CLEAR clears a disabled
-       port that has been reset or no longer answers.
-     - test=acks
+       port that has been reset or no longer answers. Sharpened by the
+       message model, see Section 3.
+     - test=acks, and the message model
    * - R2-2
      - With eight shootdowns held and one endpoint port dead, cfg_in_ready
        stays low, so the register write that would disable that port never
@@ -177,9 +178,10 @@ top-level testbench.
        over the slices, four-entry queues for each port and slice stop near
        3.0 translations a cycle against the goal of 3.95.
      - high
-     - A shared pool of 56 entries a port with an order list for each slice
-       and a maximum-size matching, sized with a cycle model of the workload,
-       and a new count of the top's cells.
+     - A shared pool a port with an order list for each slice and a
+       maximum-size matching, first sized at 56 entries with a cycle model of
+       the workload, and a new count of the top's cells. Section 4 gives the
+       pool as built.
      - test=workload
    * - R2-4
      - After a fabric reset alone the subordinate can still return a beat of a
@@ -196,8 +198,8 @@ top-level testbench.
      - high
      - Every port is disabled after a core reset, and management enables a
        port only after it has been reset or has sent every acknowledgment
-       that it owed.
-     - test=core_reset
+       that it owed. Sharpened by the message model, see Section 3.
+     - test=core_reset, and the message model
    * - R2-6
      - A core reset alone clears the AR output register and withdraws
        axi_arvalid before axi_arready, which AXI4 does not allow.
@@ -206,11 +208,52 @@ top-level testbench.
        stays presented until axi_arready, and the read becomes an orphan.
      - test=axi_reset
 
-3 Changes to the architecture
+3 Fixes sharpened by the models
+===============================
+
+The Murphi models of Cranefly-PTW Shootdown and Slice Models checked the fixes
+of both reviews. Two fixes failed there as first worded, and each was sharpened
+until the model passed. The following table gives each case, the counterexample
+by its name in that record, Section 5, and the fix as it now stands in
+Cranefly-PTW Interface, Section 9.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 32 34
+
+   * - Case
+     - Counterexample
+     - Failing case of the fix as worded
+     - Fix as sharpened
+   * - R2-1
+     - clear_as_worded
+     - Port 0 is reset and comes back, and a shootdown is broadcast, which
+       port 0 receives. ACK_CLEAR clears its counter because the port was
+       reset, port 0 is enabled at zero, and the shootdown completes before
+       port 0 has taken it.
+     - ACK_CLEAR is written only while the port is held in reset or its link
+       is down, so that no broadcast can reach it between the clear and the
+       enable. A port that was reset and has come back first sends every
+       acknowledgment that it owes.
+   * - R2-5
+     - case5_as_worded
+     - A shootdown is broadcast, then a core reset follows and a new
+       shootdown is broadcast. Port 0 sends the pulse that it owed from
+       before, which takes its counter to zero, and is enabled. The new
+       shootdown completes before port 0 has taken it.
+     - Management sends no shootdown after a core reset until every port has
+       been reset or has sent every acknowledgment that it owed from before
+       the reset. It then clears the counters with ACK_CLEAR and enables the
+       ports.
+
+The models also fixed three rules of the slice that no review case names. They
+are given in Cranefly-PTW Specification, Section 7.4.
+
+4 Changes to the architecture
 =============================
 
-The following table gives the change of the architecture made after the first
-review and the review case that covers it.
+The following table gives the changes of the architecture made after the
+reviews, with the review case behind each.
 
 .. list-table::
    :header-rows: 1
@@ -221,10 +264,22 @@ review and the review case that covers it.
      - Review
      - Covered by
    * - The 16 four-entry queues of each request port and their separable
-       allocator are replaced by a shared pool of 56 entries a port with four
-       order lists and a maximum-size matching. The queues for each slice and
-       port pair at the response crossbar are replaced by a response buffer of
-       10 entries a port with reservations.
-     - Hit throughput near 3.0 against 3.95
+       allocator are replaced by a shared pool with four order lists and a
+       maximum-size matching. As built, each port holds 48 requests, in a pool
+       of 44 entries and one head register for each list. A list whose head
+       register is refilling offers the entry being read, so it can be
+       granted in consecutive cycles, and the next free entry is held ready in
+       a register. The queues for each slice and port pair at the response
+       crossbar are replaced by a response buffer of 7 entries a port, ahead
+       of its output register, with 8 reservations.
+     - Hit throughput near 3.0 against 3.95. The cycle model with the refill
+       bubble first needed 56 entries, and the RTL without it gives 3.9646
      - R2-3
      - test=workload, test=backpressure
+   * - The plan's rule that a top register facing a partition is placed near
+       it applies to the slice's reset register and to the registers that
+       capture the slice's credit, slot and shootdown outputs. The request
+       crossbar registers stand at the port end of the spine.
+     - Cycle 2 of the hit path is the wire to the slice
+     - none
+     - sign-off of the top

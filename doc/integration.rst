@@ -8,9 +8,9 @@ Cranefly-PTW Integration Notes
 Cranefly-PTW is the page-table walker and shootdown engine of the switch. It
 serves all 36 endpoint ports from one instance on the die. It is delivered as
 one hardened top level, ``cranefly_ptw``, which holds four copies of the
-hardened partition ``ptw_slice``. Its outline, floorplan and keep-out are given
-in Cranefly-PTW Specification, Section 8, and its ports, budgets and registers
-in Cranefly-PTW Interface.
+hardened partition ``ptw_slice``. Its outline is 274.75 um by 549.50 um. Its
+floorplan and keep-out are given in Cranefly-PTW Specification, Section 8, and
+its ports, budgets and registers in Cranefly-PTW Interface.
 
 The keep-out of 25 um by 25 um is reserved for the switch's process and thermal
 monitor. Its first position is given in Cranefly-PTW Specification, Section 8.4,
@@ -59,16 +59,21 @@ block relies on no beat of an earlier read returning after a fabric reset.
 
 After a core reset every acknowledgment port is disabled and every counter is 0,
 while an endpoint port can still owe acknowledgments from before. Management
-brings the block into service in the following steps.
+brings the block into service in the following steps, which follow the port
+enable procedure of Cranefly-PTW Interface, Section 9.2.
 
 1. Wait until cfg_in_ready is high, and read STATUS to see that bit 4 is 1.
 2. Write the root pointer of every context in use with CTX_WRITE, since every
    pointer reads 0 after the reset.
-3. For each endpoint port, make sure that it has been reset or has sent every
-   acknowledgment that it owed from before the block's reset.
-4. Read ACK_COUNT0 to ACK_COUNT2. A port whose counter is not 0 and that will
-   never send the pulses, because it was reset or its link is down, is cleared
-   with ACK_CLEAR while it is disabled.
+3. Send no SHOOTDOWN until every endpoint port has been reset or has sent every
+   acknowledgment that it owed from before the block's reset. A pulse owed from
+   before that arrives after a new broadcast would otherwise be counted against
+   the new shootdown.
+4. Read ACK_COUNT0 to ACK_COUNT2. A port whose counter is not 0 is cleared with
+   ACK_CLEAR only while it is disabled and held in reset or its link is down,
+   so that no broadcast can reach it between the clear and the enable. A port
+   that was reset and has come back is not cleared, and it waits until it has
+   sent every acknowledgment that it owes.
 5. Write PORT_ENABLE with the bits of the ports that take part, and check that
    the ACK has result 0. A bit that is refused belongs to a port whose counter
    is not 0, and that port is handled as in step 4.
@@ -77,7 +82,7 @@ brings the block into service in the following steps.
 
 A port whose link goes down in operation is disabled by writing its bit to 0,
 which also releases the shootdowns that wait for it. It is enabled again in
-steps 3 to 5. Requests on the four request ports need no enable and can start
+steps 4 and 5. Requests on the four request ports need no enable and can start
 as soon as req{k}_ready is high.
 
 A shootdown held at a core reset gets no SD_DONE. Management sends it again
@@ -110,7 +115,8 @@ listed in Cranefly-PTW Interface, Section 1.2. The chip ties the other AR
 signals of its interconnect, among them the protection, cache, lock and QoS
 fields, to the values that the switch uses for table reads. Each ID has at most
 one read outstanding, and the block has at most four times WALKERS reads
-outstanding, 32 with the planned eight walkers. Reads may return in any order.
+outstanding, 48 with the twelve walkers of each slice. Reads may return in any
+order.
 
 The subordinate must answer every read, including a read of a table that has
 been freed after a shootdown. A walk dropped by a shootdown can still have one

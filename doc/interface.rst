@@ -701,6 +701,9 @@ SD_DONE has left on cfg_out.
 9 Registers
 ===========
 
+9.1 Register list
+-----------------
+
 The registers are read and written with REG_READ and REG_WRITE. They are given
 in the following table, with the port of an acknowledgment counter numbered 0
 to 35.
@@ -757,6 +760,29 @@ register or to an unknown index, and a read of an unknown index, are answered
 with result 2 and change nothing. A write that is refused for some bits takes
 effect on the others and is answered with result 1. A write that clears a
 PROTO_ERROR bit in the cycle in which the same bit is set again leaves it set.
+
+9.2 Port enable procedure
+-------------------------
+
+Every counter counts every broadcast for every port, enabled or not, so a port
+that saw broadcasts while disabled can be enabled only once it has acknowledged
+them. After a core reset every port is disabled and every counter is 0, while
+an endpoint port can still owe acknowledgments for broadcasts from before the
+reset. Management keeps the following rules.
+
+1. After a core reset, management sends no SHOOTDOWN until every endpoint port
+   has been reset or has sent every acknowledgment that it owed from before the
+   reset. It then clears the counters that need it with ACK_CLEAR, as rule 2
+   allows, and enables the ports with PORT_ENABLE. A pulse owed from before the
+   reset that arrives after a new broadcast would otherwise be counted against
+   that broadcast, and the port could be enabled before it has taken it.
+2. ACK_CLEAR is written for a port only while that port is held in reset or its
+   link is down, so that no broadcast can reach the port between the clear and
+   the enable. A port that was reset and has come back is not cleared. It is
+   enabled once it has sent every acknowledgment that it owes and its counter
+   is 0.
+3. A port whose link goes down in operation is disabled by writing its bit to
+   0. It is enabled again as rule 2 gives.
 
 10 Slice lane contract
 ======================
@@ -839,7 +865,8 @@ rise when both sweeps are done, no earlier than 258 core_clk cycles after
 core_rst_n rises. The exact count is not part of the interface, and a request or
 a packet in the first cycle of ready is accepted. The cache is then empty, every
 root pointer is 0, PORT_ENABLE, PROTO_ERROR and every counter are 0, and the
-next shootdown takes sequence number 0.
+next shootdown takes sequence number 0. The ports are enabled again by the
+procedure of Section 9.2.
 
 The fabric side keeps running. AR requests not yet issued are dropped. Every
 read issued and not returned becomes an orphan, and its R beat is accepted and

@@ -35,8 +35,8 @@ configuration interface and the shootdown tracker. The hardened partition
 receives ``k`` on its port ``slice_id``.
 
 The partition is instantiated with no parameter override. Its parameter
-``WALKERS`` sets the number of walk engines. It is 8 by plan and is set between
-6 and 12 after trial synthesis by changing its default.
+``WALKERS`` sets the number of walk engines. The plan accepts 6 to 12, and trial
+synthesis set the default to 12, as Section 12.1 gives.
 
 3 Clocks, resets and modes
 ==========================
@@ -150,16 +150,24 @@ The top holds the units in the following table, each in a file of its own.
      - Function
    * - ptw_req_port (4)
      - core
-     - Pin register with the slice hash, and a shared pool of 56 request
-       entries that holds one order list for each slice
+     - Pin register with the slice hash, a shared pool of 44 request entries
+       that holds one order list for each slice, a head register for each
+       list and the next free entry, 48 requests in all
    * - ptw_req_xbar
      - core
      - Maximum-size matching of the four ports to the four slices, slot
-       grants, and one request crossbar register for each slice
+       queues and grants, request credits, and the select of the granted
+       request for each slice
+   * - ptw_top_lane (4)
+     - core
+     - The registers between the top and one slice, which are the request
+       crossbar register, the fill and shootdown registers toward the slice,
+       the slice's reset register and the capture of its credit, slot and
+       shootdown outputs
    * - ptw_rsp_xbar
      - core
-     - Port reservations and their delay lines, and a response buffer of 10
-       entries for each port
+     - Port reservations, eight for each port, their delay lines, and a
+       response buffer of 7 entries for each port
    * - ptw_rsp_port (4)
      - core
      - Output register with its handshake, fed from the response buffer with
@@ -234,6 +242,10 @@ ptw_reset_sync     reset synchronizer with its scan bypass
 ptw_async_fifo     eight-entry FIFO with Gray pointers through ptw_sync
 =================  ==========================================================
 
+Units at both levels share two common blocks. ``ptw_top_fifo`` is a synchronous
+FIFO with one-hot pointers, and ``ptw_rr_arbiter`` picks one request in round
+robin.
+
 5 Walk cache and hit path
 =========================
 
@@ -273,7 +285,7 @@ the work of each cycle, where cycle n follows clock edge n.
      - Port register (ptw_req_port)
    * - 1
      - Pool write or bypass, matching, select of the granted head register
-     - Request crossbar register (ptw_req_xbar)
+     - Request crossbar register (ptw_top_lane), at the south end
    * - 2
      - Wire up the spine to the slice
      - Slice input register (edge E)
@@ -301,17 +313,31 @@ wires. The matching uses only registered state and the port register, and the
 head registers hold the request data, so the grant path is the matching followed
 by a five-way select.
 
+The request crossbar registers stand at the port end of the spine with the
+pools and the matching, and cycle 2 is the wire from them to the slice. The
+plan's rule that a top register facing a partition is placed near it applies
+to the slice's reset register and to the registers that capture the slice's
+credit, slot and shootdown outputs, and not to the request crossbar registers.
+The response lane is captured in the response buffers at the south end, after
+the wire of cycle 6.
+
 5.3 Request side
 ----------------
 
-Each request port has a pool of 56 entries shared by four order lists, one for
-each slice. Each list keeps its oldest entry in a head register. After the head
-is granted, the head register is refilled from the pool in the next cycle, so a
-list can be granted at most every other cycle. A request in the port register
-whose list is empty is eligible in the same cycle. The port's ready is
-registered and is high when the pool can take two more entries and the block is
-out of reset with its sweeps done. The write enables of the pool entries go
-through ``ptw_clock_gate``.
+Each request port holds 48 requests, in a pool of 44 entries shared by four
+order lists, one for each slice, and one head register for each list. Each list
+keeps its oldest request in its head register and links the others through the
+pool. After the head is granted, the head register is refilled from the pool in
+the next cycle. A list whose head register is refilling offers the entry that
+is read in that cycle, so a list can be granted in consecutive cycles. A request
+in the port register whose list is empty is eligible in the same cycle.
+
+The next free entry is held ready in a register, so an append needs no search
+in its cycle. A search over the other free entries, in groups of eight, loads
+that register again after each use. The port's ready is registered and is high
+when the pool can take two more entries and the block is out of reset with its
+sweeps done. The write enables of the pool entries go through
+``ptw_clock_gate``.
 
 In every cycle ``ptw_req_xbar`` chooses a maximum-size matching between the four
 ports and the four slices, with at most one grant for each port and each slice.
@@ -327,11 +353,16 @@ from that cycle's matching and reserves the port's response slot.
 
 For each slice, ``ptw_rsp_xbar`` keeps a delay line of the port reserved by each
 grant, so the top knows which port a slice output belongs to when it arrives at
-its fixed latency. Each port has a response buffer of 10 entries. The matching
-and the slot reservations ensure that at most one response is written into a
-buffer in a cycle. A port's reservation count covers the buffered responses and
-those in flight, and the allocator grants a port only while it has room. A
-reserved slot that returns no response frees its reservation at that time.
+its fixed latency. Each port has a response buffer of 7 entries ahead of its
+output register and 8 reservations. The matching and the slot reservations
+ensure that at most one response is written into a buffer in a cycle. A
+reservation is held from the grant until the response is handed over at the
+pin, so it covers the responses in flight, in the buffer and in the output
+register, and the allocator grants a port only while it has one free. Eight
+reservations are exactly enough for one grant a cycle to each port. The output
+register holds one reserved response whenever the buffer holds any, so the
+buffer needs one entry fewer than the reservations. A reserved slot that
+returns no response frees its reservation at that time.
 
 A hit under a miss is answered at once, so responses can leave a port out of
 order. They are matched by the requester's tag.
@@ -430,8 +461,12 @@ broadcast shootdown once its counter is at most one less than the number of
 shootdowns broadcast and not yet completed. Only the enabled ports are required.
 A port's enable bit can be set only while its counter is zero, so a pulse that a
 port owed from before can never be taken for a later shootdown. ACK_CLEAR clears
-the counter of a disabled port that has been reset or has drained. After a core
-reset every port is disabled.
+the counter of a disabled port. Management writes it only while that port is
+held in reset or its link is down, so that no broadcast reaches the port between
+the clear and the enable. After a core reset every port is disabled, and
+management sends no shootdown until every port has been reset or has sent every
+acknowledgment that it owed from before the reset. The procedure is given in
+Cranefly-PTW Interface, Section 9.2.
 
 7.3 Order of context writes
 ---------------------------
@@ -440,8 +475,31 @@ A context-table write is in the SRAM before the configuration decoder takes the
 next packet, and its ACK is sent after the write. A shootdown that follows a new
 root pointer therefore never lets a walk read the old one.
 
+7.4 Rules from the models
+-------------------------
+
 The shootdown protocol and the slice pipeline that reads and writes the cache
-are model-checked in Murphi before their RTL is written, with ``make model``.
+are checked by the Murphi models of Cranefly-PTW Shootdown and Slice Models,
+with ``make model``. The models fixed the rules in the following list. Each
+rule, when removed, gives the counterexample named after it in that record,
+Section 5.
+
+- A fill whose page a shootdown being applied covers waits until that
+  shootdown is applied. The slice holds back every fill while any shootdown is
+  being applied, which covers this case. Otherwise a line filled during the
+  apply is missed by a later lookup of the page, which is treated as a miss,
+  and its walk fills the page a second time (no_apply_fill_wait and
+  no_pipe_fill_wait).
+- A walker that a shootdown dropped keeps its page for the merge. A second miss
+  to that page joins it and waits for the restart, rather than starting a
+  second walk of the page (no_dropped_merge).
+- A lookup that reads a set after a shootdown arrived and before the
+  shootdown's invalidation write of that set misses. A response on out_valid in
+  the cycle of sd_applied counts as after the shootdown, so a hit from that
+  read would leave a stale translation (no_forced_miss).
+
+The rules for the port enable after a core reset and for ACK_CLEAR in Section
+7.2 come from the same models (case5_as_worded and clear_as_worded).
 
 8 Floorplan
 ===========
@@ -449,34 +507,37 @@ are model-checked in Murphi before their RTL is written, with ``make model``.
 8.1 Partition outline
 ---------------------
 
-The partition is near square and sized for 54% starting utilization, counted as
-standard cells, taps and macros over the core at the start of global placement.
-The following table gives the first estimate. The mean cell area is taken as
-0.125 um2, which fits a netlist with one scan flip-flop of 0.36 um2 in every
-eight cells and combinational cells near 0.09 um2. Trial synthesis replaces the
-estimate with the measured cell area.
+The partition is sized for 54% starting utilization, counted as standard cells,
+taps and macros over the core at the start of global placement, with every
+flip-flop counted as the scan flip-flop that replaces it. The floorplan takes
+the cell area from the synthesized netlist. The following table gives the
+areas with WALKERS = 12.
 
-=====================================  ==============
-Item                                   Area
-=====================================  ==============
-Standard cells, 24,000 at 0.125 um2    3,000 um2
-Taps and end caps                      about 100 um2
-Four 256x128 SRAMs, 16.72 x 84.0 um    5,618 um2
-Sum                                    8,718 um2
-Core at 54%                            16,144 um2
-=====================================  ==============
+=====================================  =======  ==============
+Item                                   Count    Area
+=====================================  =======  ==============
+Standard cells after the scan swap     11,261   2,100 um2
+Taps and end caps                      3,000    87 um2
+256x128 SRAMs, 16.72 x 84.0 um         4        5,618 um2
+Sum                                             7,806 um2
+=====================================  =======  ==============
 
-The SRAM row sets the width. Each macro has 267 signal pins on M4 along its west
-edge, which escape on M5 in a slot of 15 um west of the macro. Four macros with
-their slots need 126.9 um. With about 2 um to spare at the east edge, the
-outline is 128.79 um wide (2,385 sites) and 125.55 um high (465 rows), which
-gives 16,170 um2 and 53.9% at the start.
+The SRAM row, and not the cell area, sets the width. Each macro has 267 signal
+pins on M4 along its west edge, which escape on M5 in a slot at least 14.04 um
+wide west of the macro. Four macros with their slots need 123.04 um, which the
+macro grid of 0.432 um rounds to 123.12 um, so each slot is 14.06 um wide. A
+square core at 54% would be 120.2 um wide, narrower than the row. The core
+therefore takes the row's width and the height that the area needs, and it is
+123.1 um wide and 117.5 um high. With a margin of 2.16 um on each side, the
+partition is 127.4 um by 121.8 um. Its utilization at the start of global
+placement is 54.0%.
 
 The four SRAMs stand in R0 in one row along the south edge, on a pitch of about
-31.7 um, with their west edges at about 15.0, 46.7, 78.4 and 110.2 um. Each
-way's tag compare lies in its slot. The way select and the rest of the logic lie
-north of the row and west of it. All partition pins are on the west edge, which
-abuts the spine. Signals use M1 to M6.
+30.8 um, with their west edges at 15.98, 46.66, 77.76 and 108.43 um in the
+partition's coordinates. Each way's tag compare lies in its slot. The way
+select and the rest of the logic lie north of the row and west of it. All
+partition pins are on the west edge, which abuts the spine. Signals use M1 to
+M6.
 
 8.2 Die
 -------
@@ -489,16 +550,20 @@ column as the following table shows, and the width is half the height.
 ==========================================  ==========
 Item                                        Height
 ==========================================  ==========
-Margin at the south and the north edge      2 x 10 um
-Four partitions                             502.2 um
-Channel between u_slice0 and u_slice1       35 um
-Channels between the other partitions       2 x 12 um
-Die height                                  581.2 um
+Margin at the south edge                    2.16 um
+Four partitions                             4 x 121.8 um
+Channel between u_slice0 and u_slice1       35.3 um
+Channels between the other partitions       2 x 11.0 um
+Margin at the north edge                    2.69 um
+Die height                                  549.50 um
 ==========================================  ==========
 
-The die is therefore 290.6 um by 581.2 um. With a margin of 10 um at the west
-and the east edge, the spine is 141.8 um wide. The top routes signals on M2 to
-M7 and keeps M8 and M9 for power.
+The north margin holds the margin of 2.16 um and the rounding of the die height
+to the macro grid. The die is therefore 274.75 um by 549.50 um. With a margin
+of 2.16 um at the west and the east edge, the spine is about 143 um wide. The
+channels between the partitions hold no cells of the top, so all its logic
+stands in the spine. The top routes signals on M2 to M7 and keeps M8 and M9 for
+power.
 
 8.3 Partition column
 --------------------
@@ -509,16 +574,16 @@ corner in die coordinates.
 =========  ==================  ===========  ===========================
 Instance   Lower-left corner   Orientation  SRAM row
 =========  ==================  ===========  ===========================
-u_slice0   151.81, 445.65 um   R0           south edge, on the channel
-u_slice1   151.81, 285.10 um   MX           north edge, on the channel
-u_slice2   151.81, 147.55 um   R0           south edge
-u_slice3   151.81, 10.00 um    R0           south edge
+u_slice0   145.15, 424.99 um   R0           south edge, on the channel
+u_slice1   145.15, 267.86 um   MX           north edge, on the channel
+u_slice2   145.15, 135.02 um   R0           south edge
+u_slice3   145.15, 2.16 um     R0           south edge
 =========  ==================  ===========  ===========================
 
-The channel between u_slice0 and u_slice1 is 35 um high and holds the keep-out.
-The other two channels are plain channels of 12 um. The SRAM rows of u_slice0
-and u_slice1 both border the wide channel, so the keep-out sits beside the SRAM
-power of two partitions.
+The channel between u_slice0 and u_slice1 is 35.3 um high and holds the
+keep-out. The other two channels are plain channels of 11.0 um. The SRAM rows
+of u_slice0 and u_slice1 both border the wide channel, so the keep-out sits
+beside the SRAM power of two partitions.
 
 8.4 Keep-out
 ------------
@@ -526,11 +591,13 @@ power of two partitions.
 A keep-out of 25 um by 25 um on all layers is reserved for the switch's process
 and thermal monitor at the die's hot spot. The partitions are denser in power
 than the spine, so the hot spot lies in the partition column, and the keep-out
-stands in the wide channel, 5 um from each partition. It lies in the north half
-and away from the die's center. Its first estimate is x from 203.71 to 228.71 um
-and y from 415.65 to 440.65 um. It is moved along the channel to the peak of the
-power map of the first top placement. The power mesh leaves it out, and the
-invalidation bus and the acknowledgment reduction are routed around it.
+stands in the wide channel over the middle of the column, about 5 um from each
+partition. It lies in the north half and away from the die's center. As placed
+it spans x from 196.37 to 221.37 um and y from 394.82 to 419.82 um, with its
+lower-left corner at 196.4, 394.8 um and its center at 208.9, 407.3 um. It is
+moved along the channel to the hot spot once the power map of the first top
+placement exists. The power mesh leaves it out, and the invalidation bus and
+the acknowledgment reduction are routed around it.
 
 8.5 Spine
 ---------
@@ -555,9 +622,12 @@ gives.
      - Shootdown tracker and acknowledgment counters with their pins on the
        north edge
 
-Each slice's reset register stands beside the west edge of its partition. The
-request crossbar registers stand at the south end with the matching, and cycle
-2 of the hit path is the wire from them to the slice.
+Each slice's reset register and the registers that capture the slice's credit,
+slot and shootdown outputs stand in a band of the spine beside the west edge of
+its partition. The plan's rule that a top register facing a partition is placed
+near it applies to these registers, and not to the request crossbar registers.
+Those stand at the south end with the pools and the matching, and cycle 2 of the
+hit path is the wire from them up the spine to the slice.
 
 9 Clock
 =======
@@ -617,33 +687,78 @@ pins are controllable during test.
 ----------
 
 The requirements estimate about 24,000 cells a partition and 15,000 of the
-top's own, about 111,000 placed cells in all. The ceilings of the specification
-are 48,000 cells a partition and 30,000 of the top's own. The request side of
-the top has grown since that estimate. Its storage alone is given in the following
-table.
+top's own, about 111,000 placed cells in all. The specification allows twice
+the estimate, 48,000 cells a partition and 30,000 of the top's own, and a
+synthesized netlist may hold one and a half times that in logic cells, buffers
+and ties aside. The ceiling of the top's synthesized netlist is therefore 45,000
+logic cells.
+
+Trial synthesis of the partition gave 9,829 cells with 8 walkers and 12,367
+with 12, so each walker adds about 635 cells. WALKERS is set to 12, the most
+that the plan accepts, and the partition still holds about half the estimate of
+24,000 cells.
+
+The request side of the top has grown since the estimate. Its storage alone is
+given in the following table.
 
 =======================================  ============================  =============
 Storage                                  Count                         Flip-flops
 =======================================  ============================  =============
-Request pools, entry data                4 ports x 56 x 61 bits        13,664
-Request pools, list links                4 ports x 56 x 6 bits         1,344
+Request pools, entry data                4 ports x 44 x 61 bits        10,736
+Request pools, list links                4 ports x 44 x 6 bits         1,056
 Head registers                           4 ports x 4 lists x 61 bits   976
-Response buffers                         4 ports x 10 x 80 bits        3,200
-Sum                                                                    19,184
+Response buffers                         4 ports x 7 x 80 bits         2,240
+Response output registers                4 ports x 80 bits             320
+Sum                                                                    15,328
 =======================================  ============================  =============
 
-Each port also reads one entry out of 56 in every cycle to refill a head
-register. The top's own count is therefore expected well above the first
-estimate of 15,000, and it may reach its ceiling of 30,000. The count is taken
-from trial synthesis. The measured counts are entered in the following table.
+The request pools hold about 12,000 of the top's 21,036 registers, and the
+throughput goal of Section 12.3 needs them. Each port also reads one entry out
+of 44 in every cycle to refill a head register. The top's own count is
+therefore about three times the estimate of 15,000. After its closure changes
+the flow's synthesis gives 45,983 logic cells for the top, with the partitions
+as black boxes, which is 983 cells over the ceiling of 45,000. This is an open
+item. The measured counts are given in the following table.
 
-===========================  ==========  ========  ===================  ============
-Level                        Estimate    Ceiling   Trial synthesis      Placed
-===========================  ==========  ========  ===================  ============
-ptw_slice, each              24,000      48,000    not measured         not measured
-cranefly_ptw, own cells      15,000      30,000    not measured         not measured
-All levels                   111,000     none      not measured         not measured
-===========================  ==========  ========  ===================  ============
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 26 24
+
+   * - Level
+     - Estimate
+     - Specification
+     - Measured
+     - Source
+   * - ptw_slice, WALKERS = 8
+     - 24,000
+     - 48,000
+     - 9,829 cells
+     - trial synthesis
+   * - ptw_slice, WALKERS = 12
+     - 24,000
+     - 48,000
+     - 12,367 cells
+     - trial synthesis
+   * - ptw_slice, WALKERS = 12
+     - 24,000
+     - 48,000
+     - 11,265 cells, 3,418 registers
+     - the flow's synthesis
+   * - cranefly_ptw, own cells
+     - 15,000
+     - 30,000, and 45,000 logic cells synthesized
+     - 45,983 logic cells, 21,036 registers
+     - the flow's synthesis, partitions as black boxes
+   * - All levels
+     - 111,000
+     - none
+     - about 91,000
+     - the flow's synthesis, four partitions and the top
+   * - Each level, placed
+     - none
+     - none
+     - not measured
+     - final placement
 
 12.2 SRAMs
 ----------
@@ -662,13 +777,16 @@ fakeram_256x64     2       16.72 x 42.0 um   139          context table
 12.3 Request pool
 -----------------
 
-The request side is sized with a cycle model of the workload run. Every port
-offers a request in every cycle, and the slice of each request is drawn
-independently and evenly from the four. Every request hits. The model holds each
-port's pool with its four order lists and the refill bubble of the head
-registers, the maximum-size matching with its rotating first choice, and the
-registered ready that needs room for two entries. The following table gives the
-throughput of the block at each storage size.
+The request side was sized in two steps for the workload run. Every port offers
+a request in every cycle, and the slice of each request is drawn independently
+and evenly from the four. Every request hits.
+
+The first step is the cycle model of the pool sizing script,
+``model/request_pool.py``. It holds each port's pool with its four order lists
+and a refill bubble, which lets a list be granted at most every other cycle,
+the maximum-size matching with its rotating first choice, and the registered
+ready that needs room for two entries. The following table gives the throughput
+of the block in that model at each storage size.
 
 .. list-table::
    :header-rows: 1
@@ -682,13 +800,19 @@ throughput of the block at each storage size.
      - about 3.03
    * - Shared pool with four order lists and the refill bubble
      - 56 a port
-     - about 3.96
+     - 3.96 to 3.97
 
 The pool of 56 gives 3.961 to 3.972 translations a cycle over three seeds of
-100,000 cycles (``model/request_pool.py``) against the goal of 3.95. Pools of 40
-and 48 entries give about 3.95 and 3.96 in the same model, and the spread between
-seeds is about 0.01, so 56 keeps a margin over it. The plan's four-entry queues
-stop near 3.03 in the same model.
+100,000 cycles against the goal of 3.95. Pools of 40 and 48 entries give about
+3.95 and 3.96 in the same model, and the spread between seeds is about 0.01.
+
+The second step is the RTL as built. It has no refill bubble, since a list
+whose head register is refilling offers the entry read in that cycle, and it
+holds 48 requests a port, 44 in the pool and four in the head registers. A
+cycle-accurate simulation of the top's RTL with a model of the slices, under
+the same traffic, gives 3.9646 translations a cycle over 200,000 cycles and
+3.9508 over a window of 20,000 cycles. The bench run that enters the figure is
+given in Section 13.
 
 12.4 Other sizes
 ----------------
@@ -707,10 +831,11 @@ The remaining sizes and margins are given in the following table.
      - Eight register stages from pin to pin, one cycle kept for a repeater
        stage
    * - Response buffer
-     - 10 a port
-     - A reservation is held for about eight cycles from grant to handover
-       of an uncontended hit, and two entries absorb slot grants and a short
-       stall of rsp{k}_ready
+     - 7 a port, 8 reservations
+     - A reservation is held from the grant to the handover at the pin, so
+       eight are exactly enough for one grant a cycle to each port. The
+       output register holds one of them, so the buffer needs seven entries.
+       A stall of rsp{k}_ready holds back the port's grants at once
    * - Request credits
      - 16 a slice
      - One for each entry of the slice's request queue, well above the loop
@@ -719,11 +844,11 @@ The remaining sizes and margins are given in the following table.
      - 4 a slice
      - Fetch credits, one a queue entry
    * - Walkers
-     - WALKERS = 8
-     - By plan, set between 6 and 12 after trial synthesis, which sets the
-       miss throughput
+     - WALKERS = 12
+     - Set after trial synthesis at about 635 cells a walker, the most that
+       the plan accepts. The count sets the miss throughput
    * - AXI4 reads outstanding
-     - 4 x WALKERS
+     - 4 x WALKERS, 48
      - One a walker, the ID being the slice and walker numbers
    * - Asynchronous FIFOs
      - 8 entries
@@ -749,7 +874,7 @@ The remaining sizes and margins are given in the following table.
 ===================
 
 The figures in the following table are measured by the named runs and are
-entered as the runs pass. None has been measured yet.
+entered as the runs pass.
 
 .. list-table::
    :header-rows: 1
@@ -769,8 +894,9 @@ entered as the runs pass. None has been measured yet.
      - not measured
    * - Cells, partition and top
      - Section 12.1
-     - trial synthesis, final placement
-     - not measured
+     - trial synthesis, the flow's synthesis, final placement
+     - 11,265 and 45,983 after synthesis, the top 983 over its ceiling.
+       Placed, not measured
    * - SLVT share, each level
      - 32% or less
      - final placement
@@ -778,7 +904,7 @@ entered as the runs pass. None has been measured yet.
    * - Partition utilization at the start
      - 54%
      - first placement
-     - not measured
+     - 54.0%
    * - Static drop, partition
      - 1% or less
      - partition sign-off
@@ -802,4 +928,5 @@ entered as the runs pass. None has been measured yet.
    * - Protocol models
      - no error, no deadlock
      - make model
-     - not run
+     - no error in the four configurations, and every configuration with a
+       fix removed shows its failure

@@ -110,3 +110,22 @@ check-floorplan-bad:
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(BAD_FLOORPLAN_LOG) 2>&1 || true
 	grep "^FAIL\|^check_floorplan" $(BAD_FLOORPLAN_LOG)
 	grep -q "^check_floorplan ptw_slice: [0-9]* passed, [1-9][0-9]* failed" $(BAD_FLOORPLAN_LOG)
+
+# ----------------------------------------------------------------------------
+# Placed-design gate: constraints, macros, supplies
+# ----------------------------------------------------------------------------
+.PHONY: gate-slice gate-top gate-bad
+
+gate-slice:
+	$(SLICE_ENV) $(PNR) flow/common/gate.tcl > $(LAYOUT_DIR)/ptw_slice/gate.log 2>&1 || { grep "^FAIL\|^gate\|rror" $(LAYOUT_DIR)/ptw_slice/gate.log | head -40; exit 1; }
+	grep "^gate" $(LAYOUT_DIR)/ptw_slice/gate.log
+
+gate-top:
+	$(TOP_ENV) $(PNR) flow/common/gate.tcl > $(LAYOUT_DIR)/cranefly_ptw/gate.log 2>&1 || { grep "^FAIL\|^gate\|rror" $(LAYOUT_DIR)/cranefly_ptw/gate.log | head -40; exit 1; }
+	grep "^gate" $(LAYOUT_DIR)/cranefly_ptw/gate.log
+
+# The gate must reject a constraint that matches nothing, with a verdict.
+gate-bad:
+	$(SLICE_ENV) EXTRA_SDC=tests/cases/unmatched.sdc $(PNR) flow/common/gate.tcl > $(LAYOUT_DIR)/gate_bad.log 2>&1 || true
+	grep "^FAIL\|^gate" $(LAYOUT_DIR)/gate_bad.log
+	grep -q "^gate ptw_slice 3_place: [0-9]* macros, [1-9][0-9]* failures" $(LAYOUT_DIR)/gate_bad.log

@@ -43,6 +43,12 @@ load_ff   = 8.0
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The slice is tested where it stands, so the top's context-table SRAM
+# needs its model here too.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

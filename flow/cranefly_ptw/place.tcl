@@ -15,7 +15,8 @@ puts [format "place: utilization %.1f%% at the start of global placement" [core_
 
 # Every flop that drives a partition pin or captures one from it is held to
 # the band of the spine that borders its partition, over that partition's
-# height.
+# height. The request lane is left out: its crossbar registers stand at the
+# port end, and cycle 2 of the hit path is the wire up the spine.
 set block  [ord::get_db_block]
 set facing {}
 foreach slice [macros_of_master $partition_master] {
@@ -28,6 +29,9 @@ foreach slice [macros_of_master $partition_master] {
   foreach iterm [$slice getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[string match in_* [[$iterm getMTerm] getName]]} {
       continue
     }
     foreach other [$net getITerms] {
