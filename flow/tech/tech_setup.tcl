@@ -118,9 +118,12 @@ set cells [lsort -unique $cells]
 
 # The kit's list, then the project's additions. Flops without a scan twin of
 # their output polarity are barred, because scan insertion swaps every flop
-# for an SDFH cell. The multi-bit flops have no layout.
+# for an SDFH cell. The multi-bit flops have no layout. The full adder is
+# barred too: its sum is the slowest XOR of the library (170 ps at the slow
+# corner), and the slice hash on the request inputs met its budget only on
+# XOR2 cells.
 set dont_use [kit_value DONT_USE_CELLS]
-lappend dont_use DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFHQNV2X* DFFHQNH2V2X* DFFHQNV4X*
+lappend dont_use DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFHQNV2X* DFFHQNH2V2X* DFFHQNV4X* FAx1_ASAP7_75t_*
 
 proc barred {cell} {
   foreach pattern $::dont_use {
