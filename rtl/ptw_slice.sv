@@ -113,6 +113,9 @@ module ptw_slice
   logic [WALKERS*64-1:0]      walker_pte;
   logic [WALKERS*2-1:0]       walker_status;
   logic [WALKERS-1:0]         drop;
+  logic [WALKERS-1:0]         fill_hold;
+  logic [7:0]                 fill_set;
+  logic                       fill_set_pending;
   logic [WALKERS-1:0]         fill_written;
 
   logic                       sd_active;
@@ -220,6 +223,9 @@ module ptw_slice
     .inv_read_set     (inv_read_set),
     .inv_read_match   (inv_read_match),
     .walker_fill_need (walker_fill_need),
+    .fill_hold        (fill_hold),
+    .fill_set         (fill_set),
+    .fill_set_pending (fill_set_pending),
     .walker_ctx       (walker_ctx),
     .walker_vpn       (walker_vpn),
     .walker_pte       (walker_pte),
@@ -274,34 +280,37 @@ module ptw_slice
   ptw_slice_sd #(
     .WALKERS (WALKERS)
   ) u_sd (
-    .clk            (core_clk),
-    .reset          (reset),
-    .scan_en        (scan_en),
-    .slice_id       (slice),
-    .sd_valid       (sd_valid),
-    .sd_data        (sd_data),
-    .sd_applied     (sd_applied),
-    .sd_drained     (sd_drained),
-    .sd_active      (sd_active),
-    .sd_scope       (sd_scope),
-    .sd_ctx         (sd_ctx),
-    .sd_vpn         (sd_vpn),
-    .sd_page_here   (sd_page_here),
-    .walker_busy    (walker_busy),
-    .walker_done    (walker_done),
-    .walker_dropped (walker_dropped),
-    .walker_waiters (walker_waiters),
-    .walker_ctx     (walker_ctx),
-    .walker_vpn     (walker_vpn),
-    .drop           (drop),
-    .inv_want       (inv_want),
-    .inv_write      (inv_write),
-    .inv_set        (inv_set),
-    .inv_ways       (inv_ways),
-    .inv_take       (inv_take),
-    .inv_read_done  (inv_read_done),
-    .inv_read_set   (inv_read_set),
-    .inv_read_match (inv_read_match)
+    .clk              (core_clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .slice_id         (slice),
+    .sd_valid         (sd_valid),
+    .sd_data          (sd_data),
+    .sd_applied       (sd_applied),
+    .sd_drained       (sd_drained),
+    .sd_active        (sd_active),
+    .sd_scope         (sd_scope),
+    .sd_ctx           (sd_ctx),
+    .sd_vpn           (sd_vpn),
+    .sd_page_here     (sd_page_here),
+    .walker_busy      (walker_busy),
+    .walker_done      (walker_done),
+    .walker_dropped   (walker_dropped),
+    .walker_waiters   (walker_waiters),
+    .walker_ctx       (walker_ctx),
+    .walker_vpn       (walker_vpn),
+    .drop             (drop),
+    .fill_hold        (fill_hold),
+    .fill_set         (fill_set),
+    .fill_set_pending (fill_set_pending),
+    .inv_want         (inv_want),
+    .inv_write        (inv_write),
+    .inv_set          (inv_set),
+    .inv_ways         (inv_ways),
+    .inv_take         (inv_take),
+    .inv_read_done    (inv_read_done),
+    .inv_read_set     (inv_read_set),
+    .inv_read_match   (inv_read_match)
   );
 
   // --------------------------------------------------------------------------

@@ -36,6 +36,11 @@ module ptw_slice_sd
   input  logic [WALKERS*34-1:0]    walker_vpn,
   output logic [WALKERS-1:0]       drop,
 
+  // fills held back
+  output logic [WALKERS-1:0]       fill_hold,
+  input  logic [7:0]               fill_set,
+  output logic                     fill_set_pending,
+
   // invalidation operations
   output logic                     inv_want,
   output logic                     inv_write,
@@ -95,7 +100,8 @@ module ptw_slice_sd
     end
   end
 
-  assign drop = {WALKERS{arrive}} & covered;
+  assign drop      = {WALKERS{arrive}} & covered;
+  assign fill_hold = {WALKERS{sd_active}} & covered;
 
   // --------------------------------------------------------------------------
   // Invalidation pass
@@ -130,6 +136,11 @@ module ptw_slice_sd
 
   assign pop  = inv_take && write_pending;
   assign push = inv_read_done && |inv_read_match;
+
+  // Reads stop while a write is queued, so every set below next_set - 4 is done.
+  assign fill_set_pending = sd_active && !pass_done
+                         && (sd_scope == SCOPE_PAGE ? sd_page_here && fill_set == sd_vpn[7:0]
+                                                    : {1'b0, fill_set} + 9'd4 >= next_set);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -125,8 +125,12 @@ module ptw_walker
           end
         end
 
+        // A dropped walk with no waiter left ends rather than restarting, so
+        // it never fills again a page that no request is waiting for.
         DONE: begin
-          if (drop) begin
+          if (drop && !waiters) begin
+            state   <= IDLE;
+          end else if (drop) begin
             state   <= ISSUE;
             at_root <= 1'b1;
             filled  <= 1'b0;

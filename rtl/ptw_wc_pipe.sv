@@ -57,6 +57,9 @@ module ptw_wc_pipe
 
   // fills
   input  logic [WALKERS-1:0]       walker_fill_need,
+  input  logic [WALKERS-1:0]       fill_hold,
+  output logic [7:0]               fill_set,
+  input  logic                     fill_set_pending,
   input  logic [WALKERS*CTX_W-1:0] walker_ctx,
   input  logic [WALKERS*34-1:0]    walker_vpn,
   input  logic [WALKERS*64-1:0]    walker_pte,
@@ -102,6 +105,11 @@ module ptw_wc_pipe
   logic                   fill_take;
   logic                   fill_abort;
   logic                   fill_need;
+  logic                   fill_held;
+  logic                   fill_stop;
+  logic                   fill_clear;
+  logic                   fill_ready;
+  logic                   fill_turn;
   logic [CTX_W-1:0]       fill_ctx;
   logic [33:0]            fill_vpn;
   logic [63:0]            fill_pte;
@@ -116,20 +124,22 @@ module ptw_wc_pipe
   ) u_fill_arbiter (
     .clk     (clk),
     .reset   (reset),
-    .request (walker_fill_need),
-    .advance (fill_state == FILL_IDLE && !sd_active),
+    .request (walker_fill_need & ~fill_hold),
+    .advance (fill_state == FILL_IDLE),
     .any     (fill_pick_any),
     .index   (fill_pick)
   );
 
   always_comb begin
     fill_need = 1'b0;
+    fill_held = 1'b0;
     fill_ctx  = '0;
     fill_vpn  = '0;
     fill_pte  = '0;
     for (int w = 0; w < WALKERS; w++) begin
       if (fill_walker == WALKER_IX_W'(w)) begin
         fill_need = walker_fill_need[w];
+        fill_held = fill_hold[w];
         fill_ctx  = walker_ctx[w*CTX_W +: CTX_W];
         fill_vpn  = walker_vpn[w*34 +: 34];
         fill_pte  = walker_pte[w*64 +: 64];
@@ -139,7 +149,21 @@ module ptw_wc_pipe
 
   assign fill_word  = {28'd0, fill_pte, fill_vpn[33:8], fill_ctx, 1'b1};
   assign fill_want  = fill_state == FILL_READ || fill_state == FILL_WRITE;
-  assign fill_abort = sd_active || !fill_need;
+  assign fill_set   = fill_vpn[7:0];
+  assign fill_stop  = fill_held || fill_set_pending;
+  assign fill_abort = !fill_need || fill_stop;
+  assign fill_ready = fill_want && fill_clear;
+
+  // A shootdown holds back a fill whose page it covers and a fill to a set that
+  // its pass has not finished. The check is registered away from the SRAM
+  // inputs, so a fill takes the SRAM only from its second cycle in FILL_READ.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_clear <= 1'b0;
+    end else begin
+      fill_clear <= fill_state != FILL_IDLE && !fill_stop;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -150,7 +174,7 @@ module ptw_wc_pipe
     end else begin
       case (fill_state)
         FILL_IDLE: begin
-          if (fill_pick_any && !sd_active) begin
+          if (fill_pick_any) begin
             fill_state  <= FILL_READ;
             fill_walker <= fill_pick;
           end
@@ -212,10 +236,22 @@ module ptw_wc_pipe
   logic [127:0]        ram_read_data [WAYS];
 
   assign lookup    = !sweeping && (lane_fresh || lane_relook);
-  assign inv_go    = !sweeping && lane_sram_free && inv_want;
-  assign fill_go   = !sweeping && lane_sram_free && !inv_want && fill_want && !fill_abort;
+  assign inv_go    = !sweeping && lane_sram_free && inv_want && !(fill_ready && fill_turn);
+  assign fill_go   = !sweeping && lane_sram_free && fill_ready && fill_need && (!inv_want || fill_turn);
   assign inv_take  = inv_go;
   assign fill_take = fill_go;
+
+  // Fills and an invalidation pass take turns at the free slots, so that a
+  // context pass of 256 sets does not keep finished walkers from retiring.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_turn <= 1'b0;
+    end else if (fill_go) begin
+      fill_turn <= 1'b0;
+    end else if (inv_go && fill_ready) begin
+      fill_turn <= 1'b1;
+    end
+  end
 
   assign generic_want = inv_want || fill_want;
 
