@@ -978,8 +978,10 @@ accept every order.
    * - A shootdown and a walk for a page it covers
      - A walk that began before the shootdown is dropped. It never fills and
        restarts once its outstanding read has returned, and its requester and
-       waiters are answered from the new walk. A walk that completed before
-       the shootdown and has not yet responded is redone.
+       waiters are answered from the new walk. A dropped walk that has
+       already answered every request and has no waiter ends without a new
+       walk. A walk that completed before the shootdown and has not yet
+       responded is redone.
    * - A shootdown and a walk for a page it does not cover
      - The walk goes on and responds. If it began before the shootdown, the
        shootdown completes only after the walk has retired.

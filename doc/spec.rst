@@ -431,8 +431,9 @@ A shootdown is handled in five steps.
    and marks the matching walks that began before it as dropped. A dropped
    walk never fills and never responds with its current result. It restarts
    once its outstanding fetch has returned, and its waiters keep waiting. A
-   walk that completed before the shootdown and matches it is redone instead
-   of answered.
+   dropped walk that has already answered every request and has no waiter
+   left ends instead. A walk that completed before the shootdown and matches
+   it is redone instead of answered.
 3. Once every slice has applied it, and every response written into a
    response buffer before the last slice applied it has been handed over at
    its pin, the tracker puts it on inv_valid and inv_data for one cycle.
@@ -485,8 +486,10 @@ rule, when removed, gives the counterexample named after it in that record,
 Section 5.
 
 - A fill whose page a shootdown being applied covers waits until that
-  shootdown is applied. The slice holds back every fill while any shootdown is
-  being applied, which covers this case. Otherwise a line filled during the
+  shootdown is applied, and so does a fill to a set that the invalidation
+  pass has not yet finished. Other fills take turns with the pass at the free
+  slots, so finished walkers retire and waiting misses get a walker during a
+  long context pass. Otherwise a line filled during the
   apply is missed by a later lookup of the page, which is treated as a miss,
   and its walk fills the page a second time (no_apply_fill_wait and
   no_pipe_fill_wait).
