@@ -1,5 +1,5 @@
 # ============================================================================
-# layout.mk : floorplan, power grid, scan and placement of both levels
+# layout.mk : layout stages and views of both levels
 # ============================================================================
 
 -include tools/layout.mk
@@ -129,3 +129,75 @@ gate-bad:
 	$(SLICE_ENV) EXTRA_SDC=tests/cases/unmatched.sdc $(PNR) flow/common/gate.tcl > $(LAYOUT_DIR)/gate_bad.log 2>&1 || true
 	grep "^FAIL\|^gate" $(LAYOUT_DIR)/gate_bad.log
 	grep -q "^gate ptw_slice 3_place: [0-9]* macros, [1-9][0-9]* failures" $(LAYOUT_DIR)/gate_bad.log
+
+# ----------------------------------------------------------------------------
+# Partition: clock tree and routing
+# ----------------------------------------------------------------------------
+.PHONY: cts-slice global-route-slice route-slice finish-slice gds-slice views-slice picture-slice
+
+SLICE_DIR   := $(LAYOUT_DIR)/ptw_slice
+SLICE_SETUP := flow/ptw_slice/settings.tcl flow/common/setup.tcl flow/common/procs.tcl
+
+# Stages after placement time setup at the slow corner and hold at both.
+SLICE_LATE_ENV = $(SLICE_ENV) FAST_LIB_FILES="$(TECH_FAST_LIBS) $(TECH_MACRO_LIBS)" \
+  CLOCK_ROOT_CELL=$(TECH_CLOCK_ROOT_CELL) CLOCK_CELLS="$(TECH_CLOCK_CELLS)" \
+  RCX_RULES=$(KIT_DIR)/rcx_patterns.rules
+
+slice_stage = @echo "ptw_slice $(1): log in $(SLICE_DIR)/$(1).log"; \
+  $(SLICE_LATE_ENV) $(PNR) flow/ptw_slice/$(1).tcl > $(SLICE_DIR)/$(1).log 2>&1 \
+  || { tail -40 $(SLICE_DIR)/$(1).log; exit 1; }; grep "^slack \|^$(1):" $(SLICE_DIR)/$(1).log || true
+
+$(SLICE_DIR)/3_place.odb:
+	$(MAKE) place-slice
+
+$(SLICE_DIR)/4_cts.odb: $(SLICE_DIR)/3_place.odb flow/ptw_slice/cts.tcl $(SLICE_SETUP) $(TECH_DIR)/tech.mk
+	$(call slice_stage,cts)
+
+$(SLICE_DIR)/5_1_global_route.odb: $(SLICE_DIR)/4_cts.odb flow/ptw_slice/global_route.tcl $(SLICE_SETUP)
+	$(call slice_stage,global_route)
+
+$(SLICE_DIR)/5_2_route.odb: $(SLICE_DIR)/5_1_global_route.odb flow/ptw_slice/route.tcl $(SLICE_SETUP)
+	$(call slice_stage,route)
+
+$(SLICE_DIR)/6_final.def: $(SLICE_DIR)/5_2_route.odb flow/ptw_slice/finish.tcl $(SLICE_SETUP)
+	$(call slice_stage,finish)
+
+cts-slice: $(SLICE_DIR)/4_cts.odb
+global-route-slice: $(SLICE_DIR)/5_1_global_route.odb
+route-slice: $(SLICE_DIR)/5_2_route.odb
+finish-slice: $(SLICE_DIR)/6_final.def
+
+# ----------------------------------------------------------------------------
+# Partition: GDS, picture and views for the top
+# ----------------------------------------------------------------------------
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_CELL_GDS   ?= $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The SRAM views ship no layout, so the SRAMs stay empty cells in the GDS.
+$(SLICE_DIR)/6_final.gds: $(SLICE_DIR)/6_final.def flow/common/gds.py
+	$(KLAYOUT_PYTHON) flow/common/gds.py --def $< --layer-map $(KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) --cell-gds $(KIT_CELL_GDS) \
+	  --allow-empty 'fakeram.*' --out $@
+
+gds-slice: $(SLICE_DIR)/6_final.gds
+
+picture-slice: $(SLICE_DIR)/6_final.def
+	$(SLICE_ENV) PICTURE_STAGE=6_final PICTURE_NAME=ptw_slice_final QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/common/picture.tcl > $(SLICE_DIR)/picture.log 2>&1
+
+# Each corner's view is written in a session that has that corner alone, from
+# constraints without the driving cell, which the view would otherwise count
+# into every arc.
+SLICE_VIEW_SDC   = $(SLICE_DIR)/ptw_slice_views.sdc
+SLICE_VIEW_LIBS  = $(foreach corner,slow typical fast,$(SLICE_DIR)/ptw_slice_$(corner).lib)
+
+$(SLICE_VIEW_SDC): $(SLICE_SDC)
+	grep -v "^ *set_driving_cell" $< > $@
+
+$(SLICE_VIEW_LIBS) &: $(SLICE_DIR)/6_final.def $(SLICE_VIEW_SDC) flow/ptw_slice/views.tcl
+	$(foreach corner,slow typical fast,$(SLICE_ENV) SDC=$(SLICE_VIEW_SDC) \
+	  LIB_FILES="$(TECH_$(call upper,$(corner))_LIBS) $(TECH_MACRO_LIBS)" VIEW_CORNER=$(corner) \
+	  $(PNR) flow/ptw_slice/views.tcl > $(SLICE_DIR)/views_$(corner).log 2>&1 \
+	  || { tail -20 $(SLICE_DIR)/views_$(corner).log; exit 1; };)
+
+views-slice: $(SLICE_VIEW_LIBS)

@@ -1,16 +1,18 @@
 # ============================================================================
-# picture.tcl : layout picture of a placed level
+# picture.tcl : layout picture of a level at one stage
 # ============================================================================
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-read_def [file join $::env(RESULTS_DIR) 3_place.def]
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_place"}]
+set name  [expr {[info exists ::env(PICTURE_NAME)] ? $::env(PICTURE_NAME) : $::env(DESIGN)}]
+read_def [file join $::env(RESULTS_DIR) $stage.def]
 
 # Supply wires hide the cells at this scale
 save_image \
   -resolution     0.1 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  [file join $::env(RESULTS_DIR) $::env(DESIGN).png]
+  [file join $::env(RESULTS_DIR) $name.png]

@@ -235,3 +235,73 @@ proc output_iterm {inst} {
   }
   return "NULL"
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing
+# ----------------------------------------------------------------------------
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A clock net that a port reaches through buffers alone, with no gate
+proc is_ungated_clock {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Buffer of the built tree nearest to a point, among those that drive
+# register clock pins directly from an ungated branch
+proc nearest_leaf_buffer {x y} {
+  set best     "NULL"
+  set distance inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_flop $inst]} {
+      continue
+    }
+    set net    [[$inst findITerm CLK] getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_ungated_clock $net]} {
+      continue
+    }
+    set leaf [$driver getInst]
+    lassign [pin_center $driver] leaf_x leaf_y
+    set gap [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$gap < $distance} {
+      set best     $leaf
+      set distance $gap
+    }
+  }
+  return $best
+}
+
+# Gcell edges over capacity in a congestion report of the global router
+proc overflow_edges {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all {violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Worst setup and hold slack of each corner of the session
+proc report_corner_slacks {stage} {
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    puts [format "slack %s %s: setup %.1f ps, hold %.1f ps" $stage $corner \
+      [sta::worst_slack -max -scene $corner] [sta::worst_slack -min -scene $corner]]
+  }
+  report_tns
+  report_tns -min
+}

@@ -23,10 +23,20 @@ foreach lef $::env(MACRO_LEFS) {
 }
 
 # ----------------------------------------------------------------------------
-# Timing views, slow corner
+# Timing views, slow corner, and the fast one where a stage repairs hold
 # ----------------------------------------------------------------------------
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # ----------------------------------------------------------------------------
