@@ -821,7 +821,7 @@ which the slice samples in_valid or in_slot in its input register.
        once for each request that leaves its pipeline or its queue for good,
        answered or dropped.
    * - Fetch
-     - The slice holds four fetch credits after reset and raises fetch_valid
+     - The slice holds two fetch credits after reset and raises fetch_valid
        only with one. fetch_credit returns one.
    * - Fill
      - Every fetch gets exactly one fill, in any order among the walkers, at

@@ -174,7 +174,7 @@ The top holds the units in the following table, each in a file of its own.
        bypass
    * - ptw_fetch_arb
      - core
-     - A four-entry fetch queue for each slice, context reads, table fetches
+     - A two-entry fetch queue for each slice, context reads, table fetches
        in round robin, return of data by slice and walker, record of the AXI4
        IDs outstanding
    * - ptw_axi_rd
@@ -844,8 +844,11 @@ The remaining sizes and margins are given in the following table.
      - One for each entry of the slice's request queue, well above the loop
        from grant to credit return of a hit
    * - Fetch queue
-     - 4 a slice
-     - Fetch credits, one a queue entry
+     - 2 a slice
+     - Fetch credits, one a queue entry. The AR channel takes one fetch a
+       fabric cycle for all four slices, so each slice's share is about one
+       fetch in five core cycles, and two entries cover the credit loop at
+       that rate
    * - Walkers
      - WALKERS = 12
      - Set after trial synthesis at about 635 cells a walker, the most that

@@ -669,6 +669,7 @@ module cranefly_ptw
   ptw_ctx_table u_ctx_table (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .sweep_done   (ctx_sweep_done),
     .read_valid   (ctx_read_valid),
     .read_ctx     (ctx_read_ctx),
@@ -715,6 +716,7 @@ module cranefly_ptw
     .clk               (core_clk),
     .rst_n             (core_reset_n),
     .ready_rst_n       (core_ready_reset_n),
+    .scan_en           (scan_en),
     .cfg_in_valid      (cfg_in_valid),
     .cfg_in_last       (cfg_in_last),
     .cfg_in_data       (cfg_in_data),

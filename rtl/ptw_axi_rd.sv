@@ -125,11 +125,18 @@ module ptw_axi_rd
     end
   end
 
-  always_ff @(posedge fabric_clk) begin
-    if (ar_pop) begin
-      axi_arid   <= head_id;
-      axi_araddr <= {head_addr[44:2], 5'b0};
-    end
+  logic address_clk;
+
+  ptw_clock_gate u_address_gate (
+    .clk         (fabric_clk),
+    .enable      (ar_pop),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    axi_arid   <= head_id;
+    axi_araddr <= {head_addr[44:2], 5'b0};
   end
 
   assign axi_arvalid = arvalid_q & fabric_rst_n;

@@ -8,6 +8,7 @@ module ptw_cfg
   input  logic                                  clk,
   input  logic                                  rst_n,
   input  logic                                  ready_rst_n,
+  input  logic                                  scan_en,
 
   // Packet interface
   input  logic                                  cfg_in_valid,
@@ -114,11 +115,18 @@ module ptw_cfg
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      in_last_q <= cfg_in_last;
-      in_data_q <= cfg_in_data;
-    end
+  logic in_clk;
+
+  ptw_clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_last_q <= cfg_in_last;
+    in_data_q <= cfg_in_data;
   end
 
   // --------------------------------------------------------------------------
@@ -148,10 +156,17 @@ module ptw_cfg
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid_q & (beat_q == 2'd0)) begin
-      header_q <= in_data_q[27:0];
-    end
+  logic header_clk;
+
+  ptw_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (in_valid_q & (beat_q == 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_q <= in_data_q[27:0];
   end
 
   // --------------------------------------------------------------------------
@@ -348,12 +363,19 @@ module ptw_cfg
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reply_load) begin
-      reply_two_q    <= reply_two;
-      reply_header_q <= reply_header;
-      reply_data_q   <= reply_data;
-    end
+  logic reply_clk;
+
+  ptw_clock_gate u_reply_gate (
+    .clk         (clk),
+    .enable      (reply_load),
+    .test_enable (scan_en),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    reply_two_q    <= reply_two;
+    reply_header_q <= reply_header;
+    reply_data_q   <= reply_data;
   end
 
   // --------------------------------------------------------------------------
@@ -386,18 +408,27 @@ module ptw_cfg
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      if (second_q) begin
-        cfg_out_last <= 1'b1;
-        cfg_out_data <= reply_data_q;
-      end else if (done_valid) begin
-        cfg_out_last <= 1'b1;
-        cfg_out_data <= {32'd0, done_seq, done_id, OP_SD_DONE};
-      end else if (reply_valid_q) begin
-        cfg_out_last <= ~reply_two_q;
-        cfg_out_data <= 64'(reply_header_q);
-      end
+  // The beat is loaded whenever the register is free, since its data only
+  // counts while cfg_out_valid is high.
+  logic out_clk;
+
+  ptw_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_free),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (second_q) begin
+      cfg_out_last <= 1'b1;
+      cfg_out_data <= reply_data_q;
+    end else if (done_valid) begin
+      cfg_out_last <= 1'b1;
+      cfg_out_data <= {32'd0, done_seq, done_id, OP_SD_DONE};
+    end else begin
+      cfg_out_last <= ~reply_two_q;
+      cfg_out_data <= 64'(reply_header_q);
     end
   end
 

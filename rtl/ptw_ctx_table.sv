@@ -7,6 +7,7 @@ module ptw_ctx_table
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   output logic                sweep_done,
 
   // Walk reads from the fetch arbiter
@@ -95,13 +96,24 @@ module ptw_ctx_table
     end
   end
 
+  logic write_data_clk;
+
+  ptw_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (sweeping_q | write_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data_q <= write_data & {64{~sweeping_q}};
+  end
+
   always_ff @(posedge clk) begin
     if (sweeping_q) begin
       address_q    <= sweep_index_q;
-      write_data_q <= '0;
     end else if (write_valid) begin
       address_q    <= write_ctx[CTX_W-1:1];
-      write_data_q <= write_data;
     end else if (lookup_valid) begin
       address_q    <= lookup_ctx[CTX_W-1:1];
     end else if (walk_read) begin
@@ -165,10 +177,20 @@ module ptw_ctx_table
   always_ff @(posedge clk) begin
     bank_b_q <= bank_a_q;
     tag_b_q  <= tag_a_q;
-    if (walk_read_b_q | lookup_b_q) begin
-      result_tag <= tag_b_q;
-      data_c_q   <= read_word[bank_b_q];
-    end
+  end
+
+  logic result_clk;
+
+  ptw_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (walk_read_b_q | lookup_b_q),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_tag <= tag_b_q;
+    data_c_q   <= read_word[bank_b_q];
   end
 
   assign result_valid = walk_read_c_q;

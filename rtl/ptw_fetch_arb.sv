@@ -56,7 +56,7 @@ module ptw_fetch_arb
   for (genvar s = 0; s < SLICES; s++) begin : gen_queue
     ptw_top_fifo #(
       .WIDTH (50),
-      .DEPTH (4)
+      .DEPTH (2)
     ) u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -162,7 +162,8 @@ module ptw_fetch_arb
   // Fill lanes
   // --------------------------------------------------------------------------
   // Context results come at a fixed time and take their lane first. Read data
-  // waits while its lane is taken, and error answers take what is left.
+  // waits while its lane is taken, and error answers take what is left. The
+  // data of an error answer is not read by the walker, so it is not cleared.
   logic [1:0]        ctx_slice;
   logic [SLICES-1:0] ctx_lane;
   logic [SLICES-1:0] r_lane;
@@ -176,8 +177,15 @@ module ptw_fetch_arb
     end
   end
 
-  assign r_pop  = r_valid & (~r_known | ~ctx_lane[r_slice]);
-  assign r_done = (r_pop & r_known) ? (IDS'(1) << r_id) : '0;
+  // The done mask takes the outstanding bit of each ID directly rather than
+  // through r_known, which keeps the ID select off its path.
+  logic           r_lane_free;
+  logic [IDS-1:0] r_match;
+
+  assign r_lane_free = ~ctx_lane[r_slice];
+  assign r_pop       = r_valid & (~r_known | r_lane_free);
+  assign r_match     = IDS'(1) << r_id;
+  assign r_done      = (r_valid & r_lane_free) ? (r_match & outstanding_q) : '0;
 
   always_comb begin
     error_done = '0;
@@ -189,16 +197,14 @@ module ptw_fetch_arb
       fill_valid[s]  = 1'b0;
       fill_walker[s] = '0;
       fill_error[s]  = 1'b0;
-      fill_data[s]   = '0;
+      fill_data[s]   = ctx_lane[s] ? ctx_result_data : r_word;
       if (ctx_lane[s]) begin
         fill_valid[s]  = 1'b1;
         fill_walker[s] = ctx_result_tag[3:0];
-        fill_data[s]   = ctx_result_data;
       end else if (r_lane[s]) begin
         fill_valid[s]  = 1'b1;
         fill_walker[s] = r_id[3:0];
         fill_error[s]  = r_error;
-        fill_data[s]   = r_word;
       end else if (|due) begin
         fill_valid[s]  = 1'b1;
         fill_error[s]  = 1'b1;
@@ -210,7 +216,31 @@ module ptw_fetch_arb
     end
   end
 
-  assign error_new = ((|take_fetch) & fabric_down) ? (IDS'(1) << fetch_id) : '0;
+  // A taken fetch is entered in the record one cycle later, from a register,
+  // which keeps the pick and the ID decode off the record's inputs. Its read
+  // cannot return that soon, and a fabric reset in that cycle still finds it.
+  logic                taken_q;
+  logic                taken_error_q;
+  logic [AXI_ID_W-1:0] taken_id_q;
+  logic [IDS-1:0]      taken_mask;
+  logic [IDS-1:0]      issued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_q <= 1'b0;
+    end else begin
+      taken_q <= |take_fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_error_q <= fabric_down;
+    taken_id_q    <= fetch_id;
+  end
+
+  assign taken_mask = taken_q ? (IDS'(1) << taken_id_q) : '0;
+  assign issued     = taken_error_q ? '0 : taken_mask;
+  assign error_new  = taken_error_q ? taken_mask : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,10 +248,10 @@ module ptw_fetch_arb
       error_due_q   <= '0;
     end else if (fabric_down) begin
       outstanding_q <= '0;
-      error_due_q   <= (error_due_q & ~error_done) | (outstanding_q & ~r_done) | error_new;
+      error_due_q   <= (error_due_q & ~error_done) | ((outstanding_q | issued) & ~r_done) | error_new;
     end else begin
-      outstanding_q <= (outstanding_q & ~r_done) | (ar_push ? (IDS'(1) << fetch_id) : '0);
-      error_due_q   <= error_due_q & ~error_done;
+      outstanding_q <= (outstanding_q & ~r_done) | issued;
+      error_due_q   <= (error_due_q & ~error_done) | error_new;
     end
   end
 

@@ -40,29 +40,56 @@ module ptw_req_xbar
   // --------------------------------------------------------------------------
   // Slot request queues
   // --------------------------------------------------------------------------
-  logic [SLICES-1:0]      slot_head_valid;
-  logic [SLICES-1:0][1:0] slot_head_port;
-  logic [SLICES-1:0]      slot_head_rsp;
-  logic [SLICES-1:0]      slot_grant;
+  // Each queue shifts toward entry 0, so its head and valid bit come straight
+  // from flops into the slot grants and the matching. A slice has at most
+  // four slot requests outstanding, so a queue never overflows. slot_claim_q
+  // repeats the port of a head that carries a response, decoded, because it
+  // starts the longest path of the matching.
+  localparam int SLOT_DEPTH = 4;
 
-  for (genvar s = 0; s < SLICES; s++) begin : gen_slot_queue
-    ptw_top_fifo #(
-      .WIDTH (3),
-      .DEPTH (4),
-      .GATED (1'b0)
-    ) u_queue (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (1'b0),
-      .push       (slot_req[s]),
-      .push_data  ({slot_rsp[s], slot_port[s]}),
-      .pop        (slot_grant[s]),
-      .head_valid (slot_head_valid[s]),
-      .head_data  ({slot_head_rsp[s], slot_head_port[s]}),
-      // verilator lint_off PINCONNECTEMPTY
-      .count      ()
-      // verilator lint_on PINCONNECTEMPTY
-    );
+  logic [SLICES-1:0]                      slot_head_valid;
+  logic [SLICES-1:0][1:0]                 slot_head_port;
+  logic [SLICES-1:0]                      slot_head_rsp;
+  logic [SLICES-1:0]                      slot_grant;
+  logic [SLICES-1:0][SLOT_DEPTH-1:0]      slot_valid_q;
+  logic [SLICES-1:0][SLOT_DEPTH-1:0][2:0] slot_entry_q;
+  logic [SLICES-1:0][PORTS-1:0]           slot_claim_q;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      logic [SLOT_DEPTH-1:0]      valid;
+      logic [SLOT_DEPTH-1:0][2:0] word;
+      valid = slot_valid_q[s];
+      word  = slot_entry_q[s];
+      if (slot_grant[s]) begin
+        valid = valid >> 1;
+        word  = word >> 3;
+      end
+      for (int i = 0; i < SLOT_DEPTH; i++) begin
+        if (slot_req[s] & ~valid[i] & ((i == 0) | valid[(i + SLOT_DEPTH - 1) % SLOT_DEPTH])) begin
+          word[i] = {slot_rsp[s], slot_port[s]};
+        end
+      end
+      if (slot_req[s]) begin
+        valid = {valid[SLOT_DEPTH-2:0], 1'b1};
+      end
+      if (!rst_n) begin
+        slot_valid_q[s] <= '0;
+        slot_claim_q[s] <= '0;
+      end else begin
+        slot_valid_q[s] <= valid;
+        slot_claim_q[s] <= (valid[0] & word[0][2]) ? (PORTS'(1) << word[0][1:0]) : '0;
+      end
+      slot_entry_q[s] <= word;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      slot_head_valid[s] = slot_valid_q[s][0];
+      slot_head_rsp[s]   = slot_entry_q[s][0][2];
+      slot_head_port[s]  = slot_entry_q[s][0][1:0];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -70,37 +97,40 @@ module ptw_req_xbar
   // --------------------------------------------------------------------------
   // Slots that carry a response compete for their port, one a port a cycle,
   // from a rotating first slice.
-  logic [1:0]                   slot_turn_q;
+  logic [SLICES-1:0]            slot_first_q;
   logic [PORTS-1:0][SLICES-1:0] slot_winner;
   logic [PORTS-1:0]             slot_takes_port;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_turn_q <= '0;
+      slot_first_q <= SLICES'(1);
     end else begin
-      slot_turn_q <= slot_turn_q + 2'd1;
+      slot_first_q <= {slot_first_q[SLICES-2:0], slot_first_q[SLICES-1]};
     end
   end
 
+  // Slice s loses to a contender i places before it unless the rotation
+  // starts between the two.
   always_comb begin
     for (int q = 0; q < PORTS; q++) begin
       logic [SLICES-1:0] contender;
-      logic              taken;
       for (int s = 0; s < SLICES; s++) begin
-        contender[s] = slot_head_valid[s] & slot_head_rsp[s]
-                     & (slot_head_port[s] == 2'(q)) & port_room[q];
+        contender[s] = slot_claim_q[s][q] & port_room[q];
       end
-      slot_winner[q] = '0;
-      taken          = 1'b0;
-      for (int i = 0; i < SLICES; i++) begin
-        logic [1:0] s;
-        s = slot_turn_q + 2'(i);
-        if (contender[s] & ~taken) begin
-          slot_winner[q][s] = 1'b1;
-          taken             = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        logic blocked;
+        blocked = 1'b0;
+        for (int i = 1; i < SLICES; i++) begin
+          logic start_between;
+          start_between = 1'b0;
+          for (int j = 0; j < i; j++) begin
+            start_between = start_between | slot_first_q[(s - j + SLICES) % SLICES];
+          end
+          blocked = blocked | (contender[(s - i + SLICES) % SLICES] & ~start_between);
         end
+        slot_winner[q][s] = contender[s] & ~blocked;
       end
-      slot_takes_port[q] = taken;
+      slot_takes_port[q] = |contender;
     end
   end
 

@@ -44,16 +44,20 @@ module ptw_sd_tracker
   input  logic                             done_taken
 );
 
-  localparam int ENTRY_W = 8 + SD_W;
+  localparam int SCOPE_W = 2 + CTX_W + VPN_W;
+  localparam int ENTRY_W = 8 + SCOPE_W;
 
   // --------------------------------------------------------------------------
   // Entries
   // --------------------------------------------------------------------------
-  // An entry holds the packet id above the slice copy of the invalidation.
+  // An entry holds the packet id above the scope, context and page. Sequence
+  // numbers follow the entry order, so they are counted at the oldest entry
+  // and at the one being sent rather than stored.
   logic [3:0]                           head_q;
   logic [3:0]                           tail_q;
   logic [3:0]                           sent_q;
-  logic [SEQ_W-1:0]                     next_seq_q;
+  logic [SEQ_W-1:0]                     head_seq_q;
+  logic [SEQ_W-1:0]                     sent_seq_q;
   logic [SD_SLOTS-1:0][ENTRY_W-1:0]     entry;
   logic [3:0]                           count;
   logic                                 take;
@@ -77,17 +81,15 @@ module ptw_sd_tracker
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= {push_id, next_seq_q, push_scope, push_ctx, push_vpn};
+      word <= {push_id, push_scope, push_ctx, push_vpn};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tail_q     <= '0;
-      next_seq_q <= '0;
+      tail_q <= '0;
     end else if (take) begin
-      tail_q     <= tail_q + 4'd1;
-      next_seq_q <= next_seq_q + SEQ_W'(1);
+      tail_q <= tail_q + 4'd1;
     end
   end
 
@@ -110,7 +112,7 @@ module ptw_sd_tracker
   assign start    = ~busy_q & (sent_q != tail_q);
   assign applied  = applied_q | sd_applied;
   assign sd_valid = start;
-  assign sd_data  = current[SD_W-1:0];
+  assign sd_data  = {sent_seq_q, current[SCOPE_W-1:0]};
 
   always_comb begin
     drained_out = 1'b1;
@@ -127,6 +129,7 @@ module ptw_sd_tracker
       draining_q <= 1'b0;
       applied_q  <= '0;
       sent_q     <= '0;
+      sent_seq_q <= '0;
     end else if (start) begin
       busy_q    <= 1'b1;
       applied_q <= '0;
@@ -134,6 +137,7 @@ module ptw_sd_tracker
       busy_q     <= 1'b0;
       draining_q <= 1'b0;
       sent_q     <= sent_q + 4'd1;
+      sent_seq_q <= sent_seq_q + SEQ_W'(1);
     end else if (busy_q & ~draining_q) begin
       applied_q  <= applied;
       draining_q <= &applied;
@@ -161,8 +165,9 @@ module ptw_sd_tracker
   // --------------------------------------------------------------------------
   // Broadcast
   // --------------------------------------------------------------------------
-  logic                    inv_valid_q;
-  logic [ENTRY_W-1:0]      inv_entry_q;
+  logic                     inv_valid_q;
+  logic                     inv_clk;
+  logic [ENTRY_W+SEQ_W-1:0] inv_entry_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,32 +177,39 @@ module ptw_sd_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      inv_entry_q <= current;
-    end
+  ptw_clock_gate u_inv_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gated_clk   (inv_clk)
+  );
+
+  always_ff @(posedge inv_clk) begin
+    inv_entry_q <= {current[ENTRY_W-1 -: 8], sd_data};
   end
 
   assign inv_valid = inv_valid_q;
-  assign inv_data  = {{(INV_W - ENTRY_W){1'b0}}, inv_entry_q};
+  assign inv_data  = {{(INV_W - ENTRY_W - SEQ_W){1'b0}}, inv_entry_q};
 
   // --------------------------------------------------------------------------
   // Completion
   // --------------------------------------------------------------------------
   // The count of broadcasts awaiting completion moves with the acknowledgment
   // counters, and the acknowledgment check is registered, so completion rests
-  // for one cycle after each completion while that check catches up.
+  // for one cycle after each completion while that check catches up. The
+  // sequence number of the oldest entry moves on in that rest cycle, which
+  // keeps cfg_out_ready off its enable.
   logic [3:0]               awaiting_q;
   logic [SLICES-1:0][3:0]   drained_ptr_q;
   logic                     rest_q;
   logic                     drained_all;
-  logic [SEQ_W+7:0]         oldest;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       awaiting_q    <= '0;
       drained_ptr_q <= '0;
       head_q        <= '0;
+      head_seq_q    <= '0;
       rest_q        <= 1'b0;
     end else begin
       awaiting_q <= awaiting_q + 4'(inv_valid_q) - 4'(done_taken);
@@ -208,6 +220,9 @@ module ptw_sd_tracker
       end
       if (done_taken) begin
         head_q <= head_q + 4'd1;
+      end
+      if (rest_q) begin
+        head_seq_q <= head_seq_q + SEQ_W'(1);
       end
       rest_q <= done_taken;
     end
@@ -220,10 +235,9 @@ module ptw_sd_tracker
     end
   end
 
-  assign oldest     = entry[head_q[2:0]][ENTRY_W-1 -: SEQ_W + 8];
   assign awaiting   = awaiting_q;
   assign done_valid = (awaiting_q != '0) & drained_all & all_acked & ~rest_q;
-  assign done_seq   = oldest[SEQ_W-1:0];
-  assign done_id    = oldest[SEQ_W +: 8];
+  assign done_seq   = head_seq_q;
+  assign done_id    = entry[head_q[2:0]][ENTRY_W-1 -: 8];
 
 endmodule

@@ -24,20 +24,24 @@ module ptw_top_fifo #(
   logic [DEPTH-1:0]            write_ring;
   logic [DEPTH-1:0]            read_ring;
   logic [COUNT_W-1:0]          count_q;
+  logic                        filled_q;
   logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   // --------------------------------------------------------------------------
   // Pointers and count
   // --------------------------------------------------------------------------
+  // The empty flag has a register of its own, so that head_valid comes
+  // straight from a flop into the allocators that read it.
   logic do_pop;
 
-  assign do_pop = pop & head_valid;
+  assign do_pop = pop & filled_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ring <= DEPTH'(1);
       read_ring  <= DEPTH'(1);
       count_q    <= '0;
+      filled_q   <= 1'b0;
     end else begin
       if (push) begin
         write_ring <= {write_ring[DEPTH-2:0], write_ring[DEPTH-1]};
@@ -46,15 +50,17 @@ module ptw_top_fifo #(
         read_ring <= {read_ring[DEPTH-2:0], read_ring[DEPTH-1]};
       end
       if (push & ~do_pop) begin
-        count_q <= count_q + COUNT_W'(1);
+        count_q  <= count_q + COUNT_W'(1);
+        filled_q <= 1'b1;
       end else if (do_pop & ~push) begin
-        count_q <= count_q - COUNT_W'(1);
+        count_q  <= count_q - COUNT_W'(1);
+        filled_q <= (count_q != COUNT_W'(1));
       end
     end
   end
 
   assign count      = count_q;
-  assign head_valid = (count_q != '0);
+  assign head_valid = filled_q;
 
   // --------------------------------------------------------------------------
   // Storage

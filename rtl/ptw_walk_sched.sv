@@ -178,7 +178,7 @@ module ptw_walk_sched
   // --------------------------------------------------------------------------
   // Fetch arbitration and credits
   // --------------------------------------------------------------------------
-  logic [2:0]             credits;
+  logic [1:0]             credits;
   logic                   pick_any;
   logic [WALKER_IX_W-1:0] pick;
   logic                   issue;
@@ -194,7 +194,7 @@ module ptw_walk_sched
     .index   (pick)
   );
 
-  assign issue = pick_any && credits != 3'd0;
+  assign issue = pick_any && credits != 2'd0;
 
   always_comb begin
     for (int w = 0; w < WALKERS; w++) begin
@@ -204,10 +204,10 @@ module ptw_walk_sched
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      credits     <= 3'd4;
+      credits     <= 2'd2;
       fetch_valid <= 1'b0;
     end else begin
-      credits     <= credits - {2'd0, issue} + {2'd0, credit_q};
+      credits     <= credits - {1'b0, issue} + {1'b0, credit_q};
       fetch_valid <= issue;
     end
   end
