@@ -68,7 +68,8 @@
       "+test=backpressure +seed=8",
       "+test=core_reset +seed=9",
       "+test=fabric_reset +seed=10",
-      "+test=core_reset_ar +seed=11"
+      "+test=core_reset_ar +seed=11",
+      "+test=storm +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

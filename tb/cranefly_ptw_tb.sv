@@ -1077,6 +1077,7 @@ module cranefly_ptw_tb;
       "core_reset":    test_core_reset();
       "fabric_reset":  test_fabric_reset();
       "core_reset_ar": test_core_reset_ar();
+      "storm":         test_storm();
       default:         bench_log::fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

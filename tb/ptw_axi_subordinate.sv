@@ -82,6 +82,7 @@ module ptw_axi_subordinate (
     int eligible [$];
     foreach (reads[i]) begin
       if (reads[i].due <= fabric_count
+          && !axi_hold_block.exists(longint'(reads[i].addr) >>> 5)
           && !(axi_hold_before >= 0 && reads[i].taken < axi_hold_before && fabric_count < axi_hold_until)) begin
         eligible.push_back(i);
         if (!axi_reorder) break;
@@ -146,6 +147,7 @@ module ptw_axi_subordinate (
         entry.taken = fabric_count;
         entry.due   = fabric_count + random_source::rand_range(axi_latency_min, axi_latency_max, STREAM_AXI);
         reads.push_back(entry);
+        axi_taken_block[longint'(araddr) >>> 5] = 1'b1;
         id_busy[arid] = 1'b1;
         axi_outstanding = reads.size();
         axi_reads++;

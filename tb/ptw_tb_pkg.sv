@@ -125,6 +125,8 @@ package ptw_tb_pkg;
   bit     axi_r_stall      = 1'b0;  // hold every R beat back
   longint axi_hold_before  = -1;    // reads taken before this fabric cycle wait ...
   longint axi_hold_until   = -1;    // ... until this fabric cycle
+  bit     axi_hold_block [longint]; // 32-byte blocks whose R beats wait
+  bit     axi_taken_block [longint];// blocks read since the test cleared them
   int     axi_outstanding  = 0;     // reads held by the subordinate
   int     axi_reads        = 0;     // AR handshakes since the start
   longint fabric_cycle     = 0;

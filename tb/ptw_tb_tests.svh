@@ -1019,3 +1019,255 @@
     send_all(live);
     wait_idle();
   endtask
+
+  // ==========================================================================
+  // Miss storms, drops at every walk step and drain of older walks
+  // ==========================================================================
+  // Entry address of a level under a given root, without building tables
+  function automatic longint table_address(bit [63:0] root, logic [35:0] vpn, int level);
+    longint    base;
+    bit [63:0] entry;
+    base = longint'(root[47:12]) << 12;
+    for (int l = 0; l < level; l++) begin
+      entry = ref_model::mem_word(base + 8 * ref_model::level_index(vpn, l));
+      base  = longint'(entry[47:12]) << 12;
+    end
+    return base + 8 * ref_model::level_index(vpn, level);
+  endfunction
+
+  function automatic void split_slices(bit [44:0] keys [$], ref bit [44:0] lists [4][$]);
+    for (int s = 0; s < 4; s++) lists[s].delete();
+    foreach (keys[i]) lists[ref_model::slice_of_vpn(keys[i][35:0])].push_back(keys[i]);
+  endfunction
+
+  task automatic wait_taken(longint blocks [$], int limit = 3000);
+    longint start;
+    bit     all_taken;
+    start = cycle;
+    do begin
+      tick();
+      all_taken = 1'b1;
+      foreach (blocks[i]) if (!axi_taken_block.exists(blocks[i])) all_taken = 1'b0;
+      if (cycle - start > limit) begin
+        bench_log::fail($sformatf("%0d held table reads did not reach the memory in %0d cycles", blocks.size(), limit));
+        return;
+      end
+    end while (!all_taken);
+  endtask
+
+  // SD_DONE waits for a walk in one slice that began before the shootdown and
+  // that the shootdown does not cover; its read is held past every acknowledgment.
+  task automatic drain_round(int slice, int ctx, bit [44:0] walk_key, bit [44:0] other_key);
+    longint     blocks [$];
+    request_rec r;
+    int         done_before;
+    int         unpaid;
+
+    blocks.push_back(table_address(ref_model::roots[ctx], walk_key[35:0], 1) >>> 5);
+    axi_taken_block.delete();
+    axi_hold_block[blocks[0]] = 1'b1;
+    r = send(slice, ctx, walk_key[35:0]);
+    wait_taken(blocks);
+    done_before = sd_done_replies;
+    shootdown(SCOPE_PAGE, ctx, other_key[35:0]);
+    wait_broadcast();
+    tick(150);
+    unpaid = 0;
+    for (int p = 0; p < 36; p++) if (owed[p] > 0) unpaid++;
+    if (unpaid != 0) bench_log::note($sformatf("slice %0d drain: %0d ports still owe an acknowledgment", slice, unpaid));
+    if (sd_done_replies != done_before) begin
+      bench_log::fail($sformatf("SD_DONE left while a walk in slice %0d that began before the shootdown still waited for its read", slice));
+    end
+    axi_hold_block.delete(blocks[0]);
+    wait_done(r);
+    sd_idle();
+  endtask
+
+  task automatic test_storm();
+    bit [44:0]   drain_keys [$];
+    bit [44:0]   fill_keys [$];
+    bit [44:0]   drop_keys [$];
+    bit [44:0]   live [$];
+    bit [44:0]   holes [$];
+    bit [44:0]   everything [$];
+    bit [44:0]   lists [4][$];
+    bit [44:0]   pair [4][2];
+    bit [44:0]   key;
+    bit [63:0]   root_a;
+    bit [63:0]   root_b;
+    bit [63:0]   root_now;
+    bit [63:0]   root_next;
+    request_rec  r;
+    request_rec  first [4];
+    request_rec  second [4];
+    longint      blocks [$];
+    longint      held_x [$];
+    longint      held_y [$];
+    longint      due;
+    longint      released;
+    longint      taken;
+    bit [127:0]  used;
+    logic [35:0] vpn;
+    int          walk_cycles;
+    int          slice_walk [4];
+    int          offset;
+
+    axi_latency_min = 3;
+    axi_latency_max = 3;
+    axi_reorder     = 1'b0;
+    startup();
+    enable_ports('1);
+
+    // Images: drain pages, fill pages, two trees for drops, storm pages
+    void'(ref_model::new_image(8));
+    map_regions(8, 2, 16, drain_keys);
+    void'(ref_model::new_image(9));
+    map_run(9, random_vpn() & ~36'hFF, 256, fill_keys);
+    // Each trial takes two pages a slice, under distinct level-0 entries
+    for (int i = 0; i < 14 * 8; i++) begin
+      if (i % 8 == 0) used = '0;
+      do vpn = random_vpn(); while (ref_model::slice_of_vpn(vpn) != (i % 8) / 2 || used[vpn[35:29]]);
+      used[vpn[35:29]] = 1'b1;
+      drop_keys.push_back(key_of(10, vpn));
+    end
+    void'(ref_model::new_image(10));
+    foreach (drop_keys[i]) map_random(10, drop_keys[i][35:0]);
+    root_a = ref_model::root_pointer(10);
+    void'(ref_model::new_image(10));
+    foreach (drop_keys[i]) map_random(10, drop_keys[i][35:0]);
+    root_b = ref_model::root_pointer(10);
+    void'(ref_model::new_image(11));
+    map_regions(11, 6, 24, live);
+    add_holes(live, 60, holes);
+    for (int i = 0; i < 40; i++) begin
+      do vpn = random_vpn(); while (ref_model::mem_word(ref_model::entry_address(11, vpn, 0)) != 64'd0);
+      holes.push_back(key_of(11, vpn));
+    end
+    write_roots(8, 9);
+    ctx_write(10, root_a);
+    write_roots(11, 11);
+    cfg_idle();
+
+    // Drain of an older walk, one slice at a time
+    split_slices(drain_keys, lists);
+    for (int s = 0; s < 4; s++) begin
+      if (lists[s].size() == 0 || lists[(s + 1) % 4].size() == 0) continue;
+      drain_round(s, 8, lists[s][0], lists[(s + 1) % 4][lists[(s + 1) % 4].size() - 1]);
+    end
+    wait_idle();
+
+    // A second miss at every cycle offset around the end of the first one's walk
+    split_slices(fill_keys, lists);
+    key = lists[0].pop_front();
+    r = send(0, 9, key[35:0]);
+    wait_done(r);
+    walk_cycles = int'(r.done_cycle - r.accept_cycle);
+    bench_log::note($sformatf("an uncontended walk takes %0d cycles", walk_cycles));
+    // Each slice's offset follows the length of its own previous walk
+    for (int s = 0; s < 4; s++) slice_walk[s] = walk_cycles;
+    for (int pass = 0; pass < 2; pass++) begin
+      axi_latency_min = 3 + 3 * pass;
+      axi_latency_max = 3 + 3 * pass;
+      for (int o = -24; o <= 6; o++) begin
+        due = cycle + 4;
+        for (int s = 0; s < 4; s++) begin
+          offset    = slice_walk[s] + o < 1 ? 1 : slice_walk[s] + o;
+          key       = lists[s].pop_front();
+          first[s]  = send(s, 9, key[35:0], 1'b0, due);
+          second[s] = send((s + 1) % 4, 9, key[35:0], 1'b0, due + offset);
+        end
+        for (int s = 0; s < 4; s++) begin
+          wait_done(first[s], 2000);
+          wait_done(second[s], 2000);
+          if (first[s].done) slice_walk[s] = int'(first[s].done_cycle - first[s].accept_cycle);
+        end
+      end
+    end
+    wait_idle();
+
+    // An all shootdown against walks whose next read is about to be granted
+    axi_latency_min = 2;
+    axi_latency_max = 2;
+    root_now  = root_a;
+    root_next = root_b;
+    for (int t = 0; t < 14; t++) begin
+      blocks.delete();
+      held_x.delete();
+      held_y.delete();
+      used = '0;
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 2; k++) begin
+          pair[s][k] = drop_keys[t * 8 + 2 * s + k];
+          if (k == 1) held_y.push_back(table_address(root_now, pair[s][k][35:0], 0) >>> 5);
+          else        held_x.push_back(table_address(root_now, pair[s][k][35:0], 0) >>> 5);
+        end
+      end
+      axi_taken_block.delete();
+      foreach (held_x[i]) axi_hold_block[held_x[i]] = 1'b1;
+      foreach (held_y[i]) axi_hold_block[held_y[i]] = 1'b1;
+      blocks = held_x;
+      foreach (held_y[i]) blocks.push_back(held_y[i]);
+      due = cycle + 2;
+      for (int s = 0; s < 4; s++) begin
+        void'(send(s, 10, pair[s][0][35:0], 1'b0, due));
+        void'(send(s, 10, pair[s][1][35:0], 1'b0, due + 3));
+      end
+      wait_taken(blocks);
+      ctx_write(10, root_next);
+      cfg_idle();
+
+      offset = t - 11;
+      if (offset < 0) begin
+        foreach (held_y[i]) axi_hold_block.delete(held_y[i]);
+        released = cycle;
+        tick(-offset);
+      end
+      shootdown(SCOPE_ALL, 10, '0);
+      while (sd_open.size() == 0) tick();
+      taken = sd_open[0].send_cycle;
+      if (offset >= 0) begin
+        while (cycle < taken + offset) tick();
+        foreach (held_y[i]) axi_hold_block.delete(held_y[i]);
+        released = cycle;
+      end
+      sd_idle();
+      if (verbose) bench_log::note($sformatf("drop trial %0d: reads released %0d cycles after the shootdown was taken",
+                                             t, released - taken));
+      foreach (held_x[i]) axi_hold_block.delete(held_x[i]);
+      wait_requests();
+      for (int s = 0; s < 4; s++) begin
+        void'(send(s, 10, pair[s][0][35:0]));
+        void'(send((s + 1) % 4, 10, pair[s][1][35:0]));
+      end
+      wait_requests();
+      root_now  = root_next;
+      root_next = root_now == root_a ? root_b : root_a;
+    end
+    wait_idle();
+
+    // Miss storm: every walker busy, faults among the walks, queues and credits used up
+    everything = live;
+    foreach (holes[i]) everything.push_back(holes[i]);
+    load_stream(everything);
+    stream_hit      = 1'b0;
+    axi_latency_min = 8;
+    axi_latency_max = 40;
+    axi_reorder     = 1'b1;
+    set_streams(1'b1);
+    for (int round = 0; round < 3; round++) begin
+      tick(500);
+      for (int j = 0; j < 3; j++) begin
+        key = live[random_source::rand32() % live.size()];
+        map_random(11, key[35:0]);
+      end
+      image_changed(11);
+      shootdown(round == 1 ? SCOPE_CTX : SCOPE_ALL, 11, '0);
+      key = live[random_source::rand32() % live.size()];
+      shootdown(SCOPE_PAGE, 11, key[35:0]);
+    end
+    tick(300);
+    set_streams(1'b0);
+    wait_idle(30000);
+    send_all(everything);
+    wait_idle();
+  endtask

@@ -20,6 +20,7 @@ TB_JUDGE = grep -q "BENCH FAIL" $$log || [ "$$(grep -v '^- ' $$log | tail -n 1)"
 .PHONY: bench bench-poppy
 
 $(TB_BINARY): $(TB_RTL) $(TB_SOURCES) $(TB_HEADERS) $(TB_MODELS) $(TB_DESIGN)
+	mkdir -p $(TB_BUILD)/verilator
 	verilator --binary --timing -Wno-fatal -j $(TB_THREADS) --top-module cranefly_ptw_tb -Itb \
 	  --Mdir $(TB_BUILD)/verilator -o cranefly_ptw_tb $(TB_MODELS) $(TB_RTL) $(TB_SOURCES)
 
