@@ -31,10 +31,10 @@ $(TECH_DIR)/tech.mk: flow/tech/tech_setup.tcl
 SLICE_NETLIST := $(SYNTH_DIR)/ptw_slice/netlist.v
 TOP_NETLIST   := $(SYNTH_DIR)/cranefly_ptw/netlist.v
 
-# The top keeps the slice as a black box. Once the slice's layout has written
-# its slow view, that view times the boundary.
-SLICE_LIB ?= $(wildcard $(BUILD)/layout/ptw_slice/ptw_slice_slow.lib)
-SLICE_LEF ?= $(wildcard $(BUILD)/layout/ptw_slice/ptw_slice.lef)
+# The top keeps the slice as a black box, timed by the routed slice's slow
+# view.
+SLICE_LIB ?= $(BUILD)/layout/ptw_slice/ptw_slice_slow.lib
+SLICE_LEF ?= $(BUILD)/layout/ptw_slice/ptw_slice.lef
 
 synth-slice: $(SLICE_NETLIST)
 
@@ -43,7 +43,7 @@ $(SLICE_NETLIST): $(SLICE_RTL) constraints/ptw_slice.sdc tools/synth.tcl $(TECH_
 
 synth-top: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) constraints/cranefly_ptw.sdc tools/synth.tcl $(TECH_DIR)/tech.mk $(SLICE_LIB)
+$(TOP_NETLIST): $(TOP_RTL) constraints/cranefly_ptw.sdc tools/synth.tcl $(TECH_DIR)/tech.mk $(SLICE_LIB) $(SLICE_LEF)
 	$(call synthesize,cranefly_ptw,$(TOP_RTL),constraints/cranefly_ptw.sdc,core_rst_n fabric_rst_n,ptw_slice,$(SLICE_LIB),$(SLICE_LEF),$(@D))
 
 # ----------------------------------------------------------------------------

@@ -54,7 +54,7 @@ layout_env = DESIGN=$(1) NETLIST=$(2) SDC=$(3) \
 
 SLICE_ENV = $(call layout_env,ptw_slice,$(SLICE_NETLIST),$(SLICE_SDC),$(TECH_MACRO_LEFS),$(TECH_MACRO_LIBS),M2-M6,M4-M6)
 SLICE_VIEW_LEF = $(LAYOUT_DIR)/ptw_slice/ptw_slice.lef
-SLICE_VIEW_LIB = $(LAYOUT_DIR)/ptw_slice/ptw_slice.lib
+SLICE_VIEW_LIB = $(LAYOUT_DIR)/ptw_slice/ptw_slice_slow.lib
 TOP_ENV   = $(call layout_env,cranefly_ptw,$(TOP_NETLIST),$(TOP_SDC), \
               $(TECH_MACRO_LEFS) $(SLICE_VIEW_LEF),$(TECH_MACRO_LIBS) $(SLICE_VIEW_LIB),M2-M7,M4-M7)
 
@@ -76,10 +76,6 @@ place-slice: floorplan-slice
 # Top
 # ----------------------------------------------------------------------------
 
-# The top reads the partition's abstract and timing view from its placement
-# until a routed partition writes them.
-$(SLICE_VIEW_LEF):
-	$(MAKE) place-slice
 
 floorplan-top: $(TOP_NETLIST) $(SLICE_VIEW_LEF)
 	mkdir -p $(LAYOUT_DIR)/cranefly_ptw
@@ -194,10 +190,60 @@ SLICE_VIEW_LIBS  = $(foreach corner,slow typical fast,$(SLICE_DIR)/ptw_slice_$(c
 $(SLICE_VIEW_SDC): $(SLICE_SDC)
 	grep -v "^ *set_driving_cell" $< > $@
 
-$(SLICE_VIEW_LIBS) &: $(SLICE_DIR)/6_final.def $(SLICE_VIEW_SDC) flow/ptw_slice/views.tcl
+$(SLICE_VIEW_LIBS) $(SLICE_VIEW_LEF) &: $(SLICE_DIR)/6_final.def $(SLICE_VIEW_SDC) flow/ptw_slice/views.tcl
 	$(foreach corner,slow typical fast,$(SLICE_ENV) SDC=$(SLICE_VIEW_SDC) \
 	  LIB_FILES="$(TECH_$(call upper,$(corner))_LIBS) $(TECH_MACRO_LIBS)" VIEW_CORNER=$(corner) \
 	  $(PNR) flow/ptw_slice/views.tcl > $(SLICE_DIR)/views_$(corner).log 2>&1 \
 	  || { tail -20 $(SLICE_DIR)/views_$(corner).log; exit 1; };)
 
 views-slice: $(SLICE_VIEW_LIBS)
+
+# ----------------------------------------------------------------------------
+# Top: clock trees, routing, GDS and picture
+# ----------------------------------------------------------------------------
+.PHONY: cts-top global-route-top route-top finish-top gds-top picture-top
+
+TOP_DIR   := $(LAYOUT_DIR)/cranefly_ptw
+TOP_SETUP := flow/cranefly_ptw/settings.tcl flow/common/setup.tcl flow/common/procs.tcl
+
+# The fast corner takes the partition's fast view.
+TOP_LATE_ENV = $(TOP_ENV) FAST_LIB_FILES="$(TECH_FAST_LIBS) $(TECH_MACRO_LIBS) $(SLICE_DIR)/ptw_slice_fast.lib" \
+  CLOCK_ROOT_CELL=$(TECH_CLOCK_ROOT_CELL) CLOCK_CELLS="$(TECH_CLOCK_CELLS)" \
+  RCX_RULES=$(KIT_DIR)/rcx_patterns.rules
+
+top_stage = @echo "cranefly_ptw $(1): log in $(TOP_DIR)/$(1).log"; \
+  $(TOP_LATE_ENV) $(PNR) flow/cranefly_ptw/$(1).tcl > $(TOP_DIR)/$(1).log 2>&1 \
+  || { tail -40 $(TOP_DIR)/$(1).log; exit 1; }; grep "^slack \|^$(1):" $(TOP_DIR)/$(1).log || true
+
+$(TOP_DIR)/3_place.odb:
+	$(MAKE) place-top
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/cranefly_ptw/cts.tcl $(TOP_SETUP) $(TECH_DIR)/tech.mk $(SLICE_VIEW_LIBS)
+	$(call top_stage,cts)
+
+$(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/4_cts.odb flow/cranefly_ptw/global_route.tcl $(TOP_SETUP)
+	$(call top_stage,global_route)
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_global_route.odb flow/cranefly_ptw/route.tcl $(TOP_SETUP)
+	$(call top_stage,route)
+
+$(TOP_DIR)/6_final.def: $(TOP_DIR)/5_2_route.odb flow/cranefly_ptw/finish.tcl $(TOP_SETUP)
+	$(call top_stage,finish)
+
+cts-top: $(TOP_DIR)/4_cts.odb
+global-route-top: $(TOP_DIR)/5_1_global_route.odb
+route-top: $(TOP_DIR)/5_2_route.odb
+finish-top: $(TOP_DIR)/6_final.def
+
+# The partition's own GDS gives each of its four copies their layout.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(SLICE_DIR)/6_final.gds flow/common/gds.py
+	$(KLAYOUT_PYTHON) flow/common/gds.py --def $< --layer-map $(KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(SLICE_VIEW_LEF) \
+	  --cell-gds $(KIT_CELL_GDS) $(SLICE_DIR)/6_final.gds \
+	  --allow-empty 'fakeram.*' --out $@
+
+gds-top: $(TOP_DIR)/6_final.gds
+
+picture-top: $(TOP_DIR)/6_final.def
+	$(TOP_ENV) PICTURE_STAGE=6_final PICTURE_NAME=cranefly_ptw_final PICTURE_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/common/picture.tcl > $(TOP_DIR)/picture.log 2>&1

@@ -244,11 +244,17 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A clock net that a port reaches through buffers alone, with no gate
-proc is_ungated_clock {net} {
+# A clock net that the given clock port reaches through buffers alone, with
+# no gate
+proc is_ungated_clock {net port} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
     if {[llength [$net getBTerms]] > 0} {
-      return 1
+      return 0
     }
     set driver [driver_of $net]
     if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
@@ -260,8 +266,8 @@ proc is_ungated_clock {net} {
 }
 
 # Buffer of the built tree nearest to a point, among those that drive
-# register clock pins directly from an ungated branch
-proc nearest_leaf_buffer {x y} {
+# register clock pins directly from an ungated branch of the given clock port
+proc nearest_leaf_buffer {x y port} {
   set best     "NULL"
   set distance inf
   foreach inst [[ord::get_db_block] getInsts] {
@@ -270,7 +276,7 @@ proc nearest_leaf_buffer {x y} {
     }
     set net    [[$inst findITerm CLK] getNet]
     set driver [driver_of $net]
-    if {$driver eq "NULL" || ![is_ungated_clock $net]} {
+    if {$driver eq "NULL" || ![is_ungated_clock $net $port]} {
       continue
     }
     set leaf [$driver getInst]
@@ -305,3 +311,4 @@ proc report_corner_slacks {stage} {
   report_tns
   report_tns -min
 }
+

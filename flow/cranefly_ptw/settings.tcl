@@ -48,3 +48,34 @@ set scan_chains         {core_clk {16 17 18 19 20 21} fabric_clk {22 23}}
 set signal_layers       [split $::env(SIGNAL_LAYERS) -]
 set clock_layers        [split $::env(CLOCK_LAYERS) -]
 set place_density       0.50
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+set sram_clock_pin      clk
+set sram_clock_port     core_clk
+set test_ports          {scan_en scan_mode}
+set test_pin_buffer     BUFx4_ASAP7_75t_L
+set scan_slew_margin    20
+set clock_wire_layer    M5
+set clock_max_skew      40
+set cts_setup_margin    20
+
+# The partition keeps its own hold margin for the flat top. The top's
+# margin holds the 6 ps by which sign-off's extraction read hold worse than
+# the flow's on the partition.
+set hold_margin         10
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+set route_setup_margin  10
+set layer_adjustments   {M2 0.20 M3 0.20 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+set route_slack_floor   -25
+
+# ----------------------------------------------------------------------------
+# Detailed route and finish
+# ----------------------------------------------------------------------------
+set antenna_margin      10
+set route_iterations    64
+set fill_cells          {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -57,7 +57,7 @@ report_cts
 foreach sram $srams {
   set pin [$sram findITerm $sram_clock_pin]
   lassign [pin_center $pin] x y
-  set leaf [nearest_leaf_buffer $x $y]
+  set leaf [nearest_leaf_buffer $x $y $sram_clock_port]
   $pin connect [[$leaf findITerm A] getNet]
   insert_buffer \
     -buffer_cell [[$leaf getMaster] getName] \

@@ -82,9 +82,3 @@ puts [format "place: utilization %.1f%% after repair" [core_utilization_pct]]
 # ----------------------------------------------------------------------------
 global_route -verbose -allow_congestion -congestion_report_file [file join $results_dir congestion.rpt]
 report_worst_slack -max
-
-# ----------------------------------------------------------------------------
-# Views for the top
-# ----------------------------------------------------------------------------
-write_abstract_lef -bloat_occupied_layers [file join $results_dir $design.lef]
-write_timing_model [file join $results_dir $design.lib]

@@ -42,6 +42,7 @@ set place_density       0.50
 # Clock tree
 # ----------------------------------------------------------------------------
 set sram_clock_pin      clk
+set sram_clock_port     core_clk
 set scan_enable_buffer  BUFx4_ASAP7_75t_L
 set scan_slew_margin    20
 set clock_wire_layer    M5

@@ -1,0 +1,99 @@
+# ============================================================================
+# cts.tcl : cranefly_ptw clock trees and timing repair after them
+# ============================================================================
+
+source [file join $::env(FLOW_DIR) common setup.tcl]
+read_stage 3_place
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# ----------------------------------------------------------------------------
+# Input buffers and test-pin trees
+# ----------------------------------------------------------------------------
+buffer_ports -inputs
+
+# scan_en and scan_mode are constant in both modes, so the port buffers and
+# every repair leave them out, while sign-off still judges the slew on their
+# trees. Each pin gets one buffer, and its tree is repaired with the
+# constant lifted until the constraints are read again.
+foreach port $test_ports {
+  insert_buffer \
+    -buffer_cell $test_pin_buffer \
+    -net         $port \
+    -buffer_name ${port}_buffer \
+    -net_name    ${port}_tree
+  unset_case_analysis [get_ports $port]
+}
+estimate_parasitics -placement
+repair_design -slew_margin $scan_slew_margin
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Context SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# As in the partition, the SRAMs leave the clock net for the build and join
+# the register tree afterwards, so that they are clocked with the registers
+# that feed and read them.
+set srams [macros_of_master $context_master]
+foreach sram $srams {
+  [$sram findITerm $sram_clock_pin] disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+# The partitions' clock pins take the insertion delay of the slice's timing
+# view, so the builder balances their registers against the spine's.
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis \
+  -root_buf $::env(CLOCK_ROOT_CELL) \
+  -buf_list $::env(CLOCK_CELLS) \
+  -max_skew $clock_max_skew
+report_cts
+
+foreach sram $srams {
+  set pin [$sram findITerm $sram_clock_pin]
+  lassign [pin_center $pin] x y
+  set leaf [nearest_leaf_buffer $x $y $sram_clock_port]
+  $pin connect [[$leaf findITerm A] getNet]
+  insert_buffer \
+    -buffer_cell [[$leaf getMaster] getName] \
+    -load_pins   [get_pins [$sram getName]/$sram_clock_pin] \
+    -location    [list [expr {[um $x] - 2 * $macro_halo}] [um $y]] \
+    -buffer_name sram_clock \
+    -net_name    sram_clock
+  puts "cts: [$sram getName] clocked beside [$leaf getName]"
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Constraints on the built trees
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+report_clock_latency -include_internal_latency
+report_corner_slacks 4_cts_tree
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+save_stage 4_cts
+
+estimate_parasitics -placement
+report_clock_skew
+report_corner_slacks 4_cts
+report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 1
+report_design_area
+puts [format "cts: utilization %.1f%%" [core_utilization_pct]]
