@@ -22,7 +22,23 @@ module ptw_reset_sync (
     end
   end
 
-  // Scan shift drives the reset straight from the pin
-  assign rst_sync_n = scan_mode ? rst_n : stage2_n;
+  // Scan shift drives the reset straight from the pin. The select is built
+  // from kit cells, because a mapped mux may gain the consensus term
+  // rst_n & stage2_n, through which the raw pin reaches the registers with
+  // scan_mode at 0.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n),
+    .B1 (functional),
+    .B2 (stage2_n),
+    .Y  (rst_sync_n)
+  );
 
 endmodule
