@@ -13,6 +13,9 @@ all: test
 -include model/model.mk
 -include flow/flow.mk
 -include flow/layout.mk
+-include flow/signoff.mk
+-include scripts/checks.mk
+-include scripts/power.mk
 
 clean:
 	rm -rf $(BUILD)/*

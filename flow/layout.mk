@@ -239,7 +239,7 @@ finish-top: $(TOP_DIR)/6_final.def
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(SLICE_DIR)/6_final.gds flow/common/gds.py
 	$(KLAYOUT_PYTHON) flow/common/gds.py --def $< --layer-map $(KIT_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(SLICE_VIEW_LEF) \
-	  --cell-gds $(KIT_CELL_GDS) $(SLICE_DIR)/6_final.gds \
+	  --cell-gds $(KIT_CELL_GDS) $(SLICE_DIR)/6_final.gds --blocks ptw_slice \
 	  --allow-empty 'fakeram.*' --out $@
 
 gds-top: $(TOP_DIR)/6_final.gds

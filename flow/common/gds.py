@@ -14,6 +14,7 @@ parser.add_argument("--layer-map", required=True, help="the kit's KLayout techno
 parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
 parser.add_argument("--cell-gds", nargs="+", required=True)
 parser.add_argument("--allow-empty", default="", help="pattern of cells that have no layout")
+parser.add_argument("--blocks", nargs="*", default=[], help="hardened blocks placed from their own GDS")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
@@ -47,6 +48,42 @@ layout = db.Layout()
 layout.dbu = technology.dbu
 layout.read(arguments.def_file, options)
 top = layout.top_cell()
+
+# ----------------------------------------------------------------------------
+# Hardened blocks
+# ----------------------------------------------------------------------------
+
+# The reader places a block that comes from a GDS with its origin at the DEF
+# location, so a flipped copy lands a block height off. Each copy is placed
+# again from the DEF, with its flipped outline on the location.
+orientations = {"N": 0, "W": 1, "S": 2, "E": 3, "FS": 4, "FE": 5, "FN": 6, "FW": 7}
+component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+def_units = 1000
+with open(arguments.def_file) as def_text:
+    placements = []
+    for line in def_text:
+        units = re.match(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+        if units:
+            def_units = int(units.group(1))
+        match = component.match(line)
+        if match and match.group(2) in arguments.blocks:
+            placements.append(match.groups())
+
+for name in arguments.blocks:
+    block = layout.cell(name)
+    if block is None:
+        sys.exit(f"gds: block {name} is not in the layout")
+    for instance in list(top.each_inst()):
+        if instance.cell_index == block.cell_index():
+            instance.delete()
+
+for instance_name, master, x, y, orientation in placements:
+    block = layout.cell(master)
+    turn = db.DCplxTrans(db.DTrans(orientations[orientation], False, 0, 0))
+    outline = block.dbbox().transformed(turn)
+    origin = db.DVector(int(x) / def_units - outline.left, int(y) / def_units - outline.bottom)
+    top.insert(db.DCellInstArray(block.cell_index(), db.DCplxTrans(origin) * turn))
+    print(f"gds: {instance_name} placed {orientation} with its outline at {int(x) / def_units} {int(y) / def_units}")
 
 # ----------------------------------------------------------------------------
 # Cells without a layout

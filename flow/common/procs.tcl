@@ -312,3 +312,27 @@ proc report_corner_slacks {stage} {
   report_tns -min
 }
 
+# Mode shift times core_clk and fabric_clk together, in phase, and their
+# trees differ by some 200 ps of insertion, so the crossings' D pins miss
+# hold there alone. Shift also times the reset pins' removal at the reset
+# synchronizers, from a minimum input delay of 0. Reading the other mode's
+# constraints into the session would leave its port delays behind, so the
+# func constraints' hold false paths are lifted instead, and the reset pins
+# get shift's minimum delay. In phase is the closest edge pair that func can
+# give. The next read of the constraints restores func.
+proc repair_shift_hold {clocks resets} {
+  foreach from $clocks {
+    foreach to $clocks {
+      if {$from ne $to} {
+        unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+      }
+    }
+  }
+  foreach {port clock} $resets {
+    unset_path_exceptions -hold -from [get_ports $port]
+    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
+  }
+  report_corner_slacks shift_hold_before_repair
+  repair_timing -hold -hold_margin $::hold_margin
+  report_corner_slacks shift_hold_after_repair
+}

@@ -86,6 +86,7 @@ report_corner_slacks 4_cts_tree
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $shift_clocks $shift_resets
 detailed_placement
 check_placement -verbose
 save_stage 4_cts

@@ -56,11 +56,12 @@ foreach slice $slices orient {R0 MX R0 R0} gap [concat 0 $gaps] {
 # Keep-out
 # ----------------------------------------------------------------------------
 
-# The monitor sits in the wide channel, which lies in the north half, over
-# the middle of the column where the two SRAM rows face each other.
+# The monitor sits in the wide channel, which lies in the north half, where
+# the two SRAM rows face each other. Along the channel it goes to the hot
+# spot of the power map, over one SRAM column.
 set channel_low  [expr {[lindex $slice_y 1] + $slice_height}]
 set channel_high [lindex $slice_y 0]
-set keep_out_x   [expr {$column_x + ($slice_width - $keep_out_size) / 2}]
+set keep_out_x   [expr {$column_x + $keep_out_offset}]
 set keep_out_y   [expr {($channel_low + $channel_high - $keep_out_size) / 2}]
 set keep_out     [list $keep_out_x $keep_out_y [expr {$keep_out_x + $keep_out_size}] [expr {$keep_out_y + $keep_out_size}]]
 add_keep_out $keep_out

@@ -37,6 +37,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $shift_clocks $shift_resets
 detailed_placement
 file delete $congestion_report
 global_route -end_incremental -verbose -congestion_report_file $congestion_report

@@ -13,6 +13,10 @@ set wide_channel        35.1
 set channel             10.8
 set spine_minimum       140.0
 set keep_out_size       25.0
+
+# The power map of the first top placement peaks along the wide channel over
+# an SRAM column of both partitions, 69.552 um from the column's west edge.
+set keep_out_offset     69.552
 set context_master      fakeram_256x64
 set context_inset       30.24
 set context_gap         10.8
@@ -66,11 +70,18 @@ set cts_setup_margin    20
 # the flow's on the partition.
 set hold_margin         10
 
+# Mode shift's clocks, and its reset pins with the clock of each
+set shift_clocks        {core_clk fabric_clk}
+set shift_resets        {core_rst_n core_clk fabric_rst_n fabric_clk}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 set route_setup_margin  10
-set layer_adjustments   {M2 0.20 M3 0.20 M4 0.10 M5 0.10 M6 0.10 M7 0.10}
+# M1 to M4 are blocked over the context SRAMs, so the traffic from the west
+# edge crosses them on M6 alone, which keeps its whole capacity; at 0.10 and
+# 0.05 the gcells at their west edge stayed one or two tracks over.
+set layer_adjustments   {M2 0.20 M3 0.20 M4 0.10 M5 0.10 M6 0.00 M7 0.10}
 set route_slack_floor   -25
 
 # ----------------------------------------------------------------------------

@@ -70,6 +70,7 @@ repair_design
 detailed_placement
 check_placement -verbose
 save_stage 3_place
+write_verilog [file join $results_dir 3_place.v]
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,0 +1,57 @@
+# ============================================================================
+# signoff.mk : rebuild of both levels and the whole sign-off
+# ============================================================================
+
+SIGNOFF_DIR := $(BUILD)/signoff
+
+# Own checks that follow the sign-off command, each a make target
+OWN_CHECKS ?=
+
+.PHONY: signoff signoff-slice signoff-top signoff-scripts
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+
+# A level is judged only once every level below it has its GDS and views.
+# The verdict line is kept, and the run goes on to the next level, so that
+# one run shows every miss.
+signoff_level = echo "signoff $(1): log in $(SIGNOFF_DIR)/$(1).log"; \
+  mkdir -p $(SIGNOFF_DIR); \
+  signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
+  tail -n 1 $(SIGNOFF_DIR)/$(1).log | tee $(SIGNOFF_DIR)/$(1).verdict
+
+signoff-slice: $(SLICE_DIR)/6_final.gds $(SLICE_VIEW_LIBS)
+	@$(call signoff_level,ptw_slice)
+
+signoff-top: $(TOP_DIR)/6_final.gds
+	@$(call signoff_level,cranefly_ptw)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+signoff-scripts:
+	@mkdir -p $(SIGNOFF_DIR)
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) -s $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then \
+	    echo "pass $$check"; \
+	  else \
+	    echo "FAIL $$check ($(SIGNOFF_DIR)/$$check.log)"; status=1; \
+	  fi; \
+	done | tee $(SIGNOFF_DIR)/signoff_scripts.txt; \
+	! grep -q "^FAIL" $(SIGNOFF_DIR)/signoff_scripts.txt
+
+# ----------------------------------------------------------------------------
+# Whole run
+# ----------------------------------------------------------------------------
+
+# Passes only when both levels say SIGNOFF PASS and every own check passes.
+signoff:
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	-$(MAKE) signoff-scripts
+	@cat $(SIGNOFF_DIR)/ptw_slice.verdict $(SIGNOFF_DIR)/cranefly_ptw.verdict $(SIGNOFF_DIR)/signoff_scripts.txt
+	@grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/ptw_slice.verdict
+	@grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/cranefly_ptw.verdict
+	@! grep -q "^FAIL" $(SIGNOFF_DIR)/signoff_scripts.txt
