@@ -15,3 +15,18 @@ bench-poppy:
 	  if $(TB_JUDGE); then echo "FAIL $$name ($$log)"; status=1; else echo "pass $$name"; fi; \
 	done < $(TB_RUNS); \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset X checks
+# ----------------------------------------------------------------------------
+CHECK_THREADS ?= 3
+
+# Gate netlists run on the kit's cell models with their timing blocks off.
+# $(call sim_scan_shift,work folder,level define,sources,chain plusargs file)
+sim_scan_shift = poppy sim --top scan_shift_tb -nospecify $(if $(2),-D$(2)) \
+  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(1)/cache \
+  $(3) -f $(4) +seed=1
+
+# $(call sim_reset_x,work folder,level define,sources)
+sim_reset_x = poppy sim --top reset_x_tb $(if $(2),-D$(2)) \
+  --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --cache $(1)/cache $(3)
