@@ -63,3 +63,68 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["req*_data[0]", "req*_data[1]", "req*_data[2]", "req*_data[3]", "req*_data[4]", "req*_data[5]",
+          "req*_data[6]", "req*_data[7]", "req*_data[8]", "req*_data[9]", "req*_data[10]",
+          "req*_data[11]"]
+reason = "a request translates a page, so the byte offset in va bits 11 to 0 is not used"
+
+[[allow]]
+what   = "unread_input"
+names  = ["req*_data[75]", "req*_data[76]", "req*_data[77]", "req*_data[78]", "req*_data[79]",
+          "req*_data[80]", "req*_data[81]", "req*_data[82]", "req*_data[83]", "req*_data[84]",
+          "req*_data[85]", "req*_data[86]", "req*_data[87]", "req*_data[88]", "req*_data[89]",
+          "req*_data[90]", "req*_data[91]", "req*_data[92]", "req*_data[93]", "req*_data[94]",
+          "req*_data[95]"]
+reason = "bits 95 to 75 of a request are reserved and ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rlast"]
+reason = "every read is a single beat, so each R beat is the last"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.stage1_n", "u_core_reset.stage2_n", "u_core_ready_reset.stage1_n", "u_core_ready_reset.stage2_n"]
+reason = "the core reset pin is asserted asynchronously and released through the two core reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fabric_rst_n"]
+to     = ["u_fabric_reset.stage1_n", "u_fabric_reset.stage2_n"]
+reason = "the fabric reset pin, the AXI4 ARESETn, is asserted asynchronously and released through the fabric reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.stage2_n", "u_fabric_reset.stage2_n"]
+reason = "each domain's synchronized reset starts the clearing handshake of both AXI4 FIFOs, which the other domain takes through a synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_axi_rd.u_ar_fifo.write_gray", "u_axi_rd.u_ar_fifo.read_gray",
+          "u_axi_rd.u_r_fifo.write_gray", "u_axi_rd.u_r_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing a write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_axi_rd.u_ar_fifo.write_pending", "u_axi_rd.u_ar_fifo.read_pending",
+          "u_axi_rd.u_ar_fifo.u_sync_to_read.stage2[0]", "u_axi_rd.u_ar_fifo.u_sync_to_write.stage2[0]",
+          "u_axi_rd.u_r_fifo.write_pending", "u_axi_rd.u_r_fifo.read_pending",
+          "u_axi_rd.u_r_fifo.u_sync_to_read.stage2[0]", "u_axi_rd.u_r_fifo.u_sync_to_write.stage2[0]"]
+reason = "level signals of the FIFOs' clearing handshake, each held until the other side has seen it for three cycles"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_axi_rd.u_ar_fifo.gen_entry[*].word", "u_axi_rd.u_r_fifo.gen_entry[*].word"]
+reason = "a FIFO word is read only once the synchronized write pointer has passed it, and is not written again before the synchronized read pointer has"

@@ -58,3 +58,14 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["sd_data[47]", "sd_data[48]", "sd_data[49]", "sd_data[50]", "sd_data[51]", "sd_data[52]",
+          "sd_data[53]", "sd_data[54]", "sd_data[55]", "sd_data[56]", "sd_data[57]", "sd_data[58]",
+          "sd_data[59]", "sd_data[60]", "sd_data[61]", "sd_data[62]"]
+reason = "sd_data is the low 63 bits of the invalidation word; its sequence field serves the ports' acknowledgments and not the slice's compare"
