@@ -16,6 +16,7 @@ all: test
 -include flow/signoff.mk
 -include scripts/checks.mk
 -include scripts/power.mk
+-include scripts/measure.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -5,7 +5,8 @@
 SIGNOFF_DIR := $(BUILD)/signoff
 
 # Own checks that follow the sign-off command, each a make target
-OWN_CHECKS ?=
+OWN_CHECKS ?= scan-shift reset-x measure-flat-timing measure-level-slice measure-level-top \
+              measure-wire-rc measure-stages
 
 .PHONY: signoff signoff-slice signoff-top signoff-scripts
 

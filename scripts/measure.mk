@@ -1,0 +1,170 @@
+# ============================================================================
+# measure.mk : the project's own timing and layout measurements
+# ============================================================================
+
+-include tools/layout.mk
+
+MEASURE_DIR         := $(BUILD)/measure
+MEASURE_LAYOUT_DIR  ?= $(BUILD)/layout
+MEASURE_SYNTH_DIR   ?= $(BUILD)/synth
+MEASURE_SIGNOFF_DIR ?= $(BUILD)/signoff
+MEASURE_THREADS     ?= $(or $(THREADS),4)
+MEASURE_PYTHON      ?= python3
+
+MEASURE_SLICE = $(MEASURE_LAYOUT_DIR)/ptw_slice
+MEASURE_TOP   = $(MEASURE_LAYOUT_DIR)/cranefly_ptw
+
+# Physical and timing views at one corner
+# $(call measure_env,CORNER)
+measure_env = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(TECH_CELL_LEFS)" MACRO_LEFS="$(TECH_MACRO_LEFS)" \
+  LIB_FILES="$(TECH_$(call upper,$(1))_LIBS) $(TECH_MACRO_LIBS)" THREADS=$(MEASURE_THREADS) FLOW_DIR=flow
+
+.PHONY: measure measure-bad \
+        measure-wire-rc measure-wire-rc-bad \
+        measure-flat-timing measure-flat-timing-slice measure-flat-timing-bad \
+        measure-level-slice measure-level-top measure-level-bad \
+        measure-stages measure-stages-bad
+
+measure: measure-wire-rc measure-flat-timing measure-level-slice measure-level-top measure-stages
+
+measure-bad: measure-wire-rc-bad measure-flat-timing-bad measure-level-bad measure-stages-bad
+
+# ----------------------------------------------------------------------------
+# Wire RC correlation of the routed partition
+# ----------------------------------------------------------------------------
+WIRE_RC_NETS   ?= 2000
+WIRE_RC_LIMIT  ?= 10
+WIRE_RC_STAGE  ?= 6_final
+WIRE_RC_SETUP  ?= $(TECH_DIR)/wire_rc_ptw_slice.tcl
+
+# $(call wire_rc,SET-UP FILE,WORK FOLDER,REPORT)
+# The nets are timed once with the set-up's values, the per-layer values are
+# fitted to extraction, and the nets are timed again with the fitted values.
+define wire_rc
+	@mkdir -p $(2)/fitted
+	@rm -f $(3) $(2)/wire_rc_fitted.tcl
+	@$(call measure_env,slow) DESIGN=ptw_slice LAYOUT_DIR=$(MEASURE_SLICE) ROUTED_STAGE=$(WIRE_RC_STAGE) \
+	  SDC=constraints/ptw_slice.sdc RC_TCL=$(1) NET_COUNT=$(WIRE_RC_NETS) OUT_DIR=$(2) \
+	  $(PNR) scripts/wire_rc_nets.tcl > $(2)/nets.log 2>&1 || { tail -20 $(2)/nets.log; exit 1; }
+	@$(MEASURE_PYTHON) scripts/wire_rc_report.py --design ptw_slice --nets $(2)/nets.tsv \
+	  --extracted $(MEASURE_SLICE)/6_final.spef --estimate $(2)/estimate_global_route.spef \
+	  --setup $(1) --proposal $(2)/wire_rc_fitted.tcl --limit $(WIRE_RC_LIMIT) > /dev/null || true
+	@test -s $(2)/wire_rc_fitted.tcl
+	@$(call measure_env,slow) DESIGN=ptw_slice LAYOUT_DIR=$(MEASURE_SLICE) ROUTED_STAGE=$(WIRE_RC_STAGE) \
+	  SDC=constraints/ptw_slice.sdc RC_TCL=$(2)/wire_rc_fitted.tcl NET_COUNT=$(WIRE_RC_NETS) OUT_DIR=$(2)/fitted \
+	  $(PNR) scripts/wire_rc_nets.tcl > $(2)/fitted/nets.log 2>&1 || { tail -20 $(2)/fitted/nets.log; exit 1; }
+	@$(MEASURE_PYTHON) scripts/wire_rc_report.py --design ptw_slice --nets $(2)/nets.tsv \
+	  --extracted $(MEASURE_SLICE)/6_final.spef --estimate $(2)/estimate_global_route.spef \
+	  --setup $(1) --proposal $(2)/wire_rc_fitted.tcl --proposal-nets $(2)/fitted/nets.tsv \
+	  --limit $(WIRE_RC_LIMIT) --report $(3) > /dev/null || true
+	@tail -1 $(3)
+endef
+
+measure-wire-rc:
+	$(call wire_rc,$(WIRE_RC_SETUP),$(MEASURE_DIR)/wire_rc,$(MEASURE_DIR)/wire_rc_ptw_slice.txt)
+	@grep -q "^wire_rc ptw_slice: PASS" $(MEASURE_DIR)/wire_rc_ptw_slice.txt
+
+# Values with every layer's capacitance doubled: the check must report a failure.
+measure-wire-rc-bad:
+	$(call wire_rc,tests/cases/wire_rc_doubled.tcl,$(MEASURE_DIR)/wire_rc_bad,$(MEASURE_DIR)/wire_rc_bad.txt)
+	@grep -q "^wire_rc ptw_slice: FAIL mean absolute error" $(MEASURE_DIR)/wire_rc_bad.txt
+
+# ----------------------------------------------------------------------------
+# Utilization, clock arrival and threshold mix of each level
+# ----------------------------------------------------------------------------
+LEVEL_SLICE_ENV = $(call measure_env,slow) FAST_LIB_FILES="$(TECH_FAST_LIBS) $(TECH_MACRO_LIBS)" \
+  DESIGN=ptw_slice LAYOUT_DIR=$(MEASURE_SLICE) \
+  SDC=constraints/ptw_slice.sdc SLVT_MAX_PCT=$(TECH_SLVT_MAX_PCT)
+
+# The top reads each partition by its abstract and slow view.
+LEVEL_TOP_ENV = $(call measure_env,slow) DESIGN=cranefly_ptw LAYOUT_DIR=$(MEASURE_TOP) \
+  MACRO_LEFS="$(TECH_MACRO_LEFS) $(MEASURE_SLICE)/ptw_slice.lef" \
+  LIB_FILES="$(TECH_SLOW_LIBS) $(TECH_MACRO_LIBS) $(MEASURE_SLICE)/ptw_slice_slow.lib" \
+  FAST_LIB_FILES="$(TECH_FAST_LIBS) $(TECH_MACRO_LIBS) $(MEASURE_SLICE)/ptw_slice_fast.lib" \
+  SLICE_NETLIST=$(MEASURE_SLICE)/6_final.v SDC=constraints/cranefly_ptw.sdc SLVT_MAX_PCT=$(TECH_SLVT_MAX_PCT)
+
+measure-level-slice:
+	@mkdir -p $(MEASURE_DIR)
+	@rm -f $(MEASURE_DIR)/level_ptw_slice.txt
+	@$(LEVEL_SLICE_ENV) REPORT=$(MEASURE_DIR)/level_ptw_slice.txt \
+	  $(PNR) scripts/measure_level.tcl > $(MEASURE_DIR)/level_ptw_slice.log 2>&1; \
+	  status=$$?; tail -1 $(MEASURE_DIR)/level_ptw_slice.txt 2>/dev/null || tail -5 $(MEASURE_DIR)/level_ptw_slice.log; exit $$status
+
+measure-level-top:
+	@mkdir -p $(MEASURE_DIR)
+	@rm -f $(MEASURE_DIR)/level_cranefly_ptw.txt
+	@$(LEVEL_TOP_ENV) REPORT=$(MEASURE_DIR)/level_cranefly_ptw.txt \
+	  $(PNR) scripts/measure_level.tcl > $(MEASURE_DIR)/level_cranefly_ptw.log 2>&1; \
+	  status=$$?; tail -1 $(MEASURE_DIR)/level_cranefly_ptw.txt 2>/dev/null || tail -5 $(MEASURE_DIR)/level_cranefly_ptw.log; exit $$status
+
+# A partition netlist with most cells in SLVT: the check must report it.
+measure-level-bad:
+	@mkdir -p $(MEASURE_DIR)
+	@rm -f $(MEASURE_DIR)/level_bad.txt
+	@$(LEVEL_SLICE_ENV) FINAL_NETLIST=tests/cases/slvt_heavy.v REPORT=$(MEASURE_DIR)/level_bad.txt \
+	  $(PNR) scripts/measure_level.tcl > $(MEASURE_DIR)/level_bad.log 2>&1 || true
+	grep "^FAIL\|^measure_level" $(MEASURE_DIR)/level_bad.txt
+	@grep -q "^measure_level ptw_slice: FAIL slvt_share$$" $(MEASURE_DIR)/level_bad.txt
+
+# ----------------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------------
+FLAT_SESSIONS   ?= func:slow func:fast shift:slow shift:fast
+FLAT_PATHS      ?= 10
+FLAT_PARTITIONS ?= u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_TYPICAL    ?= fakeram_256x128
+
+# $(call flat_timing,LEVEL,TOP,PARTITIONS,TOP FOLDER,SDC,WORK FOLDER,REPORT)
+# One session a mode and corner, one after the other.
+define flat_timing
+	@mkdir -p $(6)
+	@rm -f $(7) $(6)/*.log
+	@$(foreach session,$(FLAT_SESSIONS),\
+	  echo "flat timing $(1) $(session)"; \
+	  $(call measure_env,$(word 2,$(subst :, ,$(session)))) TOP=$(2) PARTITIONS="$(3)" \
+	  MODE=$(word 1,$(subst :, ,$(session))) CORNER=$(word 2,$(subst :, ,$(session))) PATH_COUNT=$(FLAT_PATHS) \
+	  TYPICAL_ONLY_CELLS="$(if $(3),$(FLAT_TYPICAL))" \
+	  TOP_NETLIST=$(4)/6_final.v TOP_SPEF=$(4)/6_final.spef SDC=$(5) \
+	  PARTITION_NETLIST=$(MEASURE_SLICE)/6_final.v PARTITION_SPEF=$(MEASURE_SLICE)/6_final.spef \
+	  $(PNR) scripts/flat_timing.tcl > $(6)/$(subst :,_,$(session)).log 2>&1 || true;)
+	@$(MEASURE_PYTHON) scripts/flat_timing_summary.py --level $(1) --report $(7) --paths $(FLAT_PATHS) \
+	  --inputs "$(4)/6_final.v and .spef $(if $(3),with $(MEASURE_SLICE)/6_final.v and .spef at $(3)) and $(5)" \
+	  $(foreach session,$(FLAT_SESSIONS),$(session):$(6)/$(subst :,_,$(session)).log)
+endef
+
+measure-flat-timing:
+	$(call flat_timing,cranefly_ptw,cranefly_ptw,$(FLAT_PARTITIONS),$(MEASURE_TOP),constraints/cranefly_ptw.sdc,$(MEASURE_DIR)/flat_cranefly_ptw,$(MEASURE_DIR)/flat_timing_cranefly_ptw.txt)
+
+measure-flat-timing-slice:
+	$(call flat_timing,ptw_slice,ptw_slice,,$(MEASURE_SLICE),constraints/ptw_slice.sdc,$(MEASURE_DIR)/flat_ptw_slice,$(MEASURE_DIR)/flat_timing_ptw_slice.txt)
+
+# The partition against a clock 400 ps short of its period: the check must
+# report negative slack.
+measure-flat-timing-bad:
+	-$(call flat_timing,ptw_slice,ptw_slice,,$(MEASURE_SLICE),tests/cases/flat_timing_short.sdc,$(MEASURE_DIR)/flat_bad,$(MEASURE_DIR)/flat_timing_bad.txt)
+	@grep -q "^flat_timing ptw_slice: FAIL setup func/slow" $(MEASURE_DIR)/flat_timing_bad.txt
+
+# ----------------------------------------------------------------------------
+# Stage margins against sign-off
+# ----------------------------------------------------------------------------
+STAGE_LIMIT ?= 30
+
+measure-stages:
+	@mkdir -p $(MEASURE_DIR)
+	@rm -f $(MEASURE_DIR)/stage_margins.txt
+	@$(MEASURE_PYTHON) scripts/stage_margins.py --layout-dir $(MEASURE_LAYOUT_DIR) --synth-dir $(MEASURE_SYNTH_DIR) \
+	  --signoff-dir $(MEASURE_SIGNOFF_DIR) --limit $(STAGE_LIMIT) --report $(MEASURE_DIR)/stage_margins.txt \
+	  ptw_slice cranefly_ptw > /dev/null; status=$$?; tail -1 $(MEASURE_DIR)/stage_margins.txt; exit $$status
+
+# A partition whose clock-tree slack lies 50 ps under its sign-off slack: the
+# check must report it.
+STAGE_BAD = tests/cases/stage_margins
+
+measure-stages-bad:
+	@mkdir -p $(MEASURE_DIR)
+	@rm -f $(MEASURE_DIR)/stage_margins_bad.txt
+	-@$(MEASURE_PYTHON) scripts/stage_margins.py --layout-dir $(STAGE_BAD)/layout --synth-dir $(STAGE_BAD)/synth \
+	  --signoff-dir $(STAGE_BAD)/signoff --limit $(STAGE_LIMIT) --report $(MEASURE_DIR)/stage_margins_bad.txt \
+	  ptw_slice > /dev/null
+	grep "^ptw_slice: \|^stage_margins" $(MEASURE_DIR)/stage_margins_bad.txt
+	@grep -q "^stage_margins: FAIL ptw_slice FAIL" $(MEASURE_DIR)/stage_margins_bad.txt
