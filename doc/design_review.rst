@@ -117,7 +117,11 @@ in the following table.
        holds the keep-out. Both partitions' SRAM rows border it, u_slice0 in
        R0 with its row along its south edge and u_slice1 mirrored.
      - Power map of the first top placement, and the floorplan check of the
-       keep-out's place, size and layers
+       keep-out's place, size and layers. The map, at an assumed activity of
+       0.1, puts the keep-out over the third SRAM column of the channel, but
+       its densest square of the die lies in the spine on the AXI4 master, so
+       the case's premise holds for the channel and not for the whole die
+       until the map is repeated with the workload's activity
    * - DR-11
      - The hit path holds eight register stages from pin to pin, so
        rsp{k}_valid first rises in cycle 8 and not 7, and two wire stages

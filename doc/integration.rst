@@ -8,13 +8,13 @@ Cranefly-PTW Integration Notes
 Cranefly-PTW is the page-table walker and shootdown engine of the switch. It
 serves all 36 endpoint ports from one instance on the die. It is delivered as
 one hardened top level, ``cranefly_ptw``, which holds four copies of the
-hardened partition ``ptw_slice``. Its outline is 274.75 um by 549.50 um. Its
+hardened partition ``ptw_slice``. Its outline is 275.18 um by 550.37 um. Its
 floorplan and keep-out are given in Cranefly-PTW Specification, Section 8, and
 its ports, budgets and registers in Cranefly-PTW Interface.
 
 The keep-out of 25 um by 25 um is reserved for the switch's process and thermal
-monitor. Its first position is given in Cranefly-PTW Specification, Section 8.4,
-and it is final once the power map of the first top placement has set it.
+monitor. Its position, which the power map of the first top placement set, is
+given in Cranefly-PTW Specification, Section 8.4.
 
 2 Clocks
 ========

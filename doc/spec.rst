@@ -66,7 +66,10 @@ Each clock has its own active-low reset, ``core_rst_n`` and ``fabric_rst_n``. A
 reset is asserted asynchronously and released through ``ptw_reset_sync``, two
 flip-flops with asynchronous clear in the reset's own domain. While scan_mode is
 1 the wrapper passes the pin straight through, so the reset pins act directly on
-the logic under test. Every other register has a synchronous reset from that
+the logic under test. That select is an inverter and an AND-OR kit cell inside
+the wrapper, because a mapped multiplexer may carry the term rst_n & stage2_n,
+through which the raw pin would reach the registers with scan_mode at 0.
+Every other register has a synchronous reset from that
 synchronizer, or no reset, so every one of them can become a scan flip-flop.
 
 The ready outputs ``req{k}_ready``, ``cfg_in_ready`` and ``axi_rready`` are the
@@ -531,8 +534,8 @@ wide west of the macro. Four macros with their slots need 123.04 um, which the
 macro grid of 0.432 um rounds to 123.12 um, so each slot is 14.06 um wide. A
 square core at 54% would be 120.2 um wide, narrower than the row. The core
 therefore takes the row's width and the height that the area needs, and it is
-123.1 um wide and 117.5 um high. With a margin of 2.16 um on each side, the
-partition is 127.4 um by 121.8 um. Its utilization at the start of global
+123.1 um wide and 117.9 um high. With a margin of 2.16 um on each side, the
+partition is 127.44 um by 122.26 um. Its utilization at the start of global
 placement is 54.0%.
 
 The four SRAMs stand in R0 in one row along the south edge, on a pitch of about
@@ -554,15 +557,15 @@ column as the following table shows, and the width is half the height.
 Item                                        Height
 ==========================================  ==========
 Margin at the south edge                    2.16 um
-Four partitions                             4 x 121.8 um
-Channel between u_slice0 and u_slice1       35.3 um
-Channels between the other partitions       2 x 11.0 um
-Margin at the north edge                    2.69 um
-Die height                                  549.50 um
+Four partitions                             4 x 122.26 um
+Channel between u_slice0 and u_slice1       35.16 um
+Channels between the other partitions       10.90 and 10.82 um
+Margin at the north edge                    2.30 um
+Die height                                  550.37 um
 ==========================================  ==========
 
 The north margin holds the margin of 2.16 um and the rounding of the die height
-to the macro grid. The die is therefore 274.75 um by 549.50 um. With a margin
+to the macro grid. The die is therefore 275.18 um by 550.37 um. With a margin
 of 2.16 um at the west and the east edge, the spine is about 143 um wide. The
 channels between the partitions hold no cells of the top, so all its logic
 stands in the spine. The top routes signals on M2 to M7 and keeps M8 and M9 for
@@ -577,14 +580,14 @@ corner in die coordinates.
 =========  ==================  ===========  ===========================
 Instance   Lower-left corner   Orientation  SRAM row
 =========  ==================  ===========  ===========================
-u_slice0   145.15, 424.99 um   R0           south edge, on the channel
-u_slice1   145.15, 267.86 um   MX           north edge, on the channel
-u_slice2   145.15, 135.02 um   R0           south edge
-u_slice3   145.15, 2.16 um     R0           south edge
+u_slice0   145.58, 425.81 um   R0           south edge, on the channel
+u_slice1   145.58, 268.39 um   MX           north edge, on the channel
+u_slice2   145.58, 135.31 um   R0           south edge
+u_slice3   145.58, 2.16 um     R0           south edge
 =========  ==================  ===========  ===========================
 
-The channel between u_slice0 and u_slice1 is 35.3 um high and holds the
-keep-out. The other two channels are plain channels of 11.0 um. The SRAM rows
+The channel between u_slice0 and u_slice1 is 35.16 um high and holds the
+keep-out. The other two channels are plain channels of 10.9 um. The SRAM rows
 of u_slice0 and u_slice1 both border the wide channel, so the keep-out sits
 beside the SRAM power of two partitions.
 
@@ -593,14 +596,28 @@ beside the SRAM power of two partitions.
 
 A keep-out of 25 um by 25 um on all layers is reserved for the switch's process
 and thermal monitor at the die's hot spot. The partitions are denser in power
-than the spine, so the hot spot lies in the partition column, and the keep-out
-stands in the wide channel over the middle of the column, about 5 um from each
-partition. It lies in the north half and away from the die's center. As placed
-it spans x from 196.37 to 221.37 um and y from 394.82 to 419.82 um, with its
-lower-left corner at 196.4, 394.8 um and its center at 208.9, 407.3 um. It is
-moved along the channel to the hot spot once the power map of the first top
-placement exists. The power mesh leaves it out, and the invalidation bus and
-the acknowledgment reduction are routed around it.
+than the spine in SRAM power, and the keep-out stands in the wide channel, about
+5 um from each partition, in the north half and away from the die's center.
+
+Along the channel it stands at the hot spot of the power map of the first top
+placement (``make power-map-top``). The map takes each instance's power from
+the layout tool at the slow corner with a switching activity of 0.1 at every
+input, maps the routed partition into its four copies, and spreads the stated
+SRAM power over each macro. Over a strip of the keep-out's width that covers
+the channel and both bordering SRAM rows, the power has four near-equal
+plateaus, one over each SRAM column. The keep-out stands over the third SRAM
+column, 69.55 um from the column's west edge, where the strip draws 6.06 mW,
+against 4.40 mW at the middle of the column. It spans x from 215.14 to
+240.14 um and y from 395.71 to 420.71 um, with its center at 227.6, 408.2 um.
+The power mesh leaves it out, and the invalidation bus and the acknowledgment
+reduction are routed around it.
+
+At that activity the densest 25 um square of the whole die, 1.05 mW, lies in
+the spine near mid-height on the AXI4 master's registers, against 0.91 mW for
+the densest square in the partition column. The keep-out cannot stand in the
+spine, and the AXI4 master is mostly idle in the hit workload, so the map was
+not repeated with the workload's activity. This is listed as an open point of
+the review.
 
 8.5 Spine
 ---------
@@ -682,6 +699,14 @@ the first global placement.
 Clock gates are ICG cells behind ``ptw_clock_gate`` and pass the clock while
 scan_en is 1. The reset synchronizers are bypassed by scan_mode, so the reset
 pins are controllable during test.
+
+Mode shift times core_clk and fabric_clk as one in-phase pair, while the top's
+core_clk tree is about 200 ps longer than its fabric_clk tree. The functional
+paths into the crossings' first stages then miss hold in shift, although they
+carry nothing while scan_en is 1, and the reset pins' removal at the
+synchronizers is timed there as well. The layout repairs hold on both, with
+func's hold false paths lifted, after the clock tree and after global
+routing.
 
 12 Sizes and margins
 ====================

@@ -56,7 +56,8 @@ top = layout.top_cell()
 # The reader places a block that comes from a GDS with its origin at the DEF
 # location, so a flipped copy lands a block height off. Each copy is placed
 # again from the DEF, with its flipped outline on the location.
-orientations = {"N": 0, "W": 1, "S": 2, "E": 3, "FS": 4, "FE": 5, "FN": 6, "FW": 7}
+# DEF orientation as KLayout's rotation and mirror at the x axis
+orientations = {"N": (0, False), "S": (2, False), "FS": (0, True), "FN": (2, True)}
 component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 def_units = 1000
 with open(arguments.def_file) as def_text:
@@ -79,7 +80,10 @@ for name in arguments.blocks:
 
 for instance_name, master, x, y, orientation in placements:
     block = layout.cell(master)
-    turn = db.DCplxTrans(db.DTrans(orientations[orientation], False, 0, 0))
+    if orientation not in orientations:
+        sys.exit(f"gds: {instance_name} has orientation {orientation}, which is not handled")
+    rotation, mirror = orientations[orientation]
+    turn = db.DCplxTrans(db.DTrans(rotation, mirror, 0, 0))
     outline = block.dbbox().transformed(turn)
     origin = db.DVector(int(x) / def_units - outline.left, int(y) / def_units - outline.bottom)
     top.insert(db.DCellInstArray(block.cell_index(), db.DCplxTrans(origin) * turn))
