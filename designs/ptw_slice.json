@@ -59,12 +59,12 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=walks +seed=2",
+      "+test=walks +seed=2 +then=faults",
       "+test=walks +seed=3 +axi_slow=1 +fabric_ns=3.1",
       "+test=shootdown +seed=4",
       "+test=shootdown +seed=5 +fabric_ns=0.9",
       "+test=sd_cases +seed=6",
-      "+test=acks +seed=7",
+      "+test=acks +seed=7 +then=corner",
       "+test=backpressure +seed=8",
       "+test=core_reset +seed=9",
       "+test=fabric_reset +seed=10",

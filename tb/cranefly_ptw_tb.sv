@@ -1058,6 +1058,20 @@ module cranefly_ptw_tb;
   // Tests
   // ==========================================================================
   `include "ptw_tb_tests.svh"
+  `include "ptw_tb_fault_tests.svh"
+  `include "ptw_tb_corner_tests.svh"
+
+  // A run may name a second sequence, which starts where the test ended
+  task automatic run_then();
+    string then_name;
+    if (!$value$plusargs("then=%s", then_name)) return;
+    bench_log::note($sformatf("then %s", then_name));
+    case (then_name)
+      "faults": test_faults();
+      "corner": corner_steps();
+      default:  bench_log::fail($sformatf("unknown sequence %s", then_name));
+    endcase
+  endtask
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -1078,8 +1092,10 @@ module cranefly_ptw_tb;
       "fabric_reset":  test_fabric_reset();
       "core_reset_ar": test_core_reset_ar();
       "storm":         test_storm();
+      "corner":        test_corner();
       default:         bench_log::fail($sformatf("unknown test %s", test_name));
     endcase
+    run_then();
     finish_run();
   end
 
