@@ -57,17 +57,44 @@ module ptw_async_fifo #(
   logic       read_sees_clear;
   logic       read_sees_request;
 
+  // Each side registers what it sends, because its clear is an OR of two
+  // registers, which can glitch as the synchronizer samples it.
+  logic       write_sent_clear;
+  logic       write_sent_request;
+  logic       read_sent_clear;
+  logic       read_sent_request;
+
+  always_ff @(posedge write_clk) begin
+    if (!write_rst_n) begin
+      write_sent_clear   <= 1'b1;
+      write_sent_request <= 1'b1;
+    end else begin
+      write_sent_clear   <= write_clear;
+      write_sent_request <= write_request;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n) begin
+      read_sent_clear   <= 1'b1;
+      read_sent_request <= 1'b1;
+    end else begin
+      read_sent_clear   <= read_clear;
+      read_sent_request <= read_request;
+    end
+  end
+
   ptw_sync #(.WIDTH(2)) u_sync_to_write (
     .clk   (write_clk),
     .rst_n (write_rst_n),
-    .d     ({read_clear, read_request}),
+    .d     ({read_sent_clear, read_sent_request}),
     .q     ({write_sees_clear, write_sees_request})
   );
 
   ptw_sync #(.WIDTH(2)) u_sync_to_read (
     .clk   (read_clk),
     .rst_n (read_rst_n),
-    .d     ({write_clear, write_request}),
+    .d     ({write_sent_clear, write_sent_request}),
     .q     ({read_sees_clear, read_sees_request})
   );
 
