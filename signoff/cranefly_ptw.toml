@@ -89,6 +89,20 @@ what   = "unread_input"
 names  = ["axi_rlast"]
 reason = "every read is a single beat, so each R beat is the last"
 
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every read is one 32-byte beat of an INCR burst: ARLEN 0, ARSIZE 5, ARBURST 1"
+
+[[allow]]
+what   = "constant_output"
+names  = ["inv_data[71]", "inv_data[72]", "inv_data[73]", "inv_data[74]", "inv_data[75]",
+          "inv_data[76]", "inv_data[77]", "inv_data[78]", "inv_data[79]", "inv_data[80]",
+          "inv_data[81]", "inv_data[82]", "inv_data[83]", "inv_data[84]", "inv_data[85]",
+          "inv_data[86]", "inv_data[87]", "inv_data[88]", "inv_data[89]", "inv_data[90]",
+          "inv_data[91]", "inv_data[92]", "inv_data[93]", "inv_data[94]", "inv_data[95]"]
+reason = "bits 95 to 71 of the invalidation word are reserved and driven 0"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
@@ -110,19 +124,25 @@ scheme = "reset"
 from   = ["u_core_reset.stage2_n", "u_fabric_reset.stage2_n"]
 reason = "each domain's synchronized reset starts the clearing handshake of both AXI4 FIFOs, which the other domain takes through a synchronizer"
 
+# A pointer synchronizer is cleared while its side clears, which that side's
+# pending flag and the other side's synchronized request decide.
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_axi_rd.u_ar_fifo.write_gray", "u_axi_rd.u_ar_fifo.read_gray",
-          "u_axi_rd.u_r_fifo.write_gray", "u_axi_rd.u_r_fifo.read_gray"]
-reason = "Gray-coded FIFO pointers, one bit changing a write or read"
+scheme   = "synchroniser"
+from     = ["u_axi_rd.u_ar_fifo.write_gray", "u_axi_rd.u_ar_fifo.read_gray",
+            "u_axi_rd.u_r_fifo.write_gray", "u_axi_rd.u_r_fifo.read_gray"]
+gated_by = ["u_axi_rd.u_ar_fifo.write_pending", "u_axi_rd.u_ar_fifo.read_pending",
+            "u_axi_rd.u_ar_fifo.u_sync_to_read.stage2[0]", "u_axi_rd.u_ar_fifo.u_sync_to_write.stage2[0]",
+            "u_axi_rd.u_r_fifo.write_pending", "u_axi_rd.u_r_fifo.read_pending",
+            "u_axi_rd.u_r_fifo.u_sync_to_read.stage2[0]", "u_axi_rd.u_r_fifo.u_sync_to_write.stage2[0]"]
+reason   = "Gray-coded FIFO pointers, one bit changing a write or read"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_axi_rd.u_ar_fifo.write_pending", "u_axi_rd.u_ar_fifo.read_pending",
-          "u_axi_rd.u_ar_fifo.u_sync_to_read.stage2[0]", "u_axi_rd.u_ar_fifo.u_sync_to_write.stage2[0]",
-          "u_axi_rd.u_r_fifo.write_pending", "u_axi_rd.u_r_fifo.read_pending",
-          "u_axi_rd.u_r_fifo.u_sync_to_read.stage2[0]", "u_axi_rd.u_r_fifo.u_sync_to_write.stage2[0]"]
-reason = "level signals of the FIFOs' clearing handshake, each held until the other side has seen it for three cycles"
+from   = ["u_axi_rd.u_ar_fifo.write_sent_clear", "u_axi_rd.u_ar_fifo.write_sent_request",
+          "u_axi_rd.u_ar_fifo.read_sent_clear", "u_axi_rd.u_ar_fifo.read_sent_request",
+          "u_axi_rd.u_r_fifo.write_sent_clear", "u_axi_rd.u_r_fifo.write_sent_request",
+          "u_axi_rd.u_r_fifo.read_sent_clear", "u_axi_rd.u_r_fifo.read_sent_request"]
+reason = "registered level signals of the FIFOs' clearing handshake, each held until the other side has seen it for three cycles"
 
 [[crossing]]
 scheme = "qualified"

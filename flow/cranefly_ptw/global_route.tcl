@@ -35,6 +35,16 @@ puts "global_route: [check_antennas] antenna violations"
 # ----------------------------------------------------------------------------
 global_route -start_incremental
 repair_design
+
+# The test pins' trees are repaired again on routed estimates, with their
+# constants lifted, since sign-off judges their slew; the constants return
+# with the constraints.
+foreach port $test_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin $scan_slew_margin
+read_constraints
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $shift_clocks $shift_resets

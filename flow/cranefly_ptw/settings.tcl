@@ -60,7 +60,9 @@ set sram_clock_pin      clk
 set sram_clock_port     core_clk
 set test_ports          {scan_en scan_mode}
 set test_pin_buffer     BUFx4_ASAP7_75t_L
-set scan_slew_margin    20
+# Sign-off read 354 ps against 320 on the scan enable's leaves of one
+# request pool after a margin of 20 at the clock tree alone.
+set scan_slew_margin    30
 set clock_wire_layer    M5
 set clock_max_skew      40
 set cts_setup_margin    20
