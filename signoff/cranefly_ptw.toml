@@ -119,11 +119,6 @@ from   = ["fabric_rst_n"]
 to     = ["u_fabric_reset.stage1_n", "u_fabric_reset.stage2_n"]
 reason = "the fabric reset pin, the AXI4 ARESETn, is asserted asynchronously and released through the fabric reset synchronizer"
 
-[[crossing]]
-scheme = "reset"
-from   = ["u_core_reset.stage2_n", "u_fabric_reset.stage2_n"]
-reason = "each domain's synchronized reset starts the clearing handshake of both AXI4 FIFOs, which the other domain takes through a synchronizer"
-
 # A pointer synchronizer is cleared while its side clears, which that side's
 # pending flag and the other side's synchronized request decide.
 [[crossing]]

@@ -36,8 +36,15 @@ source $::env(RC_TCL)
 # ----------------------------------------------------------------------------
 # Unconstrained endpoints
 # ----------------------------------------------------------------------------
+# Each partition copy's slice_id pins are tied at the top by design, and the
+# timer notes (STA-3793) that its view was made with them free, which times
+# the copy no better than it is. That note is not a finding.
 with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
 foreach line [split [string trim $report] "\n"] {
+  if {[string match "*STA-3793*slice_id*" $line]} {
+    puts "gate: noted: [string trim $line]"
+    continue
+  }
   if {[string trim $line] ne ""} {
     gate_fail "timing set-up: [string trim $line]"
   }

@@ -86,9 +86,20 @@ foreach sram $contexts {
 # Rows and taps
 # ----------------------------------------------------------------------------
 
-# The top's logic stays in the spine, so the channels between partitions
-# are blocked and keep no taps.
-odb::dbBlockage_create [ord::get_db_block] [dbu $spine_east] [dbu $core_margin] \
+# The top's logic stays in the spine, so every row ends at the spine's east
+# edge, and the channels between partitions keep no rows and no taps.
+set block [ord::get_db_block]
+foreach row [$block getRows] {
+  set site    [$row getSite]
+  set pitch   [$site getWidth]
+  lassign [$row getOrigin] x y
+  set sites   [expr {([dbu $spine_east] - $x) / $pitch}]
+  set name    [$row getName]
+  set orient  [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $pitch
+}
+odb::dbBlockage_create $block [dbu $spine_east] [dbu $core_margin] \
   [dbu [expr {$die_width - $core_margin}]] [dbu [expr {$die_height - $core_margin}]]
 tapcell \
   -distance       $tap_distance \
@@ -96,11 +107,6 @@ tapcell \
   -endcap_master  $::env(TAP_CELL) \
   -halo_width_x   $macro_halo \
   -halo_width_y   $macro_halo
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(TAP_CELL) && [um [lindex [$inst getLocation] 0]] >= $spine_east} {
-    odb::dbInst_destroy $inst
-  }
-}
 
 # ----------------------------------------------------------------------------
 # Pins

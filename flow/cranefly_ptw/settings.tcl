@@ -82,8 +82,10 @@ set shift_resets        {core_rst_n core_clk fabric_rst_n fabric_clk}
 set route_setup_margin  10
 # M1 to M4 are blocked over the context SRAMs, so the traffic from the west
 # edge crosses them on M6 alone, which keeps its whole capacity; at 0.10 and
-# 0.05 the gcells at their west edge stayed one or two tracks over.
-set layer_adjustments   {M2 0.20 M3 0.20 M4 0.10 M5 0.10 M6 0.00 M7 0.10}
+# 0.05 the gcells at their west edge stayed one or two tracks over. M3 keeps
+# a little more for the vertical traffic of the spine's middle, where one
+# edge stayed a track over at 0.20.
+set layer_adjustments   {M2 0.20 M3 0.15 M4 0.10 M5 0.10 M6 0.00 M7 0.10}
 set route_slack_floor   -25
 
 # ----------------------------------------------------------------------------
