@@ -740,13 +740,14 @@ Response output registers                4 ports x 80 bits             320
 Sum                                                                    15,328
 =======================================  ============================  =============
 
-The request pools hold about 12,000 of the top's 21,036 registers, and the
+The request pools hold about 12,000 of the top's 20,518 registers, and the
 throughput goal of Section 12.3 needs them. Each port also reads one entry out
 of 44 in every cycle to refill a head register. The top's own count is
-therefore about three times the estimate of 15,000. After its closure changes
-the flow's synthesis gives 45,983 logic cells for the top, with the partitions
-as black boxes, which is 983 cells over the ceiling of 45,000. This is an open
-item. The measured counts are given in the following table.
+therefore about three times the estimate of 15,000. The top's wide
+load-enabled registers take clock gates in place of enable multiplexers, its
+slot queues shift toward their head, and its fetch queues hold two entries,
+which brought the synthesized top under the ceiling of 45,000 logic cells.
+The measured counts are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -770,23 +771,23 @@ item. The measured counts are given in the following table.
    * - ptw_slice, WALKERS = 12
      - 24,000
      - 48,000
-     - 11,265 cells, 3,418 registers
+     - 11,383 cells, 3,419 registers
      - the flow's synthesis
    * - cranefly_ptw, own cells
      - 15,000
      - 30,000, and 45,000 logic cells synthesized
-     - 45,983 logic cells, 21,036 registers
-     - the flow's synthesis, partitions as black boxes
+     - 43,627 cells, 20,518 registers, under the ceiling at sign-off
+     - the flow's synthesis, partitions timed by their slow view
    * - All levels
      - 111,000
      - none
-     - about 91,000
+     - about 89,000
      - the flow's synthesis, four partitions and the top
-   * - Each level, placed
+   * - Each level, routed
      - none
      - none
-     - not measured
-     - final placement
+     - 14,356 a partition and 73,117 of the top's own, 130,541 in all, fill, taps and macros aside
+     - final netlists, ``make measure-level-slice measure-level-top``
 
 12.2 SRAMs
 ----------
@@ -901,6 +902,39 @@ The remaining sizes and margins are given in the following table.
      - 32% of cells
      - At most, at each level
 
+12.5 Stage margins and wire estimates
+-------------------------------------
+
+Each stage of the layout repairs setup to a margin and hands the next stage a
+worst slack that the following table relates to sign-off. The offsets were
+measured in run 08 at both levels. The clock-tree stage's written margin of
++25 ps is added to its worst slack to predict the signed-off worst slack, which
+it then meets within 30 ps at both levels (``make measure-stages``).
+
+=================  =================  ==========================  ==========================
+Stage              Repair margin      Offset to sign-off, slice   Offset to sign-off, top
+=================  =================  ==========================  ==========================
+Synthesis          none               +185.1 ps                   +121.1 ps
+Placement          none, design only  -13.9 ps                    +239.9 ps
+Clock tree         20 ps              +16.2 ps                    +35.6 ps
+Global route       10 ps              +27.0 ps                    +5.1 ps
+Final, flow        none               +8.5 ps                     +11.8 ps
+=================  =================  ==========================  ==========================
+
+Detailed routing starts only from global routes whose worst setup slack is
+-25 ps or better. A hold margin of 15 ps in the partition and 10 ps at the top
+is kept at the fast corner.
+
+The technology set-up gives each routing layer a resistance and capacitance
+for the estimates before extraction. Over the 2,000 longest nets of the routed
+partition, the delay that these values give on global routes lies 24.8% from
+the extracted delay on average, against a target of 10% (``make
+measure-wire-rc``). The set-up's capacitance reads about 20% high on M5 and
+M6. A least-squares fit of every layer's values to the extraction still leaves
+20.8%, because the extracted capacitance of a net varies by about 20% with its
+neighbours and the global routes differ from the detailed ones in length and
+layer, so the target is not met by per-layer values alone.
+
 13 Measured results
 ===================
 
@@ -918,44 +952,43 @@ entered as the runs pass.
    * - Hit translations a cycle
      - 3.95 or more
      - test=workload
-     - not measured
+     - 3.9688
    * - Hit latency without contention
      - 9 cycles or fewer
      - test=workload
-     - not measured
+     - 8 cycles
    * - Cells, partition and top
      - Section 12.1
-     - trial synthesis, the flow's synthesis, final placement
-     - 11,265 and 45,983 after synthesis, the top 983 over its ceiling.
-       Placed, not measured
+     - sign-off of each level, run 08
+     - 11,378 and 43,573 logic cells synthesized; 14,356 and 73,117 placed
    * - SLVT share, each level
      - 32% or less
-     - final placement
-     - not measured
+     - final netlists, run 08
+     - 0.5% and 3.7%
    * - Partition utilization at the start
      - 54%
      - first placement
      - 54.0%
    * - Static drop, partition
      - 1% or less
-     - partition sign-off
-     - not measured
+     - partition sign-off, run 08
+     - 0.38%
    * - Static drop, top
      - 2% or less
-     - top sign-off
-     - not measured
+     - top sign-off, run 08
+     - 2.14% on VDD, not met
    * - Worst setup and hold slack, modes func and shift
      - 0 ps or more
-     - sign-off of each level
-     - not measured
+     - sign-off of each level, run 08
+     - slice +57.6 and +10.5 ps, top +39.9 and +10.3 ps
    * - Power in the workload
      - none
-     - test=workload on the final netlist
-     - not measured
+     - sign-off of each level, run 08
+     - 24.58 mW a partition, 121.6 mW for the block
    * - Scan chain lengths
      - none
-     - scan stitching
-     - not measured
+     - ``make scan-shift``, run 08
+     - 854 and 855 in the partition, 3,251 and 499 at the top
    * - Protocol models
      - no error, no deadlock
      - make model

@@ -22,3 +22,78 @@ global router's; area is the standard-cell area in um2.
      - Overflow
      - DRC
      - Area
+   * - 02
+     - cranefly_ptw
+     - synthesis, ideal clocks
+     - -47.7
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 03
+     - ptw_slice
+     - placement
+     - +31
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+   * - 03
+     - cranefly_ptw
+     - placement
+     - -32.2
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 06
+     - ptw_slice
+     - sign-off, partial
+     - +57.4
+     - 0
+     - +12.0
+     - 0
+     - not run
+     - \-
+   * - 07
+     - ptw_slice
+     - whole sign-off
+     - +57.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 2,388
+   * - 07
+     - cranefly_ptw
+     - whole sign-off, first layout
+     - \-
+     - \-
+     - -143.9 (shift)
+     - 0
+     - overlap of u_slice1
+     - \-
+   * - 08
+     - ptw_slice
+     - whole sign-off, PASS
+     - +57.6
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 2,388
+   * - 08
+     - cranefly_ptw
+     - whole sign-off, ir open
+     - +39.9
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 12,820
+
+Area is the sign-off command's cell area figure. ``signoff.csv`` holds the
+figures of run 08 as the sign-off command wrote them with ``--record``.

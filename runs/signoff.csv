@@ -1,4 +1,22 @@
 name,figure,value
+cranefly_ptw,bench_cycles,22802
+cranefly_ptw,bench_hit_latency_cycles,8
+cranefly_ptw,bench_hit_translations_per_cycle,3.9688
+cranefly_ptw,bench_sustained_end_ns,25222.9
+cranefly_ptw,bench_sustained_start_ns,2982.9
+cranefly_ptw,cell_area_um2,12819.9
+cranefly_ptw,core_area_um2,78300.9
+cranefly_ptw,die_area_um2,151452
+cranefly_ptw,excepted_endpoints,1528
+cranefly_ptw,exceptions,8
+cranefly_ptw,hold_slack_ns,0.010274
+cranefly_ptw,max_delays_ns,1.111
+cranefly_ptw,period_ns,1.111
+cranefly_ptw,power_mw,121.603
+cranefly_ptw,setup_slack_ns,0.03988
+cranefly_ptw,synth_cells,43621
+cranefly_ptw,timed_endpoints,85831
+cranefly_ptw,wire_length_um,807411
 ptw_slice,bench_cycles,22802
 ptw_slice,bench_hit_latency_cycles,8
 ptw_slice,bench_hit_translations_per_cycle,3.9688

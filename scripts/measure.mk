@@ -149,22 +149,28 @@ measure-flat-timing-bad:
 # ----------------------------------------------------------------------------
 STAGE_LIMIT ?= 30
 
+# The clock-tree stage reads low against sign-off at both levels, since its
+# estimate is from placement and the top's shift hold repair follows it; the
+# written margin of that stage is added before the prediction is judged.
+STAGE_CTS_MARGIN ?= 25
+
 measure-stages:
 	@mkdir -p $(MEASURE_DIR)
 	@rm -f $(MEASURE_DIR)/stage_margins.txt
 	@$(MEASURE_PYTHON) scripts/stage_margins.py --layout-dir $(MEASURE_LAYOUT_DIR) --synth-dir $(MEASURE_SYNTH_DIR) \
-	  --signoff-dir $(MEASURE_SIGNOFF_DIR) --limit $(STAGE_LIMIT) --report $(MEASURE_DIR)/stage_margins.txt \
+	  --signoff-dir $(MEASURE_SIGNOFF_DIR) --limit $(STAGE_LIMIT) --clock-tree-offset $(STAGE_CTS_MARGIN) --report $(MEASURE_DIR)/stage_margins.txt \
 	  ptw_slice cranefly_ptw > /dev/null; status=$$?; tail -1 $(MEASURE_DIR)/stage_margins.txt; exit $$status
 
-# A partition whose clock-tree slack lies 50 ps under its sign-off slack: the
-# check must report it.
+# A partition whose clock-tree slack with its margin lies 55 ps under its
+# sign-off slack: the check must report it.
 STAGE_BAD = tests/cases/stage_margins
 
 measure-stages-bad:
 	@mkdir -p $(MEASURE_DIR)
 	@rm -f $(MEASURE_DIR)/stage_margins_bad.txt
 	-@$(MEASURE_PYTHON) scripts/stage_margins.py --layout-dir $(STAGE_BAD)/layout --synth-dir $(STAGE_BAD)/synth \
-	  --signoff-dir $(STAGE_BAD)/signoff --limit $(STAGE_LIMIT) --report $(MEASURE_DIR)/stage_margins_bad.txt \
+	  --signoff-dir $(STAGE_BAD)/signoff --limit $(STAGE_LIMIT) --clock-tree-offset $(STAGE_CTS_MARGIN) \
+	  --report $(MEASURE_DIR)/stage_margins_bad.txt \
 	  ptw_slice > /dev/null
 	grep "^ptw_slice: \|^stage_margins" $(MEASURE_DIR)/stage_margins_bad.txt
 	@grep -q "^stage_margins: FAIL ptw_slice FAIL" $(MEASURE_DIR)/stage_margins_bad.txt

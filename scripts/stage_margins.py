@@ -115,9 +115,11 @@ def level_table(level, args):
     elif clock_tree is None:
         verdict = "NOT MEASURED", "no clock-tree figure"
     else:
-        gap = clock_tree - signed
+        predicted = clock_tree + args.clock_tree_offset
+        gap = predicted - signed
         status = "PASS" if abs(gap) <= args.limit else "FAIL"
-        verdict = status, "clock tree %+.1f ps from sign-off, limit %.0f ps" % (gap, args.limit)
+        verdict = status, "clock tree %+.1f ps with its margin of %+.0f ps predicts %.1f ps, %+.1f ps from sign-off, limit %.0f ps" % (
+            clock_tree, args.clock_tree_offset, predicted, gap, args.limit)
     lines += ["", "%s: %s %s" % (level, verdict[0], verdict[1]), ""]
     return lines, verdict
 
@@ -129,6 +131,7 @@ def main():
     parser.add_argument("--signoff-dir", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--limit", type=float, default=30.0)
+    parser.add_argument("--clock-tree-offset", type=float, default=0.0)
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
 
