@@ -97,3 +97,6 @@ global router's; area is the standard-cell area in um2.
 
 Area is the sign-off command's cell area figure. ``signoff.csv`` holds the
 figures of run 08 as the sign-off command wrote them with ``--record``.
+The pictures in ``pictures/`` are written by ``make picture-slice``, ``make
+picture-top`` and ``make power-map-top`` from the layouts of the runs named in
+the records, and are copied here by hand.
