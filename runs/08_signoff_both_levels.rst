@@ -93,3 +93,27 @@ prediction tested on a layout it was not made from.
 The wire RC target is not met, and per-layer values alone do not reach it
 (Cranefly-PTW Specification, Section 12.5). The power map that placed the
 keep-out used an assumed switching activity of 0.1, not the workload's.
+
+The following weaknesses were found while the checks were written and stay
+open:
+
+- Mutant survivors that no test reaches: in the top's control logic, the
+  promotion arbiter's order (ptw_rr_arbiter.sv:30) and the walker kept back
+  for a waiting miss (ptw_wc_pipe.sv:336, ptw_walk_sched.sv:128), which change
+  only order and latency that the specification leaves free; ptw_walker.sv:77,
+  whose proof timed out although dropped is 0 on every path into IDLE;
+  ptw_slice_in.sv:249, which the request credits make unreachable; and the
+  hit register's reset (ptw_wc_pipe.sv:395), which the reset stage behind it
+  covers. In the slice, the forced-miss compare (ptw_wc_pipe.sv:370) is not
+  observable at the pins with this top, and one waiter bit of one walker
+  (ptw_slice_in.sv:322) was not reached.
+- Coverage leaves out ptw_wc_pipe.sv lines 197 to 199, the guard for a fill
+  whose page is already in its set. No test reaches it, and it was not proved
+  unreachable, so it is counted and not excluded.
+- The reset X check samples fields that a valid qualifies (out_port,
+  fetch_ctx, cfg_out_last, axi_arid and the response status) only while that
+  valid is high; these are unknown in idle cycles after reset, which the
+  interface allows. axi_arid is never sampled in that short run.
+- The scan tracer follows chains through buffers and inverters only, so a
+  chain through a lockup latch would read as broken.
+
