@@ -715,16 +715,29 @@ routing.
 ----------
 
 The requirements estimate about 24,000 cells a partition and 15,000 of the
-top's own, about 111,000 placed cells in all. The specification allows twice
-the estimate, 48,000 cells a partition and 30,000 of the top's own, and a
-synthesized netlist may hold one and a half times that in logic cells, buffers
-and ties aside. The ceiling of the top's synthesized netlist is therefore 45,000
-logic cells.
+top's own, about 111,000 placed cells in all. At RTL freeze the planned sizes
+were corrected to the built design, and the specification's ceiling is twice
+the planned size. The size check allows a synthesized netlist one and a half
+times the ceiling in logic cells, buffers and ties aside.
 
-Trial synthesis of the partition gave 9,829 cells with 8 walkers and 12,367
-with 12, so each walker adds about 635 cells. WALKERS is set to 12, the most
-that the plan accepts, and the partition still holds about half the estimate of
-24,000 cells.
+==============  ==========  ========  =======  ======================
+Level           Estimate    Planned   Ceiling  Synthesized at most
+==============  ==========  ========  =======  ======================
+ptw_slice       24,000      12,000    24,000   36,000
+cranefly_ptw    15,000      44,000    88,000   132,000
+All, placed     111,000     none      none     none
+==============  ==========  ========  =======  ======================
+
+The partition's planned size follows from the walker count. Trial synthesis of
+the partition gave 9,829 cells with 8 walkers and 12,367 with 12, so each
+walker adds about 635 cells. WALKERS is set to 12, the most that the plan
+accepts, and the partition therefore holds about 12,000 cells and never the
+24,000 first estimated.
+
+The top's planned size follows from the request pools. The cycle model of
+Section 12.3 needs 48 requests a port for the throughput goal, where the first
+estimate of 15,000 cells counted a four-entry queue for each port and slice.
+Neither level was shrunk or padded to meet its count.
 
 The request side of the top has grown since the estimate. Its storage alone is
 given in the following table.
@@ -746,7 +759,8 @@ of 44 in every cycle to refill a head register. The top's own count is
 therefore about three times the estimate of 15,000. The top's wide
 load-enabled registers take clock gates in place of enable multiplexers, its
 slot queues shift toward their head, and its fetch queues hold two entries,
-which brought the synthesized top under the ceiling of 45,000 logic cells.
+which brought the synthesized top under 45,000 logic cells, the ceiling that
+stood before the planned sizes were corrected.
 The measured counts are given in the following table.
 
 .. list-table::
@@ -760,22 +774,22 @@ The measured counts are given in the following table.
      - Source
    * - ptw_slice, WALKERS = 8
      - 24,000
-     - 48,000
+     - 24,000, planned 12,000
      - 9,829 cells
      - trial synthesis
    * - ptw_slice, WALKERS = 12
      - 24,000
-     - 48,000
+     - 24,000, planned 12,000
      - 12,367 cells
      - trial synthesis
    * - ptw_slice, WALKERS = 12
      - 24,000
-     - 48,000
+     - 24,000, planned 12,000
      - 11,383 cells, 3,419 registers
      - the flow's synthesis
    * - cranefly_ptw, own cells
      - 15,000
-     - 30,000, and 45,000 logic cells synthesized
+     - 88,000, planned 44,000
      - 43,627 cells, 20,518 registers, under the ceiling at sign-off
      - the flow's synthesis, partitions timed by their slow view
    * - All levels

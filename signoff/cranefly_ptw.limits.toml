@@ -4,8 +4,10 @@
 kind = "block"
 kit  = "asap7"
 
-# planned 15,000 cells of the top's own; ceiling at twice that
-cells = 30000
+# planned 44,000 cells of the top's own: the request pools sized for the hit
+# throughput (48 entries a port) replace the four-entry queues of the first
+# estimate of 15,000; ceiling at twice that
+cells = 88000
 
 [limits]
 # static drop of 3% per rail, shared as 2% here and 1% in each partition
@@ -126,3 +128,8 @@ min    = 3.95
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max    = 9
+
+# Outline at RTL freeze: 275.18 x 550.37 um, four partitions in one column
+[[goal]]
+figure = "die_area_um2"
+max    = 151500
