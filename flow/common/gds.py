@@ -101,5 +101,9 @@ for instance in top.each_inst():
 if empty:
     sys.exit(f"gds: no layout for {', '.join(sorted(empty))}")
 
-layout.write(arguments.out)
+# Without time stamps the same DEF always gives the same file, so that a
+# partition's sign-off run stays valid for the top after a rebuild.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(arguments.out, options)
 print(f"gds: {top.name} written to {arguments.out}, {top.child_instances()} instances")
