@@ -16,16 +16,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and M5 and M6 straps serve the spine's cells. M7 runs over the whole
 # die and takes the partitions' M6 supply pins; M8 and M9 form the mesh that
-# the bumps feed. Each net's M9 straps lie 12 um apart, so that every 16 um
-# bump pad covers at least one.
+# the bumps feed, one pair of straps every 6 um, so that every 16 um bump pad
+# covers two or three straps of its net.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 1.20
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 1.20
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.80 -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 4.400 -pitch 12.00 -offset 3.00
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 4.400 -pitch 12.00 -offset 3.00
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.400 -pitch 6.00 -offset 1.50
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.400 -pitch 6.00 -offset 1.50
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -37,9 +37,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macros
 # ----------------------------------------------------------------------------
 
-# Partitions join on M6 to M7; the context SRAMs' M4 bars join the M5 straps.
+# The drop analysis draws each partition's current at the middle of every M6
+# supply pin, so the partitions get their own M7 straps, twice as dense as the
+# spine's, with one pair astride the pins' middle.
 define_pdn_grid -name partitions -macro -cells $partition_master -voltage_domains CORE
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 5.40 \
+  -offset $partition_m7_offset
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 define_pdn_grid -name contexts -macro -cells $context_master -voltage_domains CORE \
   -halo [lrepeat 4 $macro_halo]

@@ -39,6 +39,11 @@ set west_middle {axi_* cfg_*}
 set bump_pitch          50.0
 set bump_pad            16.0
 
+# Offset of the partitions' M7 straps: a VSS and VDD pair then stands 0.544 um
+# either side of the middle of the partition's supply pins, 63.72 um from its
+# west edge.
+set partition_m7_offset 3.776
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
