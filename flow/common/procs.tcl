@@ -336,3 +336,14 @@ proc repair_shift_hold {clocks resets} {
   repair_timing -hold -hold_margin $::hold_margin
   report_corner_slacks shift_hold_after_repair
 }
+
+# Insertion delay of a timing view, its clock pin's first rising entry
+proc clock_tree_path_ps {lib_file} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.]+)} $text -> value]} {
+    error "clock_tree_path_ps: no max_clock_tree_path in $lib_file"
+  }
+  return $value
+}

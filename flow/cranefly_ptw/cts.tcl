@@ -83,10 +83,12 @@ report_corner_slacks 4_cts_tree
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Shift's hold buffers go in first, so that the setup repair after them
+# leaves the slack that global routing starts from.
 repair_design
+repair_shift_hold $shift_clocks $shift_resets
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-repair_shift_hold $shift_clocks $shift_resets
 detailed_placement
 check_placement -verbose
 save_stage 4_cts

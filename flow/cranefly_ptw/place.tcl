@@ -74,10 +74,26 @@ stitch_scan_chains $scan_chains
 save_stage 2_scan_chains
 
 # ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+
+# With ideal clocks the partitions' views count their own insertion delay
+# into every arc, while the top's registers are clocked at zero. The tree
+# will balance the two, so the partitions' clock pins are given that delay
+# early until it is built.
+set slice_view_lib  [lsearch -inline -glob $::env(LIB_FILES) *${partition_master}_slow.lib]
+set slice_insertion [clock_tree_path_ps $slice_view_lib]
+foreach slice [macros_of_master $partition_master] {
+  set_clock_latency -$slice_insertion [get_pins [$slice getName]/$partition_clock_pin]
+}
+puts [format "place: partition clock pins %.1f ps early" $slice_insertion]
+
+# ----------------------------------------------------------------------------
 # Repair and legal placement
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement -verbose
 save_stage 3_place

@@ -57,6 +57,8 @@ set scan_chains         {core_clk {16 17 18 19 20 21} fabric_clk {22 23}}
 set signal_layers       [split $::env(SIGNAL_LAYERS) -]
 set clock_layers        [split $::env(CLOCK_LAYERS) -]
 set place_density       0.50
+set place_setup_margin  30
+set partition_clock_pin core_clk
 
 # ----------------------------------------------------------------------------
 # Clock tree
