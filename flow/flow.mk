@@ -19,7 +19,7 @@ TOP_RTL   ?= $(call design_files,designs/cranefly_ptw.json)
 
 tech: $(TECH_DIR)/tech.mk
 
-$(TECH_DIR)/tech.mk: flow/tech/tech_setup.tcl
+$(TECH_DIR)/tech.mk: flow/tech/tech_setup.tcl flow/tech/wire_rc_fit.tcl
 	tclsh flow/tech/tech_setup.tcl $(FLOW_HOME)/platforms/asap7 $(TECH_DIR)
 
 -include $(TECH_DIR)/tech.mk

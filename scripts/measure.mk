@@ -38,24 +38,15 @@ WIRE_RC_STAGE  ?= 6_final
 WIRE_RC_SETUP  ?= $(TECH_DIR)/wire_rc_ptw_slice.tcl
 
 # $(call wire_rc,SET-UP FILE,WORK FOLDER,REPORT)
-# The nets are timed once with the set-up's values, the per-layer values are
-# fitted to extraction, and the nets are timed again with the fitted values.
 define wire_rc
-	@mkdir -p $(2)/fitted
-	@rm -f $(3) $(2)/wire_rc_fitted.tcl
+	@mkdir -p $(2)
+	@rm -rf $(3) $(2)/nets.tsv $(2)/global_route_layers
 	@$(call measure_env,slow) DESIGN=ptw_slice LAYOUT_DIR=$(MEASURE_SLICE) ROUTED_STAGE=$(WIRE_RC_STAGE) \
 	  SDC=constraints/ptw_slice.sdc RC_TCL=$(1) NET_COUNT=$(WIRE_RC_NETS) OUT_DIR=$(2) \
 	  $(PNR) scripts/wire_rc_nets.tcl > $(2)/nets.log 2>&1 || { tail -20 $(2)/nets.log; exit 1; }
 	@$(MEASURE_PYTHON) scripts/wire_rc_report.py --design ptw_slice --nets $(2)/nets.tsv \
 	  --extracted $(MEASURE_SLICE)/6_final.spef --estimate $(2)/estimate_global_route.spef \
-	  --setup $(1) --proposal $(2)/wire_rc_fitted.tcl --limit $(WIRE_RC_LIMIT) > /dev/null || true
-	@test -s $(2)/wire_rc_fitted.tcl
-	@$(call measure_env,slow) DESIGN=ptw_slice LAYOUT_DIR=$(MEASURE_SLICE) ROUTED_STAGE=$(WIRE_RC_STAGE) \
-	  SDC=constraints/ptw_slice.sdc RC_TCL=$(2)/wire_rc_fitted.tcl NET_COUNT=$(WIRE_RC_NETS) OUT_DIR=$(2)/fitted \
-	  $(PNR) scripts/wire_rc_nets.tcl > $(2)/fitted/nets.log 2>&1 || { tail -20 $(2)/fitted/nets.log; exit 1; }
-	@$(MEASURE_PYTHON) scripts/wire_rc_report.py --design ptw_slice --nets $(2)/nets.tsv \
-	  --extracted $(MEASURE_SLICE)/6_final.spef --estimate $(2)/estimate_global_route.spef \
-	  --setup $(1) --proposal $(2)/wire_rc_fitted.tcl --proposal-nets $(2)/fitted/nets.tsv \
+	  --layer-estimates $(2)/global_route_layers --setup $(1) \
 	  --limit $(WIRE_RC_LIMIT) --report $(3) > /dev/null || true
 	@tail -1 $(3)
 endef
@@ -64,10 +55,24 @@ measure-wire-rc:
 	$(call wire_rc,$(WIRE_RC_SETUP),$(MEASURE_DIR)/wire_rc,$(MEASURE_DIR)/wire_rc_ptw_slice.txt)
 	@grep -q "^wire_rc ptw_slice: PASS" $(MEASURE_DIR)/wire_rc_ptw_slice.txt
 
-# Values with every layer's capacitance doubled: the check must report a failure.
+# Values with every layer's capacitance doubled: the check must report a
+# failure. Fitted values with a negative capacitance: the set-up must refuse them.
 measure-wire-rc-bad:
 	$(call wire_rc,tests/cases/wire_rc_doubled.tcl,$(MEASURE_DIR)/wire_rc_bad,$(MEASURE_DIR)/wire_rc_bad.txt)
 	@grep -q "^wire_rc ptw_slice: FAIL mean absolute error" $(MEASURE_DIR)/wire_rc_bad.txt
+	@! tclsh flow/tech/tech_setup.tcl $(TECH_PLATFORM_DIR) $(MEASURE_DIR)/wire_rc_bad/tech \
+	  tests/cases/wire_rc_fit_negative.tcl > $(MEASURE_DIR)/wire_rc_bad/tech.log 2>&1
+	@cat $(MEASURE_DIR)/wire_rc_bad/tech.log
+	@grep -q "^tech_setup: .* layer M5 has value -" $(MEASURE_DIR)/wire_rc_bad/tech.log
+
+# The set-up's per-layer values come from one measured layout and are renewed
+# only on purpose, never by a measurement: name the layout in WIRE_RC_SOURCE.
+.PHONY: wire-rc-fit
+wire-rc-fit:
+	@test -n "$(WIRE_RC_SOURCE)" || { echo "wire-rc-fit: WIRE_RC_SOURCE must name the layout and its commit"; exit 1; }
+	@test -s $(MEASURE_DIR)/wire_rc/nets.tsv || { echo "wire-rc-fit: run make measure-wire-rc on the layout first"; exit 1; }
+	$(MEASURE_PYTHON) scripts/wire_rc_fit.py --design ptw_slice --nets $(MEASURE_DIR)/wire_rc/nets.tsv \
+	  --extracted $(MEASURE_SLICE)/6_final.spef --source "$(WIRE_RC_SOURCE)" --out flow/tech/wire_rc_fit.tcl
 
 # ----------------------------------------------------------------------------
 # Utilization, clock arrival and threshold mix of each level

@@ -138,6 +138,40 @@ record_delays global_route
 estimate_parasitics -placement -spef_file [file join $out_dir estimate_placement.spef]
 record_delays placement
 
+# ----------------------------------------------------------------------------
+# Global-route length by layer and vias by cut
+# ----------------------------------------------------------------------------
+
+# One estimate a layer, with 1 fF/um on that layer, 1 ohm on the cut above it
+# and nothing elsewhere, so that each net's capacitance in the file is its
+# global-route length on the layer and its resistance the cut count.
+set levels {}
+set top_level 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  set level [$layer getRoutingLevel]
+  if {$level == 0 || ![string match M* [$layer getName]]} {
+    continue
+  }
+  lappend levels $level
+  foreach name [dict keys $usage] {
+    if {[dict exists $usage $name [$layer getName]]} {
+      set top_level [expr {max($top_level, $level)}]
+      break
+    }
+  }
+}
+set unit_dir [file join $out_dir global_route_layers]
+file mkdir $unit_dir
+foreach level [lrange $levels 0 [expr {$top_level - 1}]] {
+  foreach other $levels {
+    set_layer_rc -layer M$other -resistance 0 -capacitance [expr {$other == $level ? 1.0 : 0.0}]
+    if {$other < [lindex $levels end]} {
+      set_layer_rc -via V$other -resistance [expr {$other == $level ? 0.001 : 0.0}]
+    }
+  }
+  estimate_parasitics -global_routing -spef_file [file join $unit_dir M$level.spef]
+}
+
 read_spef $spef
 record_delays extracted
 

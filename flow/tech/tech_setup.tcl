@@ -3,11 +3,11 @@
 # tech_setup.tcl : technology set-up generated from the installed ASAP7 kit
 # ============================================================================
 
-if {[llength $argv] != 2} {
-  puts stderr "usage: tclsh tech_setup.tcl PLATFORM_DIR OUT_DIR"
+if {[llength $argv] ni {2 3}} {
+  puts stderr "usage: tclsh tech_setup.tcl PLATFORM_DIR OUT_DIR ?WIRE_RC_FIT?"
   exit 2
 }
-lassign $argv platform out
+lassign $argv platform out fit_file
 set platform [file normalize $platform]
 set out      [file normalize $out]
 file mkdir $out
@@ -233,19 +233,59 @@ foreach line [split [read_text [kit_value SET_RC_TCL]] "\n"] {
 }
 if {![llength $kit_signal] || ![llength $kit_clock]} { fail "the kit's setRC.tcl sets no signal or clock wire" }
 
-# The kit holds M1's capacitance at a placeholder near zero. It is raised to
-# M2's, which has the same pitch, so that short pin wires are not free.
-lassign [dict get $layer_rc M1] r1 c1
-lassign [dict get $layer_rc M2] r2 c2
-if {$c1 < $c2} { dict set layer_rc M1 [list $r1 $c2] }
+# Values fitted to the extraction of a routed layout replace the kit's for
+# the layers and vias that the fit covers, level by level.
+set fit_name $fit_file
+if {$fit_file eq ""} {
+  set fit_name flow/tech/wire_rc_fit.tcl
+  set fit_file [file join [file dirname [file normalize [info script]]] wire_rc_fit.tcl]
+}
+if {![file exists $fit_file]} { fail "missing $fit_file" }
+set wire_rc_fit [dict create]
+source $fit_file
+dict for {level fit} $wire_rc_fit {
+  if {![dict exists $levels $level]} { fail "$fit_file fits $level, which is no level of the design" }
+  if {![info exists wire_rc_fit_source($level)] || ![info exists wire_rc_fit_nets($level)]} {
+    fail "$fit_file names no source run or nets for $level"
+  }
+  foreach kind {layer via} {
+    dict for {name values} [dict get $fit $kind] {
+      set known [expr {$kind eq "layer" ? [dict exists $layer_rc $name] : [dict exists $via_rc $name]}]
+      if {!$known} { fail "$fit_file fits $kind $name, which the kit's setRC.tcl lacks" }
+      foreach value [lrange $values 0 1] {
+        if {![string is double -strict $value] || $value <= 0.0} { fail "$fit_file: $kind $name has value $value" }
+      }
+    }
+  }
+}
+
+proc level_rc {level} {
+  set layers $::layer_rc
+  set vias   $::via_rc
+  if {[dict exists $::wire_rc_fit $level]} {
+    dict for {name values} [dict get $::wire_rc_fit $level layer] {
+      dict set layers $name [lrange $values 0 1]
+    }
+    dict for {name r} [dict get $::wire_rc_fit $level via] {
+      dict set vias $name $r
+    }
+  }
+
+  # The kit holds M1's capacitance at a placeholder near zero. It is raised to
+  # M2's, which has the same pitch, so that short pin wires are not free.
+  lassign [dict get $layers M1] r1 c1
+  lassign [dict get $layers M2] r2 c2
+  if {$c1 < $c2} { dict set layers M1 [list $r1 $c2] }
+  list $layers $vias
+}
 
 # A level's signal wire is the mean of its signal layers, but never below the
 # kit's own signal figure; clocks keep the kit's figure.
-proc level_wire {names} {
+proc level_wire {layers names} {
   set r 0.0
   set c 0.0
   foreach name $names {
-    lassign [dict get $::layer_rc $name] layer_r layer_c
+    lassign [dict get $layers $name] layer_r layer_c
     set r [expr {$r + $layer_r / [llength $names]}]
     set c [expr {$c + $layer_c / [llength $names]}]
   }
@@ -330,17 +370,25 @@ write_text $out/tracks.tcl "[stamp #][join $tracks \n]\n"
 
 # Wire estimates, one file a level
 dict for {level setting} $levels {
+  lassign [level_rc $level] level_layers level_vias
   set rc [stamp #]
+  if {[dict exists $wire_rc_fit $level]} {
+    set fit [dict get $wire_rc_fit $level]
+    append rc "# Fitted to extraction  layers [dict keys [dict get $fit layer]], vias [dict keys [dict get $fit via]]\n"
+    append rc "# Source                $wire_rc_fit_source($level)\n"
+    append rc "# Nets                  $wire_rc_fit_nets($level)\n"
+    append rc "# Data                  $fit_name, written by scripts/wire_rc_fit.py\n\n"
+  }
   append rc "# Layers, kilohm and fF per um\n"
   foreach name [layer_range M1 [lindex [dict get $setting signal] 1]] {
-    lassign [dict get $layer_rc $name] r c
+    lassign [dict get $level_layers $name] r c
     append rc [format "set_layer_rc -layer %-3s -resistance %.5E -capacitance %.5E\n" $name $r $c]
   }
   append rc "\n# Vias, kilohm a cut\n"
-  dict for {name r} $via_rc {
+  dict for {name r} $level_vias {
     append rc [format "set_layer_rc -via %-3s -resistance %.5E\n" $name $r]
   }
-  lassign [level_wire [layer_range {*}[dict get $setting signal]]] r c
+  lassign [level_wire $level_layers [layer_range {*}[dict get $setting signal]]] r c
   append rc "\n# Signal and clock wires ahead of routing\n"
   append rc [format "set_wire_rc -signal -resistance %.5E -capacitance %.5E\n" $r $c]
   lassign $kit_clock r c
