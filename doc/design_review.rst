@@ -287,3 +287,81 @@ reviews, with the review case behind each.
      - Cycle 2 of the hit path is the wire to the slice
      - none
      - sign-off of the top
+
+5 Review of run 08
+==================
+
+Run 08 was reviewed against the requirements and the specification, with its
+records, sign-off reports and layouts at both levels. Each case below was
+shown from those figures. The cases are given in the following table, each
+with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8-1
+     - The top's static drop on VDD is 2.14% at u_slice1 against its share
+       of 2%. The drop analysis puts each partition copy's 24.6 mW on one
+       node at the copy's centre, which the top reaches through M7 straps on
+       a 10.8 um pitch under an M8 and M9 mesh on 12 um, and all four copies
+       read 2.08 to 2.14% there.
+     - high
+     - Denser M7 straps over the partition column, placed against the
+       partitions' M6 supply pins, and a denser M8 and M9 mesh.
+     - Sign-off of the top, ir check, closure run
+   * - R8-2
+     - The delay that the technology set-up's wire values give on the
+       partition's 2,000 longest global-routed nets lies 24.8% from the
+       extracted delay on average, against 10%. A least-squares fit of every
+       layer's values still leaves 20.8%.
+     - high
+     - None in run 08, because per-layer values alone do not reach the
+       target (Cranefly-PTW Specification, Section 12.5). The miss stands in
+       the open items with its figure.
+     - ``make measure-wire-rc``, closure run
+   * - R8-3
+     - The clock-tree stage's margin of +25 ps was set from the two layouts
+       on which it was then judged, so its 8.8 ps and -10.6 ps from sign-off
+       show a fit, not a prediction. Synthesis and placement had no written
+       margin.
+     - high
+     - Every stage has a written margin in one settings file that the
+       measurement and the specification read, derived from the offsets of
+       runs 07 and 08, and the prediction is judged on layouts that the
+       margins were not set from.
+     - ``make measure-stages``, closure run
+   * - R8-4
+     - The top's placement ran no timing repair and read -200.0 ps, where
+       sign-off read +39.9 ps. Its worst path runs from scan_in[16] through
+       five slew buffers to the SI pin of a response register, and was first
+       repaired at the clock-tree stage. The worst path into a D pin of the
+       same placement had +12.3 ps, so the stage's figure did not describe
+       the functional paths.
+     - medium
+     - The top's placement repairs setup to a margin of 30 ps, with the
+       partitions' clock pins given their views' insertion delay early. The
+       clock-tree stage repairs mode shift's hold before setup.
+     - The top's placement and clock-tree stage figures, closure run
+   * - R8-5
+     - The power map that placed the keep-out used an assumed switching
+       activity of 0.1, not the workload's, so the hot spot that the keep-out
+       marks is not shown for the traffic that the switch runs.
+     - medium
+     - The power map is made again with the workload run's activity, and
+       the keep-out is checked against its peak in the channel.
+     - The power map with the workload's activity, closure run
+   * - R8-6
+     - The run records give the worst slack of each level but not the paths
+       behind it, so the cause of a slack figure (wire, logic depth, an SRAM's
+       clock-to-q or clock skew) cannot be read from a record.
+     - low
+     - ``make measure-paths`` lists, for mode func, the five worst setup
+       paths at the slow corner and the worst hold path at the fast corner of
+       each sign-off run, with what limits each one and its figures.
+     - ``make measure-paths`` on run 08, and on every later run

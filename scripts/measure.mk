@@ -27,7 +27,7 @@ measure_env = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(TECH_CELL_LEFS)" MACRO_LEFS="$
 
 measure: measure-wire-rc measure-flat-timing measure-level-slice measure-level-top measure-stages
 
-measure-bad: measure-wire-rc-bad measure-flat-timing-bad measure-level-bad measure-stages-bad
+measure-bad: measure-wire-rc-bad measure-flat-timing-bad measure-level-bad measure-stages-bad measure-paths-bad
 
 # ----------------------------------------------------------------------------
 # Wire RC correlation of the routed partition
@@ -152,18 +152,14 @@ measure-flat-timing-bad:
 # ----------------------------------------------------------------------------
 # Stage margins against sign-off
 # ----------------------------------------------------------------------------
-STAGE_LIMIT ?= 30
-
-# The clock-tree stage reads low against sign-off at both levels, since its
-# estimate is from placement and the top's shift hold repair follows it; the
-# written margin of that stage is added before the prediction is judged.
-STAGE_CTS_MARGIN ?= 25
+# Each stage's written margin and the stages held to a limit
+STAGE_MARGINS ?= scripts/stage_margins.cfg
 
 measure-stages:
 	@mkdir -p $(MEASURE_DIR)
 	@rm -f $(MEASURE_DIR)/stage_margins.txt
 	@$(MEASURE_PYTHON) scripts/stage_margins.py --layout-dir $(MEASURE_LAYOUT_DIR) --synth-dir $(MEASURE_SYNTH_DIR) \
-	  --signoff-dir $(MEASURE_SIGNOFF_DIR) --limit $(STAGE_LIMIT) --clock-tree-offset $(STAGE_CTS_MARGIN) --report $(MEASURE_DIR)/stage_margins.txt \
+	  --signoff-dir $(MEASURE_SIGNOFF_DIR) --margins $(STAGE_MARGINS) --report $(MEASURE_DIR)/stage_margins.txt \
 	  ptw_slice cranefly_ptw > /dev/null; status=$$?; tail -1 $(MEASURE_DIR)/stage_margins.txt; exit $$status
 
 # A partition whose clock-tree slack with its margin lies 55 ps under its
@@ -174,8 +170,53 @@ measure-stages-bad:
 	@mkdir -p $(MEASURE_DIR)
 	@rm -f $(MEASURE_DIR)/stage_margins_bad.txt
 	-@$(MEASURE_PYTHON) scripts/stage_margins.py --layout-dir $(STAGE_BAD)/layout --synth-dir $(STAGE_BAD)/synth \
-	  --signoff-dir $(STAGE_BAD)/signoff --limit $(STAGE_LIMIT) --clock-tree-offset $(STAGE_CTS_MARGIN) \
+	  --signoff-dir $(STAGE_BAD)/signoff --margins $(STAGE_MARGINS) \
 	  --report $(MEASURE_DIR)/stage_margins_bad.txt \
 	  ptw_slice > /dev/null
 	grep "^ptw_slice: \|^stage_margins" $(MEASURE_DIR)/stage_margins_bad.txt
 	@grep -q "^stage_margins: FAIL ptw_slice FAIL" $(MEASURE_DIR)/stage_margins_bad.txt
+
+# ----------------------------------------------------------------------------
+# Worst paths of a sign-off run
+# ----------------------------------------------------------------------------
+PATHS_LEVELS ?= ptw_slice cranefly_ptw
+PATHS_MODE   ?= func
+PATHS_DIR     = $(MEASURE_DIR)/worst_paths
+PATHS_TARGETS = $(addprefix measure-paths-,$(PATHS_LEVELS))
+
+.PHONY: measure-paths measure-paths-bad $(PATHS_TARGETS)
+
+# The top reads each partition by its abstract and the timing view of the corner.
+# $(call paths_env,LEVEL,CORNER)
+paths_env = $(call measure_env,$(2)) DESIGN=$(1) MODE=$(PATHS_MODE) SDC=constraints/$(1).sdc \
+  $(if $(filter cranefly_ptw,$(1)),MACRO_LEFS="$(TECH_MACRO_LEFS) $(MEASURE_SLICE)/ptw_slice.lef" \
+  LIB_FILES="$(TECH_$(call upper,$(2))_LIBS) $(TECH_MACRO_LIBS) $(MEASURE_SLICE)/ptw_slice_$(2).lib")
+
+# $(call worst_paths,LEVEL,RUN FOLDER,WORK FOLDER)
+# Sign-off's reports give the paths but not the wire delay on them, so each
+# path is timed again from the run's netlist and parasitics with input pins.
+define worst_paths
+	@mkdir -p $(3)
+	@rm -f $(3)/paths.tsv $(3)/slow.log $(3)/fast.log $(3)/table.rst $(PATHS_DIR)/$(1).txt
+	@$(MEASURE_PYTHON) scripts/worst_paths.py --run-dir $(2) --mode $(PATHS_MODE) list --paths $(3)/paths.tsv
+	@$(call paths_env,$(1),slow) KIND=setup NETLIST=$(2)/layout/final.v SPEF=$(2)/parasitics/SS.spef PATHS=$(3)/paths.tsv \
+	  $(PNR) scripts/worst_paths.tcl > $(3)/slow.log 2>&1 || { tail -5 $(3)/slow.log; exit 1; }
+	@$(call paths_env,$(1),fast) KIND=hold NETLIST=$(2)/layout/final.v SPEF=$(2)/parasitics/FF.spef PATHS=$(3)/paths.tsv \
+	  $(PNR) scripts/worst_paths.tcl > $(3)/fast.log 2>&1 || { tail -5 $(3)/fast.log; exit 1; }
+	@$(MEASURE_PYTHON) scripts/worst_paths.py --run-dir $(2) --mode $(PATHS_MODE) table \
+	  --retimed $(3)/slow.log $(3)/fast.log --report $(PATHS_DIR)/$(1).txt --rst $(3)/table.rst > /dev/null
+	@tail -1 $(PATHS_DIR)/$(1).txt
+endef
+
+measure-paths: $(PATHS_TARGETS)
+
+$(PATHS_TARGETS): measure-paths-%:
+	$(call worst_paths,$*,$(MEASURE_SIGNOFF_DIR)/$*,$(PATHS_DIR)/$*)
+
+# A setup report cut off in mid-line: the listing must stop with the line.
+measure-paths-bad:
+	@mkdir -p $(PATHS_DIR)
+	-@$(MEASURE_PYTHON) scripts/worst_paths.py --run-dir tests/cases/worst_paths --mode $(PATHS_MODE) list \
+	  --paths $(PATHS_DIR)/bad.tsv 2> $(PATHS_DIR)/bad.txt
+	cat $(PATHS_DIR)/bad.txt
+	@grep -q "^worst_paths: FAIL .*setup.rpt:[0-9]*: line not understood" $(PATHS_DIR)/bad.txt

@@ -10,14 +10,51 @@ import os
 import re
 import sys
 
-# Stage, log file and the stage label of its slack line at the slow corner
+# Stage, log file and the stage label of its slack line at the slow corner.
+# Detailed routing reports no slack of its own, so the routed design is read
+# after finishing, with the flow's extraction.
 STAGES = [
     ("placement", "place.log", "3_place"),
     ("clock tree", "cts.log", "4_cts"),
     ("global route", "global_route.log", "5_1_global_route"),
-    ("route", "route.log", "5_2_route"),
-    ("final", "finish.log", "6_final"),
+    ("route", "finish.log", "6_final"),
 ]
+STAGE_NAMES = ["synthesis"] + [stage for stage, _, _ in STAGES]
+
+
+class SettingsError(Exception):
+    pass
+
+
+def read_margins(path):
+    """Margin and limit of every stage, from the table of the settings file."""
+    text = read_text(path)
+    if text is None:
+        raise SettingsError("no margin settings %s" % path)
+    margins = {}
+    rules = 0
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip() or line.startswith(".."):
+            continue
+        if re.match(r"^=+( +=+)*$", line.strip()):
+            rules += 1
+            continue
+        columns = re.split(r"\s{2,}", line.strip())
+        if rules == 1 and columns[0] == "Stage":
+            continue
+        if rules != 2 or len(columns) != 3:
+            raise SettingsError("%s:%d: line not understood: %s" % (path, number, line.strip()))
+        stage, margin, limit = columns
+        if stage not in STAGE_NAMES:
+            raise SettingsError("%s:%d: unknown stage %s" % (path, number, stage))
+        try:
+            margins[stage] = (float(margin), None if limit == "none" else float(limit))
+        except ValueError:
+            raise SettingsError("%s:%d: margin or limit is not a number: %s" % (path, number, line.strip()))
+    missing = [stage for stage in STAGE_NAMES if stage not in margins]
+    if missing:
+        raise SettingsError("%s has no margin for %s" % (path, ", ".join(missing)))
+    return margins
 
 
 def read_text(path):
@@ -90,38 +127,45 @@ def signoff_slack(signoff_dir, level, layout_dir):
     return None, "%s has no setup slack figure" % path
 
 
-def level_table(level, args):
+def level_table(level, args, margins):
     rows = [("synthesis",) + synthesis_slack(args.synth_dir, level)]
     for stage, log_name, label in STAGES:
         rows.append((stage,) + layout_slack(args.layout_dir, level, log_name, label))
     signed, signed_note = signoff_slack(args.signoff_dir, level, args.layout_dir)
 
     lines = ["%s" % level, "",
-             "Stage          Worst setup ps   To sign-off ps   Note"]
+             "Stage          Worst setup   Offset   Margin   Predicted    Error   Limit   Note"]
+    judged = []
     for stage, slack, note in rows:
-        if slack is None:
-            lines.append("%-14s %14s   %14s   %s" % (stage, "not measured", "-", note))
-        else:
-            difference = "%+14.1f" % (slack - signed) if signed is not None else "%14s" % "-"
-            lines.append("%-14s %14.1f   %s   %s" % (stage, slack, difference, note))
+        margin, limit = margins[stage]
+        limit_text = "%.0f" % limit if limit is not None else "none"
+        if slack is None or signed is None:
+            lines.append("%-14s %11s %8s %+8.1f %11s %8s %7s   %s" % (
+                stage, "-" if slack is None else "%.1f" % slack, "-", margin, "-", "-", limit_text,
+                note if slack is None else signed_note))
+            if limit is not None:
+                judged.append((stage, "NOT MEASURED", note if slack is None else signed_note))
+            continue
+        predicted = slack + margin
+        error = predicted - signed
+        lines.append("%-14s %11.1f %+8.1f %+8.1f %11.1f %+8.1f %7s   %s" % (
+            stage, slack, signed - slack, margin, predicted, error, limit_text, note))
+        if limit is not None:
+            status = "PASS" if abs(error) <= limit else "FAIL"
+            judged.append((stage, status, "%s %+.1f ps with its margin of %+.0f ps predicts %.1f ps, %+.1f ps from sign-off, limit %.0f ps"
+                           % (stage, slack, margin, predicted, error, limit)))
     if signed is None:
-        lines.append("%-14s %14s   %14s   %s" % ("sign-off", "not measured", "-", signed_note))
+        lines.append("%-14s %11s   %s" % ("sign-off", "-", signed_note))
     else:
-        lines.append("%-14s %14.1f   %14s   %s" % ("sign-off", signed, "", signed_note))
+        lines.append("%-14s %11.1f   %s" % ("sign-off", signed, signed_note))
 
-    clock_tree = dict((stage, slack) for stage, slack, _ in rows)["clock tree"]
-    if signed is None:
-        verdict = "NOT MEASURED", "no sign-off figure"
-    elif clock_tree is None:
-        verdict = "NOT MEASURED", "no clock-tree figure"
-    else:
-        predicted = clock_tree + args.clock_tree_offset
-        gap = predicted - signed
-        status = "PASS" if abs(gap) <= args.limit else "FAIL"
-        verdict = status, "clock tree %+.1f ps with its margin of %+.0f ps predicts %.1f ps, %+.1f ps from sign-off, limit %.0f ps" % (
-            clock_tree, args.clock_tree_offset, predicted, gap, args.limit)
-    lines += ["", "%s: %s %s" % (level, verdict[0], verdict[1]), ""]
-    return lines, verdict
+    statuses = [status for _, status, _ in judged]
+    overall = "FAIL" if "FAIL" in statuses else ("NOT MEASURED" if "NOT MEASURED" in statuses or not judged else "PASS")
+    lines.append("")
+    for stage, status, text in judged:
+        lines.append("%s: %s %s" % (level, status, text))
+    lines.append("")
+    return lines, overall
 
 
 def main():
@@ -129,23 +173,33 @@ def main():
     parser.add_argument("--layout-dir", required=True)
     parser.add_argument("--synth-dir", required=True)
     parser.add_argument("--signoff-dir", required=True)
+    parser.add_argument("--margins", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--limit", type=float, default=30.0)
-    parser.add_argument("--clock-tree-offset", type=float, default=0.0)
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
 
-    lines = ["Stage margins, worst setup slack at the slow corner, mode func", ""]
-    verdicts = {}
-    for level in args.levels:
-        table, verdict = level_table(level, args)
-        lines += table
-        verdicts[level] = verdict
+    try:
+        margins = read_margins(args.margins)
+    except SettingsError as error:
+        margins = None
+        overall = "NOT MEASURED"
+        lines = ["stage_margins: NOT MEASURED %s" % error]
 
-    statuses = {status for status, _ in verdicts.values()}
-    overall = "FAIL" if "FAIL" in statuses else ("NOT MEASURED" if "NOT MEASURED" in statuses else "PASS")
-    summary = ", ".join("%s %s" % (level, status) for level, (status, _) in verdicts.items())
-    lines.append("stage_margins: %s %s" % (overall, summary))
+    if margins is not None:
+        lines = ["Stage margins, worst setup slack at the slow corner, mode func, in ps",
+                 "Offset is sign-off's worst slack minus the stage's, the margin is the written offset, the",
+                 "prediction is the stage's slack plus its margin, and the error is the prediction minus sign-off.",
+                 "Margins from %s" % args.margins, ""]
+        verdicts = {}
+        for level in args.levels:
+            table, verdict = level_table(level, args, margins)
+            lines += table
+            verdicts[level] = verdict
+        statuses = set(verdicts.values())
+        overall = "FAIL" if "FAIL" in statuses else ("NOT MEASURED" if "NOT MEASURED" in statuses else "PASS")
+        summary = ", ".join("%s %s" % (level, status) for level, status in verdicts.items())
+        lines.append("stage_margins: %s %s" % (overall, summary))
+
     with open(args.report, "w") as out:
         out.write("\n".join(lines) + "\n")
     sys.stdout.write("\n".join(lines) + "\n")
