@@ -31,3 +31,47 @@ power-map-top: scripts/power_map.tcl scripts/power_map.py
 	$(POWER_PYTHON) scripts/power_map.py --top $(POWER_MAP_DIR)/cranefly_ptw.csv \
 	  --partition $(POWER_MAP_DIR)/ptw_slice.csv --bin $(POWER_BIN) --out $(POWER_MAP_DIR) \
 	  | tee $(POWER_MAP_DIR)/power_map.txt
+
+# ----------------------------------------------------------------------------
+# Power map of the workload, from a sign-off run
+# ----------------------------------------------------------------------------
+POWER_SIGNOFF_DIR  ?= $(BUILD)/signoff
+POWER_LAYOUT_DIR   ?= $(LAYOUT_DIR)
+POWER_WORKLOAD_DIR ?= $(BUILD)/measure/power_map_workload
+POWER_TOLERANCE    ?= 0.5
+
+.PHONY: power-map-workload power-map-workload-bad
+
+# $(call power_workload,PARTITION TABLE,WORK FOLDER)
+# Each level's instance table and figure come from its own sign-off folder,
+# and each DEF must be the one that the sign-off read.
+power_workload = $(POWER_PYTHON) scripts/power_map_workload.py \
+  --top-def $(POWER_LAYOUT_DIR)/cranefly_ptw/6_final.def \
+  --partition-def $(POWER_LAYOUT_DIR)/ptw_slice/6_final.def \
+  --top-power $(POWER_SIGNOFF_DIR)/cranefly_ptw/power/instances.tsv --partition-power $(1) \
+  --top-report $(POWER_SIGNOFF_DIR)/cranefly_ptw/report.json \
+  --partition-report $(POWER_SIGNOFF_DIR)/ptw_slice/report.json \
+  --top-limits signoff/cranefly_ptw.limits.toml --partition-limits signoff/ptw_slice.limits.toml \
+  --lef $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) --tolerance $(POWER_TOLERANCE) \
+  --out $(2) --picture $(2)/cranefly_ptw_workload_power_map.png
+
+power-map-workload: scripts/power_map_workload.py scripts/power_map.py
+	@mkdir -p $(POWER_WORKLOAD_DIR)
+	@$(call power_workload,$(POWER_SIGNOFF_DIR)/ptw_slice/power/instances.tsv,$(POWER_WORKLOAD_DIR)) \
+	  > $(POWER_WORKLOAD_DIR)/power_map_workload.log 2>&1; \
+	  status=$$?; cat $(POWER_WORKLOAD_DIR)/power_map_workload.log; exit $$status
+
+# The partition's table without one way's SRAM: the total must fail.
+POWER_BAD_DIR = $(POWER_WORKLOAD_DIR)/bad
+
+power-map-workload-bad: scripts/power_map_workload.py scripts/power_map.py
+	@mkdir -p $(POWER_BAD_DIR)
+	@sed -f tests/cases/power_map_lost_sram.sed $(POWER_SIGNOFF_DIR)/ptw_slice/power/instances.tsv \
+	  > $(POWER_BAD_DIR)/ptw_slice_instances.tsv
+	@if cmp -s $(POWER_SIGNOFF_DIR)/ptw_slice/power/instances.tsv $(POWER_BAD_DIR)/ptw_slice_instances.tsv; then \
+	  echo "power-map-workload-bad: tests/cases/power_map_lost_sram.sed changed nothing"; exit 1; fi
+	@$(call power_workload,$(POWER_BAD_DIR)/ptw_slice_instances.tsv,$(POWER_BAD_DIR)) \
+	  > $(POWER_BAD_DIR)/power_map_workload.log 2>&1; \
+	  status=$$?; grep "^ptw_slice \|^cranefly_ptw \|^power_map_workload" $(POWER_BAD_DIR)/power_map_workload.log; \
+	  [ $$status -ne 0 ] && grep -q "^power_map_workload cranefly_ptw: FAIL total" $(POWER_BAD_DIR)/power_map_workload.log
+	@echo "power-map-workload-bad: the table without an SRAM was rejected"
