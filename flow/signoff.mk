@@ -8,7 +8,11 @@ SIGNOFF_DIR := $(BUILD)/signoff
 OWN_CHECKS ?= scan-shift reset-x measure-flat-timing measure-level-slice measure-level-top \
               measure-wire-rc measure-stages
 
-.PHONY: signoff signoff-slice signoff-top signoff-scripts
+# Records that the run's notes take, each a make target; they judge nothing
+# but fail on a missing or unreadable report
+RUN_RECORDS ?= measure-paths power-map-workload
+
+.PHONY: signoff signoff-slice signoff-top signoff-scripts signoff-records
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -43,6 +47,17 @@ signoff-scripts:
 	done | tee $(SIGNOFF_DIR)/signoff_scripts.txt; \
 	! grep -q "^FAIL" $(SIGNOFF_DIR)/signoff_scripts.txt
 
+signoff-records:
+	@mkdir -p $(SIGNOFF_DIR)
+	@for record in $(RUN_RECORDS); do \
+	  if $(MAKE) -s $$record > $(SIGNOFF_DIR)/$$record.log 2>&1; then \
+	    echo "written $$record"; \
+	  else \
+	    echo "FAIL $$record ($(SIGNOFF_DIR)/$$record.log)"; \
+	  fi; \
+	done | tee $(SIGNOFF_DIR)/signoff_records.txt; \
+	! grep -q "^FAIL" $(SIGNOFF_DIR)/signoff_records.txt
+
 # ----------------------------------------------------------------------------
 # Whole run
 # ----------------------------------------------------------------------------
@@ -52,7 +67,9 @@ signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	-$(MAKE) signoff-scripts
-	@cat $(SIGNOFF_DIR)/ptw_slice.verdict $(SIGNOFF_DIR)/cranefly_ptw.verdict $(SIGNOFF_DIR)/signoff_scripts.txt
+	-$(MAKE) signoff-records
+	@cat $(SIGNOFF_DIR)/ptw_slice.verdict $(SIGNOFF_DIR)/cranefly_ptw.verdict $(SIGNOFF_DIR)/signoff_scripts.txt \
+	  $(SIGNOFF_DIR)/signoff_records.txt
 	@grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/ptw_slice.verdict
 	@grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/cranefly_ptw.verdict
 	@! grep -q "^FAIL" $(SIGNOFF_DIR)/signoff_scripts.txt
