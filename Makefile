@@ -17,6 +17,7 @@ all: test
 -include scripts/checks.mk
 -include scripts/power.mk
 -include scripts/measure.mk
+-include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*
