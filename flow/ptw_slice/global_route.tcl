@@ -33,9 +33,12 @@ puts "global_route: [check_antennas] antenna violations"
 # ----------------------------------------------------------------------------
 # Repair on global routes
 # ----------------------------------------------------------------------------
+# Setup repair here changes only the cells of failing paths. The clock-tree
+# stage has sized every cell already, and a second pass over paths that met
+# gained 49 ps that no earlier stage foresees and swapped 205 cells' Vt.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin -few_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 file delete $congestion_report
