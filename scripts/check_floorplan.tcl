@@ -307,10 +307,12 @@ proc is_buffer {inst} {
                 && [llength [$inst getITerms]] <= 4}]
 }
 
-# Next scan flop or scan output reached from a net through buffers
+# Next scan flop or scan output reached from a net through buffers. The top's
+# placement repair strings up to eleven buffers on a long scan input, so the
+# search goes 32 cells deep.
 proc next_on_chain {net} {
   set front [list $net]
-  for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $front]} {incr depth} {
     set next_front {}
     foreach net $front {
       foreach bterm [$net getBTerms] {
