@@ -10,7 +10,7 @@ OWN_CHECKS ?= scan-shift reset-x measure-flat-timing measure-level-slice measure
 
 # Records that the run's notes take, each a make target; they judge nothing
 # but fail on a missing or unreadable report
-RUN_RECORDS ?= measure-paths power-map-workload
+RUN_RECORDS ?= measure-paths power-map-workload drop-map
 
 .PHONY: signoff signoff-slice signoff-top signoff-scripts signoff-records
 

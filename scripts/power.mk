@@ -75,3 +75,48 @@ power-map-workload-bad: scripts/power_map_workload.py scripts/power_map.py
 	  status=$$?; grep "^ptw_slice \|^cranefly_ptw \|^power_map_workload" $(POWER_BAD_DIR)/power_map_workload.log; \
 	  [ $$status -ne 0 ] && grep -q "^power_map_workload cranefly_ptw: FAIL total" $(POWER_BAD_DIR)/power_map_workload.log
 	@echo "power-map-workload-bad: the table without an SRAM was rejected"
+
+# ----------------------------------------------------------------------------
+# Static drop map, from a sign-off run's ir results
+# ----------------------------------------------------------------------------
+DROP_SIGNOFF_DIR    ?= $(BUILD)/signoff/cranefly_ptw
+DROP_DEF            ?= $(DROP_SIGNOFF_DIR)/layout/final.def
+DROP_PARTITION_VIEW ?= $(DROP_SIGNOFF_DIR)/../ptw_slice/layout/final.def
+DROP_SUPPLY         ?= 0.7
+DROP_BIN            ?= 2.16
+DROP_MAP_DIR        ?= $(BUILD)/measure/drop_map
+
+.PHONY: drop-map drop-map-bad
+
+# $(call drop_map,IR FOLDER,WORK FOLDER)
+drop_map = $(POWER_PYTHON) scripts/drop_map.py --ir-dir $(1) --def $(DROP_DEF) \
+  --partition-view $(DROP_PARTITION_VIEW) --settings flow/cranefly_ptw/settings.tcl \
+  --supply $(DROP_SUPPLY) --bin $(DROP_BIN) --out $(2) --picture $(2)/cranefly_ptw_drop_map.png
+
+drop-map: scripts/drop_map.py scripts/power_map.py
+	@mkdir -p $(DROP_MAP_DIR)
+	@$(call drop_map,$(DROP_SIGNOFF_DIR)/ir,$(DROP_MAP_DIR)) > $(DROP_MAP_DIR)/drop_map.log 2>&1; \
+	  status=$$?; cat $(DROP_MAP_DIR)/drop_map.log; exit $$status
+
+# Three broken ir folders, each of which must be refused with its own
+# message: VDD cut off mid-row, VSS with no node, and VSS missing.
+DROP_BAD_DIR = $(DROP_MAP_DIR)/bad
+
+# $(call drop_map_refused,CASE,EXPECTED MESSAGE)
+drop_map_refused = $(call drop_map,$(DROP_BAD_DIR)/$(1)/ir,$(DROP_BAD_DIR)/$(1)) \
+  > $(DROP_BAD_DIR)/$(1)/drop_map.log 2>&1; \
+  status=$$?; echo "$(1): exit $$status, $$(tail -n 1 $(DROP_BAD_DIR)/$(1)/drop_map.log)"; \
+  [ $$status -ne 0 ] && grep -q "$(2)" $(DROP_BAD_DIR)/$(1)/drop_map.log
+
+drop-map-bad: scripts/drop_map.py scripts/power_map.py
+	@rm -rf $(DROP_BAD_DIR)
+	@mkdir -p $(DROP_BAD_DIR)/cut/ir $(DROP_BAD_DIR)/empty/ir $(DROP_BAD_DIR)/missing/ir
+	@sed -f tests/cases/drop_map_cut_row.sed $(DROP_SIGNOFF_DIR)/ir/VDD.voltage.csv > $(DROP_BAD_DIR)/cut/ir/VDD.voltage.csv
+	@sed -f tests/cases/drop_map_no_node.sed $(DROP_SIGNOFF_DIR)/ir/VSS.voltage.csv > $(DROP_BAD_DIR)/empty/ir/VSS.voltage.csv
+	@ln -s $(abspath $(DROP_SIGNOFF_DIR)/ir/VSS.voltage.csv) $(DROP_BAD_DIR)/cut/ir/VSS.voltage.csv
+	@for folder in empty missing; do \
+	  ln -s $(abspath $(DROP_SIGNOFF_DIR)/ir/VDD.voltage.csv) $(DROP_BAD_DIR)/$$folder/ir/VDD.voltage.csv; done
+	@$(call drop_map_refused,cut,VDD.voltage.csv line 1000: unparsable row)
+	@$(call drop_map_refused,empty,net VSS has no node)
+	@$(call drop_map_refused,missing,missing .*VSS.voltage.csv)
+	@echo "drop-map-bad: the cut, empty and missing voltage tables were refused"
