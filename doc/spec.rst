@@ -614,10 +614,30 @@ reduction are routed around it.
 
 At that activity the densest 25 um square of the whole die, 1.05 mW, lies in
 the spine near mid-height on the AXI4 master's registers, against 0.91 mW for
-the densest square in the partition column. The keep-out cannot stand in the
-spine, and the AXI4 master is mostly idle in the hit workload, so the map was
-not repeated with the workload's activity. This is listed as an open point of
-the review.
+the densest square in the partition column.
+
+The map was then repeated with the workload's own activity (``make
+power-map-workload``). It takes each instance's power from the sign-off's
+power check on the sustained hit workload, both levels' tables mapped as
+above, and holds the map's total to the sign-off's figure within 0.5%. On run
+08 the map reads 121.603 mW, equal to the sign-off's. The SRAMs carry 80% of
+that power, so the map follows their outlines. Smoothed for heat spreading
+(Gaussian, sigma of 20 and 40 um, no power beyond the block's outline), the
+peak lies on the second and third SRAM of each partition's row, and the four
+copies' peaks agree within 1.4%. The spine's highest point is on the context
+SRAMs, 21% under the partitions' peak at a sigma of 20 um.
+
+The hot spot therefore lies in the partition column on the SRAM rows, where an
+all-layer keep-out cannot stand inside a hardened partition. The wide channel
+is the nearest place that two SRAM rows border, and the keep-out stays where
+the first map put it. Along the channel at the keep-out's height, the smoothed
+map is flat within 1.7% from x = 180 um to 223 um, and the keep-out reads 0.6%
+(sigma 20 um) and 2.0% (sigma 40 um) under the best point there. Where the
+block's edges are taken to reflect heat instead, the peak moves to the east
+margin and the keep-out reads 5% to 7% under the best point at its height.
+Both maps rest on the SRAMs' stated power (3 mW and 1.5 mW a macro on top of
+their Liberty power), so they are estimates. The map of run 08 is
+``runs/pictures/cranefly_ptw_workload_power_map.png``.
 
 8.5 Spine
 ---------
@@ -919,35 +939,29 @@ The remaining sizes and margins are given in the following table.
 12.5 Stage margins and wire estimates
 -------------------------------------
 
-Each stage of the layout repairs setup to a margin and hands the next stage a
-worst slack that the following table relates to sign-off. The offsets were
-measured in run 08 at both levels. The clock-tree stage's written margin of
-+25 ps is added to its worst slack to predict the signed-off worst slack, which
-it then meets within 30 ps at both levels (``make measure-stages``).
+Each stage of the layout repairs setup to a margin of its own and hands the
+next stage a worst slack that differs from the signed-off one. The repair
+margins are 30 ps at the top's placement (the partition's placement repairs
+design rules only), 20 ps after the clock tree and 10 ps on global routes. On
+global routes the partition repairs only failing paths, so that the clock-tree
+stage's slack is the one that routing keeps. Detailed routing starts only from
+global routes whose worst setup slack is -25 ps or better. A hold margin of
+15 ps in the partition and 10 ps at the top is kept at the fast corner.
 
-=================  =================  ==========================  ==========================
-Stage              Repair margin      Offset to sign-off, slice   Offset to sign-off, top
-=================  =================  ==========================  ==========================
-Synthesis          none               +185.1 ps                   +121.1 ps
-Placement          none, design only  -13.9 ps                    +239.9 ps
-Clock tree         20 ps              +16.2 ps                    +35.6 ps
-Global route       10 ps              +27.0 ps                    +5.1 ps
-Final, flow        none               +8.5 ps                     +11.8 ps
-=================  =================  ==========================  ==========================
-
-Detailed routing starts only from global routes whose worst setup slack is
--25 ps or better. A hold margin of 15 ps in the partition and 10 ps at the top
-is kept at the fast corner.
+Each stage also has a written setup margin, the signed-off worst setup slack
+minus the stage's, by which its slack predicts sign-off. The margins were
+derived from the offsets of runs 07 and 08, as the mean of the two levels'
+offsets rounded to 5 ps, and they are held in one table that ``make
+measure-stages`` reads. Only the clock-tree stage is judged, within 30 ps at
+both levels. The derivation, the table and the prediction on the release run,
+which the margins were not set from, are given in the Cranefly-PTW Flow
+Library, Section 3.
 
 The technology set-up gives each routing layer a resistance and capacitance
-for the estimates before extraction. Over the 2,000 longest nets of the routed
-partition, the delay that these values give on global routes lies 24.8% from
-the extracted delay on average, against a target of 10% (``make
-measure-wire-rc``). The set-up's capacitance reads about 20% high on M5 and
-M6. A least-squares fit of every layer's values to the extraction still leaves
-20.8%, because the extracted capacitance of a net varies by about 20% with its
-neighbours and the global routes differ from the detailed ones in length and
-layer, so the target is not met by per-layer values alone.
+for the estimates before extraction, fitted to the extraction of the routed
+partition of run 08. The compared delay, the error on a layout that the values
+were not fitted on, and the cause of the remaining error are given in the
+Cranefly-PTW Flow Library, Section 2.
 
 13 Measured results
 ===================

@@ -1,0 +1,349 @@
+=========================
+Cranefly-PTW Flow Library
+=========================
+
+The flow library takes both levels of Cranefly-PTW from RTL to GDS on the
+installed ASAP7 kit. It consists of a technology set-up that a script generates
+from the kit at build time, and of the setup, floorplan, power grid, placement,
+clock tree, routing, finishing and ECO scripts of each level under ``flow/``,
+driven by make. The figures below come from run 08, whose record is in ``runs/``.
+
+1 Set-up
+========
+
+1.1 Generator
+-------------
+
+``make tech`` runs ``flow/tech/tech_setup.tcl`` on the kit's platform folder
+(``$(FLOW_HOME)/platforms/asap7``) and writes its results into ``build/tech``.
+It takes every value from the kit's own files and only narrows them, so a
+changed kit either changes the set-up when it is next generated or stops the
+generator with an error. The kit files read are given in the following table.
+
+=================================  ==============================================
+Kit file                           Taken from it
+=================================  ==============================================
+``config.mk``                      the don't-use list, the hold buffer, the lowest
+                                   signal and clock layers and the highest signal
+                                   layer, the technology LEF, the wire RC script
+                                   and the Liberty name templates of the slow,
+                                   typical and fast corners
+Liberty of the standard cells      every file of the three flavours LVT, RVT and
+                                   SLVT at each corner (15 a corner), and the cell
+                                   names of the slow corner
+``fakeram_256x128``,               Liberty and LEF of the two SRAM macros
+``fakeram_256x64``
+``asap7_tech_1x_201209.lef``       each routing layer with its direction, pitch
+                                   and width
+``openRoad/make_tracks.tcl``       the routing tracks
+``setRC.tcl``                      resistance and capacitance of each layer and
+                                   via, and the kit's signal and clock wires
+=================================  ==============================================
+
+The generator writes the files of the following table. Each starts with a line
+that names the generator and the kit folder.
+
+============================  =================================================
+File                          Read by
+============================  =================================================
+``tech.mk``                   the make files of synthesis, layout and the
+                              measurements
+``tech.tcl``                  the synthesis script
+``tracks.tcl``                the floorplan of both levels
+``wire_rc_ptw_slice.tcl``     synthesis, layout and wire RC measurement of the
+                              partition
+``wire_rc_cranefly_ptw.tcl``  synthesis and layout of the top
+============================  =================================================
+
+The generator stops with an error, and ``make tech`` fails, when the kit's
+``config.mk`` lacks one of the variables above, when a Liberty file or macro
+view is missing, when a clock, hold or tie cell is not in the kit's slow
+libraries or is on the don't-use list, when a level would route signals above
+the kit's highest signal layer, when the kit's track script holds no track, and
+when the kit's wire RC script sets no signal or clock wire. The tables below
+are read from the set-up of run 08, which the generator of that run writes
+again byte for byte from the installed kit.
+
+1.2 Routing layers and tracks
+-----------------------------
+
+The kit routes signals on M2 to M7 and clocks from M4 up. The set-up keeps the
+kit's lowest layers and lowers the partition's highest signal layer to M6, as
+the floorplan requires (Cranefly-PTW Specification, Section 8.1), so the top
+keeps M7 over the partitions. M8 and M9 are the top's supply layers. The
+following table gives each level's layers.
+
+=============  ==============  =============  =============
+Level          Signal layers   Clock layers   Supply straps
+=============  ==============  =============  =============
+Kit            M2 to M7        M4 to M7       none
+ptw_slice      M2 to M6        M4 to M6       M5, M6
+cranefly_ptw   M2 to M7        M4 to M7       M8, M9
+=============  ==============  =============  =============
+
+The routing layers of the technology LEF, as the set-up records them, are these.
+
+=====  ==========  =========  =========
+Layer  Direction   Pitch um   Width um
+=====  ==========  =========  =========
+M1     vertical    0.036      0.018
+M2     horizontal  0.045      0.018
+M3     vertical    0.036      0.018
+M4     horizontal  0.048      0.024
+M5     vertical    0.048      0.024
+M6     horizontal  0.064      0.032
+M7     vertical    0.064      0.032
+M8     horizontal  0.080      0.040
+M9     vertical    0.080      0.040
+=====  ==========  =========  =========
+
+The tracks are the kit's own. ``tracks.tcl`` holds the 16 track lines of the
+kit's script unchanged, with M2 on seven offsets in each 0.270 um cell row, so
+the set-up does not narrow them.
+
+1.3 Don't-use list
+------------------
+
+The don't-use list is the kit's list followed by the project's additions. It
+applies to synthesis and to every sizing and buffering step of the layout. The
+following table gives each class of cell with its reason.
+
+=========================================  =======  ==================================================
+Pattern                                    Source   Reason
+=========================================  =======  ==================================================
+``*x1p*_ASAP7*``, ``*xp*_ASAP7*``          kit      fractional drive strengths, barred by the kit to
+                                                    ease congestion
+``SDF*``                                   kit      scan flops, which enter only through the scan
+                                                    step's swap of each flop for its SDFH twin
+``ICG*``                                   kit      clock gates, which enter only through the clock
+                                                    gate wrapper (``ptw_clock_gate``)
+``DFFHQx4_ASAP7_75t_*``,                   project  flops without a scan twin of their output
+``DFFLQx4_ASAP7_75t_*``                             polarity, because scan insertion swaps every flop
+                                                    for an SDFH cell
+``DFFHQNV2X*``, ``DFFHQNH2V2X*``,          project  multi-bit flops, which have no layout in the kit
+``DFFHQNV4X*``
+``FAx1_ASAP7_75t_*``                       project  full adder, whose sum is the slowest XOR of the
+                                                    library (170 ps at the slow corner), while the
+                                                    slice hash on the request inputs met its budget
+                                                    only on XOR2 cells
+=========================================  =======  ==================================================
+
+The final layouts of run 08 hold no barred cell apart from the three kinds that
+the flow places on purpose. Their counts in the final DEF of each level are
+these.
+
+===================================  =========  ============
+Cells                                ptw_slice  cranefly_ptw
+===================================  =========  ============
+SDFH scan flops, all sizes           3,419      20,512
+ICGx1 clock gates                    44         440
+Half-site fill (``FILLERxp5``)       5,224      25,861
+===================================  =========  ============
+
+1.4 Clock-tree, hold-fix and tie cells
+--------------------------------------
+
+The set-up names the cells of the following table. Each is checked against the
+kit's slow libraries and the don't-use list.
+
+===========  ==============================================  ================================
+Role         Cells                                           Origin
+===========  ==============================================  ================================
+Clock root   BUFx12_ASAP7_75t_L                              project, base flavour LVT
+Clock tree   BUFx4_ASAP7_75t_L, BUFx8_ASAP7_75t_L,           project, base flavour LVT
+             BUFx12_ASAP7_75t_L
+Hold fix     BUFx2_ASAP7_75t_R, BUFx2_ASAP7_75t_L            kit's hold buffer in RVT, then
+                                                             LVT, the slower one first
+Tie          TIELOx1_ASAP7_75t_L, TIEHIx1_ASAP7_75t_L        project
+===========  ==============================================  ================================
+
+The clock-tree scripts of both levels pass the root and tree cells to the tree
+builder, and every clock buffer in the final layouts of run 08 is from that
+list (251 in the partition and 2,326 at the top). Synthesis takes the tie
+cells.
+
+The hold-fix list is written but not yet read by the layout. The hold repair
+chooses from every buffer that the don't-use list allows. In run 08 it inserted
+the buffers of the following table, counted by the names that the repair gives
+them in the final DEF.
+
+======================  =========  ============
+Hold buffer             ptw_slice  cranefly_ptw
+======================  =========  ============
+BUFx2_ASAP7_75t_R       1,348      9,363
+BUFx2_ASAP7_75t_L       29         29
+BUFx4_ASAP7_75t_R       217        3,099
+Other buffers           0          13
+Total                   1,594      12,504
+======================  =========  ============
+
+The other buffers at the top are 9 BUFx3_ASAP7_75t_R, one BUFx6f_ASAP7_75t_R
+and three SLVT buffers. Holding the repair to the list is an open point of the
+flow.
+
+1.5 SLVT cap
+------------
+
+LVT is the base flavour of flops and clock buffers, RVT is free, and SLVT is
+held to the specification's limit of 32% of the cells at each level, for the
+switch's leakage budget. The set-up writes the cap as ``TECH_SLVT_MAX_PCT``.
+The layout's repairs may choose any flavour, so the flow checks the share at
+two points rather than steering each repair:
+
+- At the end of each level's synthesis, the cells are counted by flavour into
+  ``vt_mix.txt``, and synthesis stops with an error above the cap.
+- ``make measure-level-slice`` and ``make measure-level-top`` count the final
+  netlist of each level, without fill, taps, decaps, macros and partition
+  copies, and fail above the cap. At the top they also count the block with
+  its four partition copies. Both run among the project's own checks of
+  ``make signoff``, and ``make measure-level-bad`` must reject a partition
+  netlist with most cells in SLVT (``tests/cases/slvt_heavy.v``).
+
+The shares of run 08 are given in the following table.
+
+===========================  ===========  =======  =====  =====  =====
+Netlist                      Stage        Cells    LVT    RVT    SLVT
+===========================  ===========  =======  =====  =====  =====
+ptw_slice                    synthesis    11,383   12.9%  86.2%  0.9%
+ptw_slice                    final        14,356   6.6%   92.9%  0.5%
+cranefly_ptw, own cells      synthesis    43,621   7.5%   91.1%  1.3%
+cranefly_ptw, own cells      final        73,117   10.0%  86.3%  3.7%
+Block with four copies       final        130,541  8.5%   89.2%  2.3%
+===========================  ===========  =======  =====  =====  =====
+
+The final figures are those of ``make measure-level-slice`` and ``make
+measure-level-top`` on the layouts of run 08, and the synthesis figures are
+from the same run's ``vt_mix.txt``. Every level is far below the cap.
+
+1.6 Wire estimates
+------------------
+
+The set-up also writes each level's wire resistance and capacitance for the
+estimates before extraction. In run 08 it took the kit's values of every layer
+up to the level's highest signal layer and of every via. The kit holds M1's
+capacitance at a placeholder near zero, and the set-up raises it to M2's, which
+has the same pitch, so that short pin wires are not free. The signal wire is
+the mean of the level's signal layers, but never below the kit's signal figure,
+and the clock wire keeps the kit's figure. From run 10 on, the partition's
+layer and via values are those fitted to extraction in Section 2.
+
+2 Wire RC correlation
+=====================
+
+2.1 Compared delay
+------------------
+
+The wire estimates are judged on the interconnect delay from the driver pin to
+the worst sink of each of the partition's 2,000 longest routed signal nets,
+late, at the slow corner. This is the delay that the layer values set
+directly, and it limits the path through each net at the corner where setup
+closes. The estimate compared is the one on global routes, which the last
+repair before detailed routing uses (``global_route.tcl``) and which the route
+stage's entry check reads. The placement estimate, which the placement and
+clock-tree stages use, is reported beside it. The target is a mean absolute
+error of 10% or less (``make measure-wire-rc``).
+
+2.2 Per-layer values
+--------------------
+
+The set-up's per-layer resistance and capacitance are fitted to the
+extraction of the routed partition of run 08 (repository at commit 81853dd).
+The fit is a data file, ``flow/tech/wire_rc_fit.tcl``, that
+``scripts/wire_rc_fit.py`` writes (``make wire-rc-fit``) and that the
+generator reads. It names its source run and net set, and the generator copies
+both into the header of ``wire_rc_ptw_slice.tcl``. Each net's routed length on
+each layer and its via cuts were priced with the set-up's values and compared
+with the net's extracted totals, as the following table shows.
+
+====================================  ==================  ==================
+Net totals on the routed wires         Kit values          Fitted values
+====================================  ==================  ==================
+Resistance, mean absolute error       9.1%                0.1%
+Capacitance, mean absolute error      21.2%               15.6%
+====================================  ==================  ==================
+
+The extracted resistance is linear in layer length and cut count, so the
+fitted values match it. The capacitance of a net still varies by about 16%
+with its neighbours, which no per-layer value can follow. The kit's values and
+the fitted ones are given in the following table.
+
+=====  ============  ==========  =============  =========  ============
+Layer  Routed share  Kit ohm/um  Fitted ohm/um  Kit fF/um  Fitted fF/um
+=====  ============  ==========  =============  =========  ============
+M2     7.6%          46.23       29.73          0.1845     0.2751
+M3     15.1%         36.33       31.29          0.1540     0.1195
+M4     23.4%         20.31       18.05          0.1894     0.1610
+M5     20.0%         19.30       18.99          0.1716     0.1245
+M6     33.9%         11.86       11.88          0.1761     0.1307
+=====  ============  ==========  =============  =========  ============
+
+The via resistances stay within 3% of the kit's. The top's values are the
+kit's, since only the partition was fitted.
+
+2.3 Route shape
+---------------
+
+On routes of the detailed router's own shape, the fitted values give a mean
+absolute error of 9.9%. On the global routes they give 20.6% on the fitted
+layout. The rest of the error is the route's shape, which the following table
+splits by cause. Each net falls in the first class that it meets.
+
+=================  =====  =====  ================  ===================================
+Class              Nets   MAE    Share of error    Rule
+=================  =====  =====  ================  ===================================
+Layer assignment   1,057  24.8%  63.7%             over 25% of the length on other
+                                                   layers than in the global route
+Detour             196    13.3%  6.3%              lengths differ by over 15%
+Pin access         131    20.1%  6.4%              two or more cuts beyond one a sink
+Same shape         616    15.7%  23.6%             none of these
+=================  =====  =====  ================  ===================================
+
+The detailed router chooses each net's layers itself. It goes higher than the
+global route on 487 of the nets and lower on 570, so no per-layer correction
+follows it, and the mean layers of the two routes correlate by only 0.62. The
+global router uses about 15% of its capacity here, so its layer adjustments
+barely move its choice: fresh global routes with adjustments of 0, 0.10 and
+0.50, with every net or none taken as critical, and with unlimited capacity
+gave 20.7% to 23.4%.
+
+2.4 Result
+----------
+
+The figure is measured on a layout that the values were not fitted on. The
+following table gives the mean absolute error of the global-route estimate.
+
+=============================================  ============  ======================
+Layout                                         Kit values    Fitted values
+=============================================  ============  ======================
+Run 08, the fit's source                       24.8%         20.6%
+Run 10, the release run, not fitted on         not run       21.6%
+=============================================  ============  ======================
+
+The target of 10% is not met. The attempts are listed in the following
+table, each on the run 08 layout.
+
+=================================================================  =====
+Attempt                                                            MAE
+=================================================================  =====
+Kit values                                                         24.8%
+Fit of every layer on routed lengths                               20.8%
+Fit with exact resistance and capacitance weighted by relative     20.6%
+error (adopted)
+Fit of the totals on global-route lengths                          20.5%
+Fit of the ten layer factors to the delay error itself             20.2%
+One value for every layer, the routed mix                          23.6%
+Global-route adjustments and critical-net settings                 20.7 to 23.4%
+Estimate at gcell centres                                          21.9%
+=================================================================  =====
+
+The fit to the delay error was not adopted, because it moves several layers'
+values 10% to 50% away from the extraction to absorb a route-shape error that
+changes from layout to layout, for a gain of 0.4 points. The miss stays open
+with its cause: the pre-route estimate can meet 10% only where the detailed
+router keeps to the global route's layers.
+
+3 Stage margins
+===============
+
+This section will give the written setup margin of each stage and its check
+against sign-off at both levels.
