@@ -5,62 +5,401 @@ Cranefly-PTW Integration Notes
 1 Block
 =======
 
-Cranefly-PTW is the page-table walker and shootdown engine of the switch. It
-serves all 36 endpoint ports from one instance on the die. It is delivered as
-one hardened top level, ``cranefly_ptw``, which holds four copies of the
-hardened partition ``ptw_slice``. Its outline is 275.18 um by 550.37 um. Its
-floorplan and keep-out are given in Cranefly-PTW Specification, Section 8, and
-its ports, budgets and registers in Cranefly-PTW Interface.
+Cranefly-PTW is the page-table walker and shootdown engine of the switch. One
+instance serves all 36 endpoint ports. It is delivered as one hardened block,
+``cranefly_ptw``, which holds four copies of the hardened partition
+``ptw_slice`` and 18 SRAM macros. The block is placed as a hard macro with its
+abstract, timing views and GDS. Its ports, fields and registers are specified
+in Cranefly-PTW Interface, and its floorplan, clocking and power in
+Cranefly-PTW Specification.
 
-The keep-out of 25 um by 25 um is reserved for the switch's process and thermal
-monitor. Its position, which the power map of the first top placement set, is
-given in Cranefly-PTW Specification, Section 8.4.
+The block's main figures are given in the following table. Each names the run
+that measured it.
 
-2 Clocks
+==============================  ==============================  ==========================
+Figure                          Value                           Source
+==============================  ==============================  ==========================
+Outline                         275.184 um by 550.368 um        LEF view, run 11
+Signal pins                     1,377                           LEF view, run 11
+Supply nets                     VDD and VSS, pins on M9         LEF view, run 11
+Routing layers used             M2 to M7 signals, M8 and M9     layout, run 11
+                                supply
+core_clk, mode func             1.111 ns (900 MHz)              specification
+fabric_clk, mode func           1.333 ns (750 MHz)              specification
+Logic cells, top level's own    43,537                          sign-off, run 11
+Worst slack, mode func          setup +61.4 ps (slow), hold     sign-off, run 11
+                                +5.9 ps (fast)
+Power, workload run, TT         121.5 mW, estimate              sign-off, run 11
+==============================  ==============================  ==========================
+
+Run 11 is the release run, a whole sign-off run of both levels from a clean
+checkout. Both levels pass every check of their sign-off there. The partition's
+worst slack is +86.9 ps setup at the slow corner and +12.2 ps hold at the fast
+corner. The hand-off views' port timing misses its allowed band in two places
+and is listed as an open item (Section 12.2).
+
+2 Pins
+======
+
+2.1 Edges
+---------
+
+Every signal pin stands on the edge that the pin plan of Cranefly-PTW
+Specification, Section 8.5 gives it. Pins on the west edge are on the
+horizontal layers M4 and M6, and pins on the north and south edges on the
+vertical layers M5 and M7. The pins of each edge are given in the following
+table (LEF view, run 11).
+
+=====  =====================================================  =====  ========
+Edge   Groups                                                 Pins   Layers
+=====  =====================================================  =====  ========
+south  request ports 0 to 3, response ports 0 to 3            720    M5, M7
+north  invalidation, acknowledgment                           133    M5, M7
+west   clocks, resets, test, configuration, AXI4 read         524    M4, M6
+east   none                                                   0
+=====  =====================================================  =====  ========
+
+The east edge abuts the partition column and holds no pin.
+
+2.2 Order along each edge
+-------------------------
+
+The pins of one group are interleaved with those of its neighbours within the
+span that the following table gives, measured from the die's lower-left corner
+along the edge (x on the north and south edges, y on the west edge). The exact
+place and layer of every pin is in the LEF view (run 11).
+
+============  ============================  =====  ========  ==================
+Edge          Group                         Pins   Layers    Span, um
+============  ============================  =====  ========  ==================
+south         req0_data                     96     M5, M7    2.19 to 104.46
+south         req1_data                     96     M5, M7    3.98 to 100.24
+south         req2_data                     96     M5, M7    5.78 to 140.82
+south         req3_data                     96     M5, M7    80.56 to 145.55
+south         req{k}_valid, req{k}_ready    8      M5, M7    80.08 to 103.40
+south         rsp0_data, valid, ready       82     M5, M7    113.10 to 138.77
+south         rsp1_data, valid, ready       82     M5, M7    117.23 to 145.07
+south         rsp2_data, valid, ready       82     M5, M7    118.28 to 141.58
+south         rsp3_data, valid, ready       82     M5, M7    118.54 to 143.44
+north         inv_data                      96     M5, M7    3.47 to 144.78
+north         inv_valid                     1      M5        69.80
+north         ack_valid                     36     M5, M7    54.67 to 70.80
+west          scan_in, scan_out             48     M4, M6    0.78 to 549.52
+west          scan_en                       1      M6        172.56
+west          core_clk                      1      M4        275.20
+west          fabric_clk                    1      M6        307.86
+west          core_rst_n, fabric_rst_n      2      M4        283.50, 283.79
+west          scan_mode                     1      M6        283.79
+west          cfg_in and cfg_out            134    M4, M6    284.82 to 308.65
+west          axi_r channel                 267    M4, M6    183.47 to 312.97
+west          axi_ar channel                69     M4, M6    278.70 to 327.31
+============  ============================  =====  ========  ==================
+
+All pins of the north and south edges stand within the spine, west of x =
+145.58 um. The partition's own pins, 355 of them, are all on its west edge on
+M4, where they abut the spine (``ptw_slice`` LEF view, run 11).
+
+2.3 Known deviation
+-------------------
+
+The plan put the partition's clock pin core_clk at the middle of its west
+edge. The built partition has it at y = 101.00 um of its 122.256 um height, on
+M4, 39.9 um north of the middle (``ptw_slice`` LEF view, run 11). Cranefly-PTW
+Specification, Section 9, and Cranefly-PTW Interface, Section 2, give the
+built position. The pin
+placer places core_clk with the other partition pins after the first global
+placement, and no rule holds it at the middle. In the mirrored copy u_slice1
+the pin therefore stands 21.25 um above the copy's south edge. The top's clock
+tree is built to the pin where it stands, and both levels' clock checks pass
+with it, so the deviation has no effect outside the block.
+
+3 Keep-out
+==========
+
+A keep-out of 25 um by 25 um on all layers is reserved for the switch's
+process and thermal monitor. It spans x from 215.136 to 240.136 um and y from
+395.713 to 420.713 um (LEF view, run 11), in the wide channel between the
+partition copies ``u_slice0`` and ``u_slice1``, at the hot spot of the block's
+power map (Cranefly-PTW Specification, Section 8.4).
+
+The block's LEF view leaves the keep-out open on every layer, so that the
+monitor can be placed in it. The view is written from the routed database only
+after a check that no cell and no supply wire of the block lies in the box.
+Signal wires are kept out of it by obstructions on every routing layer, which
+the router honours.
+
+Around the keep-out the LEF view obstructs every layer from M1 to M9 and Pad
+up to the box's edges, so no track on any layer of the block leads into it.
+The monitor's supply and signals can therefore reach it only from above,
+through the open box, and the chip's plan must provide that route. No such
+route is reserved in run 11.
+
+4 Supply
 ========
 
-The block takes the two clocks of the following table. They are asynchronous to
-each other, and the chip needs no phase relation between them.
+4.1 Bumps and mesh
+------------------
 
-==========  =============================  ============  ==========  ============================
-Clock       Pin                            Mode func     Mode shift  Insertion delay to the ports
-==========  =============================  ============  ==========  ============================
-core_clk    middle of the west edge        900 MHz       100 MHz     not measured
-fabric_clk  west edge, beside core_clk     750 MHz       100 MHz     not measured
-==========  =============================  ============  ==========  ============================
+The supply nets are VDD and VSS. The block's mesh on M8 and M9 covers the die
+except the keep-out. It is fed at bump sites on a 50 um grid, the nets
+alternating along rows and columns, with the first site at x = 25 um, y =
+25 um. Each site has a pad of 16 um by 16 um, and the block's supply pins are
+the parts of its M9 straps under the pads. Every pad covers two or three
+straps of its net. In run 11 all 66 sites on the die carry pins, 33 of each
+net, with 89 pin shapes of VDD and 87 of VSS in the LEF view. The chip must
+connect a bump to every site.
 
-The port budgets are the external delays that the chip's logic must meet,
-counted from the mean clock arrival at the block's port registers. The chip
-therefore balances the clock of its port logic to the block's insertion delay,
-which the Liberty view of the top states for each clock. In mode shift both
-clocks come from the tester.
+The grid of run 11 is given in the following table. The pitch of the straps is
+that of one net, with the VDD and VSS straps of each layer alternating. The
+rails alternate with the rows of 0.27 um.
 
-3 Resets
+=====  ===========================  ========  ==================================
+Layer  Straps                       Pitch     Use
+=====  ===========================  ========  ==================================
+M9     1.6 um, vertical             6 um      bump pins, mesh
+M8     1.6 um, horizontal           6 um      mesh
+M7     0.544 um, vertical           5.4 um    over each partition, one pair
+                                              astride the middle of its M6
+                                              supply pins
+M7     0.544 um, vertical           10.8 um   spine, and the channels between the
+                                              partitions
+M5     0.120 um, and M6 0.288 um    5.4 um    spine's cells
+M1     rails, and M2 rails          0.27 um   spine's cells
+=====  ===========================  ========  ==================================
+
+Each partition's own M7 straps join its M6 supply pins with V6 and the M8
+mesh with V7. The pair astride the middle stands 0.544 um either side of the
+line 63.72 um from the partition's west edge, since the drop analysis draws a
+partition's current at the middle of each of its supply pins. M8 and M9 carry
+no signals.
+
+4.2 Partitions
+--------------
+
+A partition's grid has rails on M1 and M2 and straps on M5 and M6. Its supply
+pins are 22 straps of each net on M6, across its full width (``ptw_slice`` LEF
+view, run 11). The block joins them from M7.
+
+4.3 Static drop
+---------------
+
+The specification's limit of 3% of the supply on each rail is shared as 1% in
+a partition and 2% at the top, since the drops of the two levels add. The
+partition's drop is counted from its own M6 supply pins, as if they were
+ideal, and the top's drop from the bumps to the partition copies' supply pins,
+where the top's analysis draws each copy's current. The drop at a partition's
+cell is therefore the top's drop at that copy plus the partition's own, and
+the sum of the two levels' worst points is an upper bound. In run 11 the top's
+worst point on VDD is at x = 209.304 um, y = 330.204 um in u_slice1, and on
+VSS at x = 209.304 um, y = 62.22 um in u_slice3. The partition's worst point
+is by a clock buffer, at x = 33.8 um, y = 72.1 um (VDD) and 72.4 um (VSS) in
+its own coordinates. The measured figures are given in the following table, at a
+supply of 0.7 V. They rest on the SRAMs' stated power and are estimates.
+
+======================  ======  ==================  ==================  ===========================
+Drop                    Limit   VDD                 VSS                 Source
+======================  ======  ==================  ==================  ===========================
+Partition, own          1%      0.184%, 1.29 mV     0.192%, 1.34 mV     partition sign-off, run 11
+Top, worst point        2%      0.812%, 5.69 mV     0.902%, 6.32 mV     top sign-off, run 11
+Both levels, at most    3%      0.996%, 6.98 mV     1.094%, 7.66 mV     sum of the two rows
+======================  ======  ==================  ==================  ===========================
+
+Both levels meet their shares on both rails in run 11, and the sum is under
+1.1% on the worse rail, VSS. The drop of the chip's package, bumps and its own
+grid above the block comes on top and belongs to the chip's budget.
+
+5 Clocks
 ========
+
+5.1 Entry points
+----------------
+
+The block takes the two clocks of the following table, at the pins that the
+LEF view of run 11 places. They are asynchronous to each other, and the chip
+needs no phase relation between them.
+
+==========  ================================  ============  ==========
+Clock       Pin                               Mode func     Mode shift
+==========  ================================  ============  ==========
+core_clk    west edge, y = 275.20 um, M4      900 MHz       100 MHz
+fabric_clk  west edge, y = 307.86 um, M6      750 MHz       100 MHz
+==========  ================================  ============  ==========
+
+core_clk reaches each partition copy at its clock pin, which stands on the
+partition's west edge at y = 101.00 um of its 122.256 um, on M4 (``ptw_slice``
+LEF view, run 11, and Section 2.3). fabric_clk serves only the AXI4 read
+master.
+
+5.2 Insertion delay and skew
+----------------------------
+
+The port budgets count from the mean clock arrival at the block's port
+registers. The chip therefore clocks its own port logic that much after the
+block's clock pin. The mean arrival and the spread of the port registers about
+it are given in the following table, from the top's sign-off at each corner
+(run 11). The spread is the largest distance of a port register's arrival from
+the mean.
+
+==========  ======  ================  ====================  ===========
+Clock       Corner  Mean arrival      Port registers' skew  Limit
+==========  ======  ================  ====================  ===========
+core_clk    SS      388.3 ps          10.1 ps               55.6 ps
+core_clk    TT      290.3 ps          10.1 ps               55.6 ps
+core_clk    FF      235.0 ps          10.9 ps               55.6 ps
+fabric_clk  SS      192.7 ps          14.0 ps               66.7 ps
+fabric_clk  TT      142.0 ps          10.1 ps               66.7 ps
+fabric_clk  FF      112.8 ps          7.9 ps                66.7 ps
+==========  ======  ================  ====================  ===========
+
+The skew of the top's clock trees over all its own registers is 29.4 ps (top
+sign-off, run 11).
+
+The block's Liberty views give the insertion delay from each clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path``. The partition's views give
+its internal insertion, to which the block's tree is balanced. Both are given
+in the following table in ps, for a rising clock at zero slew (views of run
+11).
+
+=============  ==========  ===============  ===============  ===============
+View           Clock       Slow             Typical          Fast
+=============  ==========  ===============  ===============  ===============
+cranefly_ptw   core_clk    353.4 to 410.5   261.2 to 305.2   209.7 to 246.0
+cranefly_ptw   fabric_clk  165.8 to 200.0   122.5 to 147.9   97.6 to 118.1
+ptw_slice      core_clk    146.3 to 175.2   107.8 to 127.5   85.8 to 100.6
+=============  ==========  ===============  ===============  ===============
+
+A timing tool that reads the views with ideal clocks puts the block's clock
+pin at this insertion, negated, taking the early time from the minimum and the
+late time from the maximum. The port registers' mean arrival of the first
+table lies inside that range at every corner. The check of Section 12.2 shows
+what that difference does to the port slack.
+
+The partition's own sign-off reads a mean arrival at its port registers of
+182.3 ps at the slow corner, 132.5 ps at the typical and 104.3 ps at the fast
+corner. These lie 7.1, 5.0 and 3.7 ps above the maximum of its view at zero
+slew.
+
+6 Port budgets
+==============
+
+6.1 Budgets and registers
+-------------------------
+
+Every port sees a BUFx2_ASAP7_75t_L driver and a load of 8 fF, and its minimum
+external delay is 0. The budgets of mode func, the register that each port
+meets inside the block, and the worst slack of each group on the routed
+database with its extracted parasitics are given in the following table. Setup
+slack is at the slow corner and hold slack at the fast corner, measured by
+``make handoff-model`` on the databases of run 11. No port path passes
+through an SRAM.
+
+=============================  =======  =======  ============================================  =======  ======
+Group                          In, ps   Out, ps  Register behind the pin                       Setup    Hold
+=============================  =======  =======  ============================================  =======  ======
+req{k}_valid                   600               ``gen_req_port[k].u_req_port.arrive_q``       168.1    28.9
+req{k}_data                    600               ``gen_req_port[k].u_req_port.port_data_q``    64.1     12.8
+req{k}_ready                            580      ``ready_q`` and ``u_core_ready_reset``        100.2    89.0
+rsp{k}_valid                            580      ``gen_rsp_port[k].u_rsp_port.rsp_valid``      139.1    91.5
+rsp{k}_data                             580      ``gen_rsp_port[k].u_rsp_port.rsp_data``       147.1    33.8
+rsp{k}_ready                   600               ``u_rsp_xbar`` and ``u_sd_tracker``, logic    94.6     25.9
+inv_valid                               610      ``u_sd_tracker.inv_valid_q``                  192.5    98.0
+inv_data                                610      ``u_sd_tracker.inv_entry_q``                  90.7     28.4
+ack_valid                      600               ``u_ack_count.pulse_q``                       136.0    28.7
+cfg_in_valid, cfg_in_last      450               ``u_cfg.ready_q``, ``u_cfg.in_last_q``        316.4    37.5
+cfg_in_data                    450               ``u_cfg.in_data_q``                           305.9    30.6
+cfg_in_ready                            450      ``u_core_ready_reset.stage2_n``               267.7    100.9
+cfg_out_valid, last, data               450      ``u_cfg.cfg_out_*``                           285.0    75.7
+cfg_out_ready                  450               ``u_sd_tracker.awaiting_q``, logic first      119.6    44.6
+axi_arvalid, axi_rready                 530      ``u_fabric_reset.stage2_n``                   278.9    100.7
+axi_araddr, axi_arid                    530      ``u_axi_rd.axi_araddr``, ``axi_arid``         354.1    79.5
+axi_arready                    500               ``u_axi_rd.u_address_gate``, clock gate       398.2    32.3
+axi_rvalid                     500               ``u_axi_rd.rready_q``                         487.1    34.5
+axi_rid, axi_rdata, axi_rresp  500               ``u_axi_rd.capture_word_q``, ``_error_q``     181.5    11.1
+scan_in, scan_out              555      555      first and last flop of each chain             77.7     22.6
+=============================  =======  =======  ============================================  =======  ======
+
+The ready outputs req{k}_ready, cfg_in_ready and axi_rready, and axi_arvalid,
+are the AND of their register and the reset synchronizer of their domain, so
+their worst setup path starts at the synchronizer. rsp{k}_ready and
+cfg_out_ready pass logic before their first register. axi_arlen, axi_arsize
+and axi_arburst are constants, and req{k}_data bits 11 to 0 and 95 to 75,
+inv_data bits 95 to 71 and axi_rlast are not used, so they have no path.
+
+In mode shift every port has a budget of 4,000 ps against the 10 ns clocks.
+The reset pins have no budget in mode func. Their paths to the two reset
+synchronizers are held to one core_clk period.
+
+6.2 Partition boundary
+----------------------
+
+Every partition port is registered inside the partition, and its budget is
+667 ps in both directions, 60% of the core_clk period taken by the top. On the
+partition's routed database the worst boundary slack is 133.2 ps setup at the
+slow corner and 12.1 ps hold at the fast corner (``make handoff-model``, run
+11).
+
+7 Resets
+========
+
+7.1 Assertion and release
+-------------------------
 
 Each clock has its own active-low reset, core_rst_n and fabric_rst_n. A reset
-can be asserted asynchronously and is released inside the block through its own
-synchronizer, so its release needs no timing relation to the clock. A reset must
-be held low for at least eight cycles of both clocks, with both clocks running,
-because each reset also clears the far side of the asynchronous FIFOs through a
-synchronized copy.
+can be asserted asynchronously and is released inside the block through its
+own synchronizer, so its release needs no timing relation to the clock. A reset
+must be held low for at least eight cycles of both clocks, with both clocks
+running, because each reset also clears the far side of the asynchronous FIFOs
+through a synchronized copy. fabric_rst_n must also be the ARESETn of the AXI4
+subordinate and of every stage between, because the block relies on no beat of
+an earlier read returning after a fabric reset.
 
 At power-on both resets are held low while the clocks start, and they can be
-released in either order. The block is ready for configuration and requests
-once cfg_in_ready and req{k}_ready rise, after the reset sweeps of 256 cycles.
+released in either order. The SRAMs have no reset, so after core_rst_n rises
+every slice and the context table sweep their SRAMs for 256 cycles.
+req{k}_ready and cfg_in_ready rise when both sweeps are done, no earlier than
+258 core_clk cycles after core_rst_n rises, and a request or packet in the
+first cycle of ready is accepted.
 
-Either reset can also be asserted alone at any time. The behaviour of each reset
-alone is given in Cranefly-PTW Interface, Section 11. fabric_rst_n must also be
-the ARESETn of the AXI4 subordinate and of every stage between, because the
-block relies on no beat of an earlier read returning after a fabric reset.
+7.2 Reset of one domain alone
+-----------------------------
 
-4 Port enable after reset
-=========================
+Either reset can be asserted alone at any time, and the other domain keeps
+running. No port accepts a transfer while the logic behind it is in reset. The
+behaviour of each reset alone is given in the following table, and in full in
+Cranefly-PTW Interface, Section 11.
 
-After a core reset every acknowledgment port is disabled and every counter is 0,
-while an endpoint port can still owe acknowledgments from before. Management
-brings the block into service in the following steps, which follow the port
-enable procedure of Cranefly-PTW Interface, Section 9.2.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - At the pins of its own domain
+     - At the pins of the other domain
+   * - core_rst_n alone
+     - req{k}_ready and cfg_in_ready fall at once. rsp{k}_valid, inv_valid
+       and cfg_out_valid fall at the first core_clk edge in reset. Requests,
+       responses and held shootdowns are lost without a reply, and pulses on
+       ack_valid during the reset are lost. After the release the sweeps run
+       again, and every acknowledgment port is disabled.
+     - AXI4 keeps running. Reads not yet issued are dropped. An address
+       already on AR stays presented, unchanged, until axi_arready. Every read issued and not returned
+       becomes an orphan, whose R beat is accepted and dropped, and no read
+       with an orphan's ID is issued until it has returned.
+   * - fabric_rst_n alone
+     - axi_arvalid and axi_rready fall at once and stay low until the reset
+       ends. STATUS bit 5 reads 0.
+     - The core side keeps its ports ready. Every walk that waits for a
+       fetch, and every fetch made during the reset, ends with BUS_ERROR. A
+       fetch made within 16 core_clk cycles after the release may end with
+       BUS_ERROR or go to AXI4. Hits and configuration go on.
+
+7.3 Port enable after a core reset
+----------------------------------
+
+After a core reset every acknowledgment port is disabled and every counter is
+0, while an endpoint port can still owe acknowledgments from before.
+Management brings the block into service in the following steps, which follow
+the rules of Cranefly-PTW Interface, Section 9.2.
 
 1. Wait until cfg_in_ready is high, and read STATUS to see that bit 4 is 1.
 2. Write the root pointer of every context in use with CTX_WRITE, since every
@@ -80,132 +419,326 @@ enable procedure of Cranefly-PTW Interface, Section 9.2.
 6. Clear PROTO_ERROR, which can hold pulses of ports that acknowledged after
    the reset.
 
-A port whose link goes down in operation is disabled by writing its bit to 0,
-which also releases the shootdowns that wait for it. It is enabled again in
-steps 4 and 5. Requests on the four request ports need no enable and can start
-as soon as req{k}_ready is high.
-
 A shootdown held at a core reset gets no SD_DONE. Management sends it again
-after step 5 if its tables may still be cached.
+after step 5 if its tables may still be cached. A port whose link goes down in
+operation is disabled by writing its bit to 0, which also releases the
+shootdowns that wait for it, and it is enabled again by steps 4 and 5.
+Requests on the four request ports need no enable.
 
-5 Pins
-======
+7.4 After a fabric reset alone
+------------------------------
 
-The pins stand on the die edges of the following table. Their layers and
-positions are those of the LEF view.
+The specification requires no procedure of management after a fabric reset
+alone. The walks that it ended have answered BUS_ERROR, and STATUS bit 5 reads
+1 again once the fabric side is out of reset.
 
-=====  ===============================================  =====
-Edge   Groups                                           Pins
-=====  ===============================================  =====
-south  request ports 0 to 3, response ports 0 to 3      720
-north  invalidation, acknowledgment                     133
-west   clocks, resets, scan, configuration, AXI4 read   524
-=====  ===============================================  =====
-
-The budgets of every pin are given in Cranefly-PTW Interface, Section 1.2. The
-requests and responses come from port logic across the die, the invalidations
-and acknowledgments from the endpoint side to the north, and configuration from
-the adjacent management block.
-
-6 AXI4 read master
+8 AXI4 read master
 ==================
 
 The master issues single-beat reads of 32 bytes and has only the AXI4 signals
 listed in Cranefly-PTW Interface, Section 1.2. The chip ties the other AR
 signals of its interconnect, among them the protection, cache, lock and QoS
 fields, to the values that the switch uses for table reads. Each ID has at most
-one read outstanding, and the block has at most four times WALKERS reads
-outstanding, 48 with the twelve walkers of each slice. Reads may return in any
-order.
+one read outstanding, and the block has at most 48 reads outstanding, one for
+each of the twelve walkers of each slice. Reads may return in any order.
 
 The subordinate must answer every read, including a read of a table that has
 been freed after a shootdown. A walk dropped by a shootdown can still have one
 read outstanding when SD_DONE leaves, and the block discards its data.
 
-7 Power
-=======
-
-The supply nets are VDD and VSS. The top's mesh on M8 and M9 carries them over
-the die except the keep-out, and it is fed on its M9 straps at the bump sites
-that the block's power plan places. The chip connects a bump to every site.
-
-The block's static drop limit is 3% of the supply on each rail, counted from its
-feed points. It is shared as 1% in a partition and 2% at the top. The drop in
-the chip's package and bumps comes on top of it and belongs to the chip's own
-budget. The analysis assumes 3 mW for each of the 16 SRAMs of 256x128 and
-1.5 mW for each of the two of 256x64. The measured figures are entered in the
-following table.
-
-======================  =====  ==================================  ============
-Figure                  Limit  Run                                 Measured
-======================  =====  ==================================  ============
-Power in the workload   none   test=workload on the final netlist  not measured
-Static drop, partition  1%     partition sign-off                  not measured
-Static drop, top        2%     top sign-off                        not measured
-======================  =====  ==================================  ============
-
-The SRAM views are abstract and have a typical corner only, so the power and
-drop figures that rest on them are estimates.
-
-8 Scan
+9 Test
 ======
 
-The scan ports are scan_in[23:0], scan_out[23:0], scan_en and scan_mode. The
-chains and their clocks are given in Cranefly-PTW Interface, Section 1.3. The
-test pins take the values of the following table.
+9.1 Test pins
+-------------
 
-===============  =======  =========  ==========================================
-State            scan_en  scan_mode  Clocks
-===============  =======  =========  ==========================================
-functional       0        0          900 MHz and 750 MHz
-shift            1        1          both at 100 MHz from the tester
-capture          0        1          pulses from the tester
-===============  =======  =========  ==========================================
+The test pins are scan_en, scan_mode, scan_in[23:0] and scan_out[23:0]. They
+take the values of the following table.
+
+==========  =======  =========  ==========================================
+State       scan_en  scan_mode  Clocks
+==========  =======  =========  ==========================================
+functional  0        0          900 MHz and 750 MHz
+shift       1        1          both at 100 MHz from the tester, in phase
+capture     0        1          pulses from the tester
+==========  =======  =========  ==========================================
 
 In functional operation the chip ties scan_en and scan_mode to 0. With
-scan_mode at 1 the reset synchronizers are bypassed, so the tester drives the
-resets directly. The chain lengths are entered in Cranefly-PTW Specification,
-Section 13, once the chains are stitched.
+scan_mode at 1 the reset synchronizers are bypassed, so the tester drives
+core_rst_n and fabric_rst_n straight to the registers of their domains. Every
+clock gate is an ICG cell whose test enable is scan_en, so every gated clock
+runs during shift. Capture is timed by mode func.
 
-9 Views
-=======
+9.2 Chains
+----------
 
-The block is delivered with the views of the following table. Each is built by
-a make target of its own.
+The block has full scan in 24 chains. Each scan_out bit ends the chain that
+starts at the scan_in bit of the same index. The chains are given in the
+following table (``make scan-shift``, run 11).
+
+===========  ==========  ======================================  =============
+Bits         Clock       Chains                                  Flops a chain
+===========  ==========  ======================================  =============
+[4k+3:4k]    core_clk    the four chains of partition copy k     855, 855, 855, 854
+[20:16]      core_clk    the top's own                           3,252
+[21]         core_clk    the top's own                           3,250
+[23:22]      fabric_clk  the top's own                           501
+===========  ==========  ======================================  =============
+
+The block holds 20,512 scan flops of its own and 3,419 in each partition copy,
+none outside a chain. The scan flops (SDFHx1) have an inverting output only,
+so data inverts along a chain, and the scan check's report gives each chain's
+count of inversions. No chain crosses a clock domain or ends on the first
+stage of a synchronizer.
+
+10 SRAMs and power
+==================
+
+The block holds 16 SRAMs of 256x128 in the partitions and two of 256x64 in the
+context table. Their views are abstract and have a typical corner only. The
+timing at the slow and fast corners uses the typical view with a derate of
+10%, and the power and drop analyses assume 3 mW for each 256x128 SRAM and
+1.5 mW for each 256x64 SRAM. Every figure that rests on the SRAMs' timing or
+power is therefore an estimate. The power figures are given in the following
+table.
+
+============================  ====================  ==============================
+Figure                        Value                 Source
+============================  ====================  ==============================
+Block, workload run, TT       121.5 mW, estimate    top sign-off, run 11
+Each partition copy           24.62 mW, estimate    partition sign-off, run 11
+SRAMs, whole block            51 mW, assumed        Cranefly-PTW Specification
+============================  ====================  ==============================
+
+11 Estimated and not measured
+=============================
+
+The following figures and properties are estimated, or were not measured in
+run 11.
+
+- Every timing and power figure that rests on the SRAMs' typical view, as
+  Section 10 gives. This includes the worst slack inside each level and the
+  drop figures of Section 4.3.
+- Dynamic drop, electromigration and the package, none of which was analysed.
+- The route of the monitor's connections to the keep-out (Section 3).
+- The timing of mode shift through the Liberty views, which are written in
+  mode func only. Shift is timed on the netlist with its SPEF and the SDC of
+  mode shift.
+- The hand-off views' port timing, which misses its allowed band in two
+  places (Section 12.2). It is an open item of the release.
+- The views leave out path exceptions given with -to or -through, which the
+  crossings between core_clk and fabric_clk use. Neither miss of the check of
+  Section 12.2 lies on such a path, since the partition has no crossing and
+  req{k}_ready is timed in core_clk alone.
+
+12 Hand-off views
+=================
+
+12.1 Views
+----------
+
+Each level's views are written from its signed-off database into
+``build/handoff/LEVEL/`` by ``make handoff``, which takes about half a minute
+with ``-j3``. It reads the routed layout of each level under ``build/layout``
+(``6_final.odb``, ``.def``, ``.gds``, ``.spef`` and ``.v``) and the
+partition's abstract and Liberty views beside it, as ``make signoff`` leaves
+them, and the technology set-up that ``make tech`` writes into
+``build/tech``. It never runs a layout stage itself, and it stops at the first
+file that is missing, or when the set-up names no Liberty files for a
+corner. With ``BUILD=FOLDER`` on the command line, the layout and the
+views are taken from and written under that folder instead. The partition's
+abstract and Liberty views are those that the top was built and signed off
+with. The views are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 46 20
+   :widths: 26 40 34
 
-   * - View
-     - Levels
+   * - File
      - Contents
-     - Make target
-   * - GDS
-     - top, merged
-     - Layout of the top with the four partitions and the SRAMs
-     - not yet named
-   * - LEF
-     - top, partition
-     - Outline, pins, supply pins and obstructions
-     - not yet named
-   * - Liberty
-     - top, partition
-     - Timing views at the slow corner for setup and the fast corner for
-       hold, in modes func and shift
-     - not yet named
-   * - Netlist
-     - top, partition
-     - Verilog of the routed design
-     - not yet named
-   * - SPEF
-     - top, partition
-     - Extracted parasitics at each corner
-     - not yet named
-   * - SDC
-     - top, partition
-     - Constraints by mode, func and shift, arranged by clock and interface
-     - not yet named
+     - Checked with
+   * - ``LEVEL.gds``
+     - Layout. The top's holds the four partition copies merged in. The
+       SRAMs are empty cells, since their views carry no layout
+     - ``make handoff-netlist``: by its SHA-256, the file that sign-off's DRC
+       and LVS judged
+   * - ``LEVEL.lef``
+     - Abstract: outline, pins, supply pins, obstructions on every layer but
+       the keep-out
+     - ``make handoff-pins``, and the partition's also ``make
+       handoff-netlist`` as the file that the top's sign-off read
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing views of mode func, one corner each, with the clock insertion
+     - ``make handoff-model``, and the partition's also ``make
+       handoff-netlist`` as the files that the top's sign-off read
+   * - ``LEVEL.v``
+     - Netlist with fill and tap cells
+     - the same database as the next row
+   * - ``LEVEL_logic.v``
+     - Netlist without fill, tap and decap cells
+     - ``make handoff-netlist``
+   * - ``LEVEL.spef``
+     - Extracted parasitics of the routed database, one set for every corner
+       of the kit
+     - read by ``make handoff-model`` with the routed database
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode, with every budget tied to its reference
+       register's clock pin, with times in ps and loads in fF
+     - ``make handoff-sdc``
 
-The timing views rest on SRAM models with a typical corner only, so their
-figures are estimates.
+The top's netlist holds the partition copies as instances of ``ptw_slice``,
+whose own netlist and views are in ``build/handoff/ptw_slice/``.
+
+12.2 Checks
+-----------
+
+``make handoff-checks`` runs the four checks below, and ``make
+handoff-checks-bad`` shows each of them failing on a bad input from
+``tests/cases``. ``handoff-netlist`` also reads the report of each level's
+whole sign-off run, which the sign-off command leaves in
+``build/signoff/LEVEL/``. Where the views come from another folder, that
+folder's ``signoff/LEVEL/`` is read, or the folder that
+``HANDOFF_SIGNOFF_DIR`` names. Their results on the databases of run 11 are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 48 32
+
+   * - Target
+     - What it compares
+     - Result, run 11
+   * - ``handoff-pins``
+     - Every LEF pin against the netlist's ports by name and direction, and
+       its edge and layer against Section 2.1, and the partition's pins
+       against its west edge and M4
+     - pass: 1,377 of 1,377 and 355 of 355 pins
+   * - ``handoff-model``
+     - Each port group's worst setup and hold slack, mode func, at the slow,
+       typical and fast corners, from the Liberty view in a wrapper against
+       the routed database with its SPEF, both with the committed SDC. The
+       view may read at most 10 ps more optimistic and 30 ps more pessimistic
+     - fail in two places: the partition's slow view reads hold at all 14
+       input groups 11.4 ps optimistic, and the top's typical view reads hold
+       at req{k}_ready 32.7 ps pessimistic. Every other group and corner is
+       within the band
+   * - ``handoff-netlist``
+     - The sign-off run passed equiv and rtl on the DEF and synthesized
+       netlist that stand in the build, by their SHA-256, and the hand-off
+       netlist's statements equal those of the run's export of that DEF. The
+       GDS and the partition's views are the files that the runs read
+     - pass at both levels
+   * - ``handoff-sdc``
+     - Each mode's written SDC against the committed one on the routed
+       database with its SPEF at the slow corner: worst and total negative
+       slack, the count of unconstrained endpoints, and every port's worst
+       setup and hold slack, within 0.5 ps
+     - pass: 2,763 figures a mode at the top and 719 in the partition, none
+       differs
+
+In the view session the clocks stay ideal, and the block's clock pin is
+moved from the view's insertion to the late and early arrival of the register
+that the SDC takes as the mean of the port registers, less the clock port's
+own driver, which the views leave out. The remaining differences are the
+views' own, and the following table gives their range over the three corners
+and all groups (``make handoff-model``, run 11). A positive difference means
+that the view reads more slack than the routed database.
+
+=============  ============  ==================  ==================
+Level          Direction     Setup               Hold
+=============  ============  ==================  ==================
+cranefly_ptw   inputs        -0.7 to -6.1 ps     +2.3 to +7.3 ps
+cranefly_ptw   outputs       -2.6 to -21.6 ps    -5.7 to -32.7 ps
+ptw_slice      inputs        -1.0 to -5.6 ps     +3.7 to +11.4 ps
+ptw_slice      outputs       +4.3 to -4.2 ps     -4.6 to -13.5 ps
+=============  ============  ==================  ==================
+
+The views are optimistic on hold at the inputs of both levels, which fits a
+clock latency inside the view without its 5% derate, and the partition's slow
+and typical views also read its outputs up to 4.3 ps optimistic on setup. The
+check reads the views with the SDC's derates, as a chip's constraints would.
+In a trial on the partition's slow view of run 08 with the derates taken off
+the view, its outputs read up to 19.2 ps optimistic on setup, so the derates
+are kept.
+
+Two results of run 11 lie outside the allowed band, and they are listed as an
+open item of the release. The partition's slow view reads hold at every one
+of its 14 input groups 11.4 ps better than the routed partition, against the
+10 ps allowed. The same offset is 6.4 ps at the typical corner and 3.7 ps at
+the fast corner, where hold binds, and the cause of the offset at the slow
+corner was not found. The top's typical view reads hold at req{k}_ready
+32.7 ps worse than the routed block, against the 30 ps allowed. That miss is
+pessimistic, and at the slow and fast corners the same group is within the
+band. Hold across the partition boundary does not rest on the views alone.
+The top's flat timing with the four partition netlists and their parasitics
+(``make measure-flat-timing``) passes in run 11, with a worst hold slack of
++6.3 ps at the fast corner in mode func.
+
+The optimistic bound of 10 ps is the hold margin that the top's layout keeps
+at the fast corner, so a hold miss that the views hide is smaller than that
+margin. The pessimistic bound of 30 ps is the tolerance within which the
+layout's stage estimates must predict sign-off (Cranefly-PTW Specification,
+Section 12.5).
+
+12.3 Reading the views
+----------------------
+
+The abstract and a Liberty view are read as in the following OpenROAD session,
+here at the slow corner, from the project's root. The kit's technology LEF
+comes first. It and the kit's Liberty files of each corner are named in
+``build/tech/tech.tcl``, which ``make tech`` writes.
+
+.. code-block:: tcl
+
+   source build/tech/tech.tcl
+   read_lef $tech_lef
+   read_lef build/handoff/cranefly_ptw/cranefly_ptw.lef
+   read_liberty build/handoff/cranefly_ptw/cranefly_ptw_slow.lib
+
+The cell is ``cranefly_ptw`` in the library ``cranefly_ptw_slow``, with 1,377
+signal pins and the supply pins VDD and VSS. A chip that times the block by
+its view reads the view of each corner in that corner's session. The view's
+arcs are read with the chip's derates like any cell's, as the check of
+Section 12.2 reads them.
+
+The block's own netlist is timed in OpenSTA (``sta``), which links a netlist
+from Liberty alone, as the following session does at the slow corner. The SDC
+sources no file of its own. On the databases of run 11 it gives a worst slack
+of +63.0 ps setup and +18.8 ps hold at that corner, with the flow's
+extraction. Both are estimates, since paths to and from the SRAMs are among
+those timed.
+
+.. code-block:: tcl
+
+   source build/tech/tech.tcl
+   foreach lib [concat $tech_slow_libs $tech_macro_libs] {
+     read_liberty $lib
+   }
+   read_liberty build/handoff/ptw_slice/ptw_slice_slow.lib
+   read_verilog build/handoff/cranefly_ptw/cranefly_ptw_logic.v
+   link_design cranefly_ptw
+   read_spef build/handoff/cranefly_ptw/cranefly_ptw.spef
+   read_sdc build/handoff/cranefly_ptw/cranefly_ptw_func.sdc
+   report_worst_slack -max
+   report_worst_slack -min
+
+The partition copies' insides are timed only through the partition's view in
+this session. Flat timing across both levels is ``make measure-flat-timing``.
+
+13 Rules for the integrator
+===========================
+
+The following properties of the block must not be changed.
+
+- The keep-out's place and size, which the power map set, and its openness on
+  every layer.
+- The partition copies' places and orientations inside the block: u_slice0,
+  u_slice2 and u_slice3 in R0 and u_slice1 mirrored (MX), so that the SRAM rows
+  of u_slice0 and u_slice1 both border the keep-out's channel.
+- The 66 bump sites of Section 4.1, each of which must have its bump.
+- The block's orientation against the chip's logic: requests and responses
+  face the port logic to the south, invalidations and acknowledgments the
+  endpoint side to the north, and AXI4 and configuration the management block
+  to the west.
+- The ties of scan_en and scan_mode to 0 in functional operation, and
+  fabric_rst_n as the ARESETn of the AXI4 subordinate.

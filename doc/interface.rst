@@ -30,7 +30,8 @@ and the ready of a response port is held to the input budget.
 -------------
 
 The top level ``cranefly_ptw`` has the ports in the following table. The four
-request and response ports are numbered k = 0 to 3.
+request and response ports are numbered k = 0 to 3. Pins on the west edge are
+on M4 and M6, and pins on the north and south edges on M5 and M7.
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +290,7 @@ Bits               Clock       Chains
 =================
 
 The partition ``ptw_slice`` has the ports in the following table, all on its west
-edge and all registered inside the partition. Every budget is 667 ps in mode
+edge on M4 and all registered inside the partition. Every budget is 667 ps in mode
 func, which is 60% of the core_clk period taken by the top, and 6000 ps in mode
 shift.
 
@@ -304,7 +305,7 @@ shift.
    * - core_clk
      - 1
      - in
-     - Clock, at the middle of the west edge
+     - Clock, at y = 101.00 um of the 122.26 um west edge
    * - core_rst_n
      - 1
      - in

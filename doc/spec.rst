@@ -542,7 +542,8 @@ The four SRAMs stand in R0 in one row along the south edge, on a pitch of about
 30.8 um, with their west edges at 15.98, 46.66, 77.76 and 108.43 um in the
 partition's coordinates. Each way's tag compare lies in its slot. The way
 select and the rest of the logic lie north of the row and west of it. All
-partition pins are on the west edge, which abuts the spine. Signals use M1 to
+partition pins are on the west edge, which abuts the spine, and on M4. The pin
+placer sets their order after the first global placement. Signals use M1 to
 M6.
 
 8.2 Die
@@ -620,7 +621,7 @@ The map was then repeated with the workload's own activity (``make
 power-map-workload``). It takes each instance's power from the sign-off's
 power check on the sustained hit workload, both levels' tables mapped as
 above, and holds the map's total to the sign-off's figure within 0.5%. On run
-08 the map reads 121.603 mW, equal to the sign-off's. The SRAMs carry 80% of
+11 the map reads 121.5 mW, equal to the sign-off's within 0.001%. The SRAMs carry 80% of
 that power, so the map follows their outlines. Smoothed for heat spreading
 (Gaussian, sigma of 20 and 40 um, no power beyond the block's outline), the
 peak lies on the second and third SRAM of each partition's row, and the four
@@ -631,12 +632,12 @@ The hot spot therefore lies in the partition column on the SRAM rows, where an
 all-layer keep-out cannot stand inside a hardened partition. The wide channel
 is the nearest place that two SRAM rows border, and the keep-out stays where
 the first map put it. Along the channel at the keep-out's height, the smoothed
-map is flat within 1.7% from x = 180 um to 223 um, and the keep-out reads 0.6%
+map is flat within 1.7% from x = 180 um to 223 um, and the keep-out reads 0.5%
 (sigma 20 um) and 2.0% (sigma 40 um) under the best point there. Where the
 block's edges are taken to reflect heat instead, the peak moves to the east
 margin and the keep-out reads 5% to 7% under the best point at its height.
 Both maps rest on the SRAMs' stated power (3 mW and 1.5 mW a macro on top of
-their Liberty power), so they are estimates. The map of run 08 is
+their Liberty power), so they are estimates. The map of run 11 is
 ``runs/pictures/cranefly_ptw_workload_power_map.png``.
 
 8.5 Spine
@@ -662,6 +663,10 @@ gives.
      - Shootdown tracker and acknowledgment counters with their pins on the
        north edge
 
+Pins on the west edge are on the horizontal layers M4 and M6, and pins on the
+north and south edges on the vertical layers M5 and M7. The east edge abuts the
+partition column and holds no pin.
+
 Each slice's reset register and the registers that capture the slice's credit,
 slot and shootdown outputs stand in a band of the spine beside the west edge of
 its partition. The plan's rule that a top register facing a partition is placed
@@ -672,11 +677,13 @@ hit path is the wire from them up the spine to the slice.
 9 Clock
 =======
 
-core_clk enters at the middle of the west edge and is distributed up and down the
-spine to the top's registers and to the clock pin of each partition, at the
-middle of its west edge. The top's tree is balanced against each partition's
-internal insertion delay, which is read from its timing views. fabric_clk
-enters beside core_clk and serves only the AXI4 unit. The port budgets are
+core_clk enters at the middle of the west edge on M4 and is distributed up and
+down the spine to the top's registers and to the clock pin of each partition.
+That pin stands on the partition's west edge on M4, at y = 101.00 um of its
+122.26 um, where the pin placer set it with the other partition pins. The
+top's tree is balanced against each partition's internal insertion delay,
+which is read from its timing views. fabric_clk enters on M6, 32.7 um north of
+core_clk, and serves only the AXI4 unit. The port budgets are
 counted against the mean clock arrival at the port registers.
 
 10 Power

@@ -56,8 +56,8 @@ Check                               Result
 ==================================  ===========================================
 Scan shift, every chain             pass: 4 slice chains of 854 and 855, 24 top
                                     chains with 16 through the partitions,
-                                    3,251 flops on chains 16 to 21, 499 on 22
-                                    and 23
+                                    3,252 flops on chains 16 to 20, 3,250 on
+                                    21, 501 on 22 and 23
 Reset X, both levels' RTL           pass: 14 and 25 outputs known after reset
 Flat timing, top with four copies   pass: func +28.1 ps setup slow, +10.2 ps
                                     hold fast; shift +22.4 and +10.2 ps hold
@@ -67,6 +67,11 @@ Stage margins                       pass with the clock tree's written margin
                                     of +25 ps: slice 8.8 ps and top -10.6 ps
                                     from sign-off
 ==================================  ===========================================
+
+The scan chain lengths of this table are a correction. This record first gave
+3,251 flops on chains 16 to 21 and 499 on 22 and 23, which does not add up to
+the top's 20,512 scan flops. The lengths above are those of the run's scan
+check.
 
 The stage figures, worst setup at the slow corner in ps, are these.
 
