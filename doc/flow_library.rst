@@ -316,7 +316,7 @@ following table gives the mean absolute error of the global-route estimate.
 Layout                                         Kit values    Fitted values
 =============================================  ============  ======================
 Run 08, the fit's source                       24.8%         20.6%
-Run 10, the release run, not fitted on         not run       21.6%
+Run 11, the release run, not fitted on         not run       21.6%
 =============================================  ============  ======================
 
 The target of 10% is not met. The attempts are listed in the following
@@ -345,5 +345,78 @@ router keeps to the global route's layers.
 3 Stage margins
 ===============
 
-This section will give the written setup margin of each stage and its check
-against sign-off at both levels.
+3.1 Definition
+--------------
+
+A stage's written margin is the signed-off worst setup slack minus the
+stage's own, both at the slow corner in mode func, so the stage's slack plus
+its margin predicts the signed-off slack. The error is the prediction minus
+sign-off's figure. The stages are read from these lines of the layout logs.
+
+=============  ===============================================================
+Stage          Figure
+=============  ===============================================================
+Synthesis      worst slack of ``build/synth/LEVEL/worst_slack.txt``
+Placement      ``worst slack max`` after the stage is saved (``place.log``)
+Clock tree     ``slack 4_cts slow`` (``cts.log``)
+Global route   ``slack 5_1_global_route slow`` (``global_route.log``)
+Route          ``slack 6_final slow`` (``finish.log``), the routed design with
+               the flow's extraction
+=============  ===============================================================
+
+3.2 Derivation
+--------------
+
+The margins were derived from the offsets of runs 07 and 08. The partition's
+stage figures of run 07 equal those of run 08, and run 07's top has no
+signed-off setup figure, so each level gives one offset a stage. The margin is
+the mean of the two levels' offsets, rounded to 5 ps. Run 08's top placement
+read -200.0 ps on a scan input path that no repair reached before the clock
+tree, and its worst path into a D pin, +12.3 ps, stands in for it. The offsets
+in ps are given in the following table.
+
+=============  ==================  ==========  =============  ======
+Stage          Repair margin, ps   ptw_slice   cranefly_ptw   Mean
+=============  ==================  ==========  =============  ======
+Synthesis      none                +185.1      +121.1         +153.1
+Placement      none, top 30        -13.9       +27.6          +6.9
+Clock tree     20                  +16.2       +35.6          +25.9
+Global route   10                  +27.0       +5.1           +16.1
+Route          none                +8.5        +11.8          +10.2
+=============  ==================  ==========  =============  ======
+
+The written margins stand once, in ``scripts/stage_margins.cfg``, which
+``make measure-stages`` reads. Only the clock-tree stage is judged, within
+30 ps at both levels.
+
+.. include:: ../scripts/stage_margins.cfg
+
+3.3 Prediction
+--------------
+
+The margins were then judged on the release run's layouts, which they were
+not set from. Between the two runs the top's placement came to repair setup
+to 30 ps, its clock-tree stage came to repair mode shift's hold before setup,
+and the partition's global-route repair came to change only failing paths.
+The following table gives the prediction error of each stage in ps.
+
+====================  ======  =============  ======================
+Stage, level          Margin  Run 08 error   Run 11 error
+====================  ======  =============  ======================
+Synthesis, slice      +155    -30.1          -53.0
+Synthesis, top        +155    +33.9          -62.7
+Placement, slice      +5      +18.9          -42.1
+Placement, top        +5      -234.9         +8.4
+Clock tree, slice     +25     +8.8           +6.6
+Clock tree, top       +25     -10.6          -3.8
+Global route, slice   +15     -12.0          -2.4
+Global route, top     +15     +9.9           +7.8
+Route, slice          +10     +1.5           +0.8
+Route, top            +10     -1.8           +8.1
+====================  ======  =============  ======================
+
+After the clock tree, the partition's +68.5 ps predicts 93.5 ps against
+86.9 ps signed off, and the top's +32.6 ps predicts 57.6 ps against 61.4 ps,
+both within 30 ps. Synthesis and placement time with ideal clocks and are not
+judged. Their errors on the release run are 53 ps and 63 ps at synthesis and
+42 ps at the partition's placement, which repairs design rules only.
