@@ -314,17 +314,18 @@ with the run that covers it.
      - high
      - Denser M7 straps over the partition column, placed against the
        partitions' M6 supply pins, and a denser M8 and M9 mesh.
-     - Sign-off of the top, ir check, closure run
+     - Sign-off of the top, ir check, run 11
    * - R8-2
      - The delay that the technology set-up's wire values give on the
        partition's 2,000 longest global-routed nets lies 24.8% from the
        extracted delay on average, against 10%. A least-squares fit of every
        layer's values still leaves 20.8%.
      - high
-     - None in run 08, because per-layer values alone do not reach the
-       target (Cranefly-PTW Specification, Section 12.5). The miss stands in
-       the open items with its figure.
-     - ``make measure-wire-rc``, closure run
+     - Per-layer values fitted to run 08's extraction, and the error split
+       by route shape (Cranefly-PTW Flow Library, Section 2). The release
+       layout reads 21.6%, since the detailed router chooses other layers
+       than the global route; the miss stands in the open items.
+     - ``make measure-wire-rc``, run 11
    * - R8-3
      - The clock-tree stage's margin of +25 ps was set from the two layouts
        on which it was then judged, so its 8.8 ps and -10.6 ps from sign-off
@@ -335,7 +336,7 @@ with the run that covers it.
        measurement and the specification read, derived from the offsets of
        runs 07 and 08, and the prediction is judged on layouts that the
        margins were not set from.
-     - ``make measure-stages``, closure run
+     - ``make measure-stages``, run 11
    * - R8-4
      - The top's placement ran no timing repair and read -200.0 ps, where
        sign-off read +39.9 ps. Its worst path runs from scan_in[16] through
@@ -347,7 +348,7 @@ with the run that covers it.
      - The top's placement repairs setup to a margin of 30 ps, with the
        partitions' clock pins given their views' insertion delay early. The
        clock-tree stage repairs mode shift's hold before setup.
-     - The top's placement and clock-tree stage figures, closure run
+     - The top's placement and clock-tree stage figures, run 11
    * - R8-5
      - The power map that placed the keep-out used an assumed switching
        activity of 0.1, not the workload's, so the hot spot that the keep-out
@@ -355,7 +356,7 @@ with the run that covers it.
      - medium
      - The power map is made again with the workload run's activity, and
        the keep-out is checked against its peak in the channel.
-     - The power map with the workload's activity, closure run
+     - The power map with the workload's activity, run 11
    * - R8-6
      - The run records give the worst slack of each level but not the paths
        behind it, so the cause of a slack figure (wire, logic depth, an SRAM's
