@@ -213,7 +213,10 @@ Block with four copies       final        130,541  8.5%   89.2%  2.3%
 
 The final figures are those of ``make measure-level-slice`` and ``make
 measure-level-top`` on the layouts of run 08, and the synthesis figures are
-from the same run's ``vt_mix.txt``. Every level is far below the cap.
+from the same run's ``vt_mix.txt``. Every level is far below the cap. On the
+release layouts of run 11 the final shares are 0.5% in the partition (66 of
+14,359 cells), 4.3% of the top's own cells (3,081 of 72,086) and 2.6% of the
+block with its four copies.
 
 1.6 Wire estimates
 ------------------

@@ -974,7 +974,7 @@ Cranefly-PTW Flow Library, Section 2.
 ===================
 
 The figures in the following table are measured by the named runs and are
-entered as the runs pass.
+entered as the runs pass. Run 11 is the release run.
 
 .. list-table::
    :header-rows: 1
@@ -986,44 +986,44 @@ entered as the runs pass.
      - Measured
    * - Hit translations a cycle
      - 3.95 or more
-     - test=workload
+     - test=workload, run 11
      - 3.9688
    * - Hit latency without contention
      - 9 cycles or fewer
-     - test=workload
+     - test=workload, run 11
      - 8 cycles
    * - Cells, partition and top
      - Section 12.1
-     - sign-off of each level, run 08
-     - 11,378 and 43,573 logic cells synthesized; 14,356 and 73,117 placed
+     - sign-off of each level and final netlists, run 11
+     - 11,414 and 43,537 logic cells synthesized; 14,359 and 72,086 placed
    * - SLVT share, each level
      - 32% or less
-     - final netlists, run 08
-     - 0.5% and 3.7%
+     - final netlists, run 11
+     - 0.5% and 4.3%, 2.6% in all
    * - Partition utilization at the start
      - 54%
      - first placement
      - 54.0%
    * - Static drop, partition
      - 1% or less
-     - partition sign-off, run 08
-     - 0.38%
+     - partition sign-off, run 11
+     - 0.18% VDD, 0.19% VSS
    * - Static drop, top
      - 2% or less
-     - top sign-off, run 08
-     - 2.14% on VDD, not met
+     - top sign-off, run 11
+     - 0.81% VDD, 0.90% VSS
    * - Worst setup and hold slack, modes func and shift
      - 0 ps or more
-     - sign-off of each level, run 08
-     - slice +57.6 and +10.5 ps, top +39.9 and +10.3 ps
+     - sign-off of each level, run 11
+     - slice +86.9 and +12.2 ps, top +61.4 and +5.9 ps
    * - Power in the workload
      - none
-     - sign-off of each level, run 08
-     - 24.58 mW a partition, 121.6 mW for the block
+     - sign-off of each level, run 11
+     - 24.62 mW a partition, 121.5 mW for the block
    * - Scan chain lengths
      - none
-     - ``make scan-shift``, run 08
-     - 854 and 855 in the partition, 3,251 and 499 at the top
+     - ``make scan-shift``, run 11
+     - 854 and 855 in the partition; 3,252, 3,250 and 501 at the top
    * - Protocol models
      - no error, no deadlock
      - make model
