@@ -94,9 +94,55 @@ global router's; area is the standard-cell area in um2.
      - 0
      - 0
      - 12,820
+   * - 09
+     - cranefly_ptw
+     - partial sign-off, new grid
+     - +25.1 (flow)
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+   * - 10
+     - ptw_slice
+     - whole sign-off, PASS
+     - +86.9
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 2,409
+   * - 10
+     - cranefly_ptw
+     - whole sign-off, stale open item
+     - +61.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 12,700
+   * - 11
+     - ptw_slice
+     - release, PASS
+     - +86.9
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 2,409
+   * - 11
+     - cranefly_ptw
+     - release, PASS
+     - +61.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 12,700
 
 Area is the sign-off command's cell area figure. ``signoff.csv`` holds the
-figures of run 08 as the sign-off command wrote them with ``--record``.
+figures of run 11 as the sign-off command wrote them with ``--record``.
 The pictures in ``pictures/`` are written by ``make picture-slice``, ``make
-picture-top`` and ``make power-map-top`` from the layouts of the runs named in
-the records, and are copied here by hand.
+picture-top``, ``make power-map-top``, ``make power-map-workload`` and ``make
+drop-map`` from the layouts and sign-off runs named in the records, and are
+copied here by hand, the partition's with PICTURE_RESOLUTION=0.32. The layouts, power map and drop map are those of run 11.
