@@ -50,13 +50,15 @@ layout_env = DESIGN=$(1) NETLIST=$(2) SDC=$(3) \
   RESULTS_DIR=$(LAYOUT_DIR)/$(1) FLOW_DIR=flow THREADS=$(LAYOUT_THREADS) \
   TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(TECH_CELL_LEFS)" MACRO_LEFS="$(4)" \
   LIB_FILES="$(TECH_SLOW_LIBS) $(5)" DONT_USE="$(TECH_DONT_USE_CELLS)" \
+  HOLD_CELLS="$(TECH_HOLD_CELLS)" LAYOUT_TOOL_TCL=$(LAYOUT_TOOL_TCL) \
   RC_TCL=$(call layout_rc,$(1)) TRACKS_TCL=$(LAYOUT_TRACKS) TAP_CELL=$(LAYOUT_TAP_CELL) PLACE_SITE=$(LAYOUT_SITE)
 
 SLICE_ENV = $(call layout_env,ptw_slice,$(SLICE_NETLIST),$(SLICE_SDC),$(TECH_MACRO_LEFS),$(TECH_MACRO_LIBS),M2-M6,M4-M6)
 SLICE_VIEW_LEF = $(LAYOUT_DIR)/ptw_slice/ptw_slice.lef
 SLICE_VIEW_LIB = $(LAYOUT_DIR)/ptw_slice/ptw_slice_slow.lib
 TOP_ENV   = $(call layout_env,cranefly_ptw,$(TOP_NETLIST),$(TOP_SDC), \
-              $(TECH_MACRO_LEFS) $(SLICE_VIEW_LEF),$(TECH_MACRO_LIBS) $(SLICE_VIEW_LIB),M2-M7,M4-M7)
+              $(TECH_MACRO_LEFS) $(SLICE_VIEW_LEF),$(TECH_MACRO_LIBS) $(SLICE_VIEW_LIB),M2-M7,M4-M7) \
+            PARTITION_SCAN_CHAINS=$(LAYOUT_DIR)/ptw_slice/scan_chains.tcl
 
 .PHONY: floorplan-slice place-slice floorplan-top place-top \
         check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad
@@ -96,9 +98,11 @@ check-floorplan-slice:
 check-floorplan-top:
 	$(TOP_ENV) $(OPENROAD) scripts/check_floorplan.tcl
 
-# A small layout that breaks the targets: the check must reject it, with a
-# verdict and not a crash.
+# Small layouts that break the targets: the check must reject them, with a
+# verdict and not a crash. The second has one core_clk chain three times as
+# long as the other three.
 BAD_FLOORPLAN_LOG = $(LAYOUT_DIR)/check_floorplan_bad.log
+BAD_SCAN_LOG      = $(LAYOUT_DIR)/check_floorplan_bad_scan.log
 
 check-floorplan-bad:
 	mkdir -p $(LAYOUT_DIR)
@@ -106,6 +110,10 @@ check-floorplan-bad:
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(BAD_FLOORPLAN_LOG) 2>&1 || true
 	grep "^FAIL\|^check_floorplan" $(BAD_FLOORPLAN_LOG)
 	grep -q "^check_floorplan ptw_slice: [0-9]* passed, [1-9][0-9]* failed" $(BAD_FLOORPLAN_LOG)
+	$(call layout_env,ptw_slice,,,$(TECH_MACRO_LEFS),,M2-M6,M4-M6) CHECK_DEF=tests/cases/scan_unbalanced.def \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BAD_SCAN_LOG) 2>&1 || true
+	grep "^FAIL scan\|^PASS scan" $(BAD_SCAN_LOG)
+	grep -q "^FAIL scan_balance: longest core_clk chain 3 flops" $(BAD_SCAN_LOG)
 
 # ----------------------------------------------------------------------------
 # Placed-design gate: constraints, macros, supplies

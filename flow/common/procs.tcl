@@ -333,8 +333,23 @@ proc repair_shift_hold {clocks resets} {
     set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $port]
   }
   report_corner_slacks shift_hold_before_repair
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_hold $::hold_margin
   report_corner_slacks shift_hold_after_repair
+}
+
+# Hold repair draws on the set-up's hold-fix cells alone: every other buffer
+# is barred for the call and freed after it.
+proc repair_hold {margin} {
+  set others {}
+  foreach cell [get_lib_cells */BUF*] {
+    if {[get_name $cell] ni $::env(HOLD_CELLS)} {
+      lappend others $cell
+    }
+  }
+  set_dont_use $others
+  repair_timing -hold -hold_margin $margin
+  unset_dont_use $others
+  set_dont_use $::env(DONT_USE)
 }
 
 # Insertion delay of a timing view, its clock pin's first rising entry

@@ -9,6 +9,18 @@ file mkdir $results_dir
 set_thread_count $::env(THREADS)
 
 source [file join [file dirname [info script]] procs.tcl]
+
+# Options that only the layout tool has come from its own file; OpenROAD
+# alone gets none.
+proc tree_skew_options {max_skew} {
+  return {}
+}
+proc narrow_setup_options {} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_TOOL_TCL)] && $::env(LAYOUT_TOOL_TCL) ne ""} {
+  source $::env(LAYOUT_TOOL_TCL)
+}
 source [file join $::env(FLOW_DIR) $design settings.tcl]
 
 # ----------------------------------------------------------------------------

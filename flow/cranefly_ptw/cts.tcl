@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join $::env(FLOW_DIR) common setup.tcl]
+source [file join $::env(FLOW_DIR) common scan.tcl]
 read_stage 3_place
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -50,7 +51,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis \
   -root_buf $::env(CLOCK_ROOT_CELL) \
   -buf_list $::env(CLOCK_CELLS) \
-  -max_skew $clock_max_skew
+  {*}[tree_skew_options $clock_max_skew]
 report_cts
 
 foreach sram $srams {
@@ -69,9 +70,47 @@ foreach sram $srams {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by place before the tree existed, so links ran
+# between far branches and missed hold in mode shift. They are stitched
+# again in the tree's order, with the same ports and lengths.
+stitch_scan_chains $scan_chains $scan_extended clock_tree
+
+# ----------------------------------------------------------------------------
 # Constraints on the built trees
 # ----------------------------------------------------------------------------
 set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Fabric tree delay
+# ----------------------------------------------------------------------------
+
+# Mode shift clocks core_clk and fabric_clk in phase. The fabric tree is far
+# shorter than the core tree, so every path from a fabric register to a core
+# register missed hold there by up to the difference. Tree cells at the
+# fabric root bring its mean register arrival up to the core's.
+set core_arrival [mean_clock_arrival $balanced_clocks(late) slow]
+set delay_cells 0
+while {[set gap [expr {$core_arrival - [mean_clock_arrival $balanced_clocks(early) slow]}]] > $balance_tolerance} {
+  set root_net [[[ord::get_db_block] findBTerm $balanced_clocks(early)] getNet]
+  set root [[lindex [$root_net getITerms] 0] getInst]
+  insert_buffer \
+    -buffer_cell $balance_cell \
+    -net         [$root_net getName] \
+    -location    [lmap value [$root getLocation] {um $value}] \
+    -buffer_name $balanced_clocks(early)_delay \
+    -net_name    $balanced_clocks(early)_delay
+  estimate_parasitics -placement
+  incr delay_cells
+  puts [format "cts: %s %.1f ps early against %s with %d delay cells" $balanced_clocks(early) $gap $balanced_clocks(late) $delay_cells]
+}
+puts [format "cts: %s within %.1f ps of %s after %d delay cells" $balanced_clocks(early) $gap $balanced_clocks(late) $delay_cells]
+detailed_placement
 read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
@@ -88,7 +127,7 @@ report_corner_slacks 4_cts_tree
 repair_design
 repair_shift_hold $shift_clocks $shift_resets
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 save_stage 4_cts

@@ -46,7 +46,7 @@ repair_design -slew_margin $scan_slew_margin
 read_constraints
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 repair_shift_hold $shift_clocks $shift_resets
 detailed_placement
 file delete $congestion_report

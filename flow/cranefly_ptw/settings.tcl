@@ -49,7 +49,10 @@ set partition_m7_offset 3.776
 # ----------------------------------------------------------------------------
 set scan_swap_pattern   {DFFHQN SDFH}
 set scan_enable_port    scan_en
-set scan_chains         {core_clk {16 17 18 19 20 21} fabric_clk {22 23}}
+# Chains 0 to 15 pass through the partitions and go on through the top's own
+# core_clk flops, so that all 22 core_clk chains are of one length.
+set scan_chains         {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21} fabric_clk {22 23}}
+set scan_extended       {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
 
 # ----------------------------------------------------------------------------
 # Placement and routing
@@ -73,6 +76,12 @@ set scan_slew_margin    30
 set clock_wire_layer    M5
 set clock_max_skew      40
 set cts_setup_margin    20
+
+# The fabric tree is delayed at its root until its mean register arrival is
+# within half a delay cell of the core tree's.
+array set balanced_clocks {early fabric_clk late core_clk}
+set balance_cell        BUFx4_ASAP7_75t_L
+set balance_tolerance   8
 
 # The partition keeps its own hold margin for the flat top. The top's
 # margin holds the 6 ps by which sign-off's extraction read hold worse than

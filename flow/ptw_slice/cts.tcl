@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join $::env(FLOW_DIR) common setup.tcl]
+source [file join $::env(FLOW_DIR) common scan.tcl]
 read_stage 3_place
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -48,7 +49,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis \
   -root_buf $::env(CLOCK_ROOT_CELL) \
   -buf_list $::env(CLOCK_CELLS) \
-  -max_skew $clock_max_skew
+  {*}[tree_skew_options $clock_max_skew]
 report_cts
 
 # Each SRAM gets a buffer at its clock pin, beside the leaf buffer that lies
@@ -68,6 +69,16 @@ foreach sram $srams {
   puts "cts: [$sram getName] clocked beside [$leaf getName]"
 }
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by place before the tree existed, so links ran
+# between far branches and missed hold in mode shift. They are stitched
+# again in the tree's order, with the same ports and lengths.
+stitch_scan_chains $scan_chains {} clock_tree
+write_chain_lengths [file join $results_dir scan_chains.tcl] $scan_chains
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
@@ -91,7 +102,7 @@ report_corner_slacks 4_cts_tree
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 save_stage 4_cts

@@ -38,8 +38,8 @@ puts "global_route: [check_antennas] antenna violations"
 # gained 49 ps that no earlier stage foresees and swapped 205 cells' Vt.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin -few_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $route_setup_margin {*}[narrow_setup_options]
+repair_hold $hold_margin
 detailed_placement
 file delete $congestion_report
 global_route -end_incremental -verbose -congestion_report_file $congestion_report

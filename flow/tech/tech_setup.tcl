@@ -144,12 +144,72 @@ proc allowed {role names} {
 set clock_root  [allowed clock BUFx12_ASAP7_75t_L]
 set clock_cells [allowed clock {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}]
 
-# Hold repair with the kit's hold buffer, the slower flavour first
+# Hold repair takes the buffers that give the most delay for their area at
+# the fast corner, where hold binds: those within a tenth of the best, the
+# best first. The kit's own hold buffer must be among the candidates.
+proc library_text {file} {
+  set channel [open $file rb]
+  if {[string match *.gz $file]} {
+    zlib push gunzip $channel
+  }
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc first_table_value {body kind} {
+  set pattern [string map [list KIND $kind] {KIND\s*\(\s*\w+\s*\)\s*\{[^\}]*?values\s*\([\s\\]*"\s*([-0-9.eE]+)}]
+  if {![regexp $pattern $body -> value]} {
+    return ""
+  }
+  return $value
+}
+
+set hold_candidates {}
+foreach file [dict get $libraries fast] {
+  if {![string match *INVBUF* $file]} {
+    continue
+  }
+  set text [library_text $file]
+  foreach start [regexp -all -indices -inline {\n\s*cell\s*\(\s*"?BUF\w+"?\s*\)} $text] {
+    set body [string range $text [lindex $start 0] [expr {[lindex $start 0] + 60000}]]
+    regexp {cell\s*\(\s*"?(\w+)"?} $body -> name
+    set next [string first "\n  cell (" $body 10]
+    if {$next > 0} {
+      set body [string range $body 0 $next]
+    }
+    if {[barred $name] || ![regexp {area\s*:\s*([0-9.]+)} $body -> area]} {
+      continue
+    }
+    set rise [first_table_value $body cell_rise]
+    set fall [first_table_value $body cell_fall]
+    if {$rise eq "" || $fall eq ""} {
+      continue
+    }
+    lappend hold_candidates [list $name [expr {($rise + $fall) / 2.0 / $area}]]
+  }
+}
+if {![llength $hold_candidates]} { fail "no buffer of the fast libraries has delay tables" }
+set hold_candidates [lsort -real -decreasing -index 1 $hold_candidates]
+set best_delay_per_area [lindex $hold_candidates 0 1]
 set hold_cells {}
-foreach vt {RVT LVT} {
-  lappend hold_cells [kit_value HOLD_BUF_CELL $vt]
+foreach candidate $hold_candidates {
+  lassign $candidate name delay_per_area
+  if {$delay_per_area >= 0.9 * $best_delay_per_area} {
+    lappend hold_cells $name
+  }
+}
+set kit_hold_cells {}
+foreach vt $vt_list {
+  lappend kit_hold_cells [kit_value HOLD_BUF_CELL $vt]
+}
+if {![llength [lmap candidate $hold_candidates {if {[lindex $candidate 0] in $kit_hold_cells} {set candidate} else continue}]]} {
+  fail "the kit's hold buffers $kit_hold_cells are not among the buffers of the fast libraries"
 }
 allowed hold $hold_cells
+foreach candidate [lrange $hold_candidates 0 5] {
+  puts [format "tech_setup: hold candidate %-22s %6.1f ps/um2 at the fast corner" {*}$candidate]
+}
 
 set tie_cells [allowed tie {TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L}]
 
