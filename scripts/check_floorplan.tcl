@@ -13,11 +13,11 @@ source [file join $::env(FLOW_DIR) $design settings.tcl]
 set target [dict create \
   ptw_slice [dict create \
     utilization_pct 54.0  utilization_tolerance 1.0  aspect {0.90 1.10} \
-    signal_top M6  supply_top M6  chains {core_clk 4} \
+    signal_top M6  supply_top M6  chains {core_clk 4}  chain_spread 0.10 \
     pin_sides {* left}] \
   cranefly_ptw [dict create \
     aspect {1.95 2.05}  signal_top M7  supply_layers {M8 M9}  supply_top M9 \
-    chains {core_clk 6 fabric_clk 2}  keep_out 25.0  wide_channel {30.0 40.0}  channel_max 12.0 \
+    chains {core_clk 22 fabric_clk 2}  chain_spread 0.10  keep_out 25.0  wide_channel {30.0 40.0}  channel_max 12.0 \
     pin_sides {req* bottom rsp* bottom inv_* top ack_* top axi_* left cfg_* left
                core_clk left fabric_clk left core_rst_n left fabric_rst_n left
                scan_* left}]]
@@ -300,16 +300,19 @@ if {$design eq "cranefly_ptw"} {
 
 # Each chain is followed from its scan input through the flops' scan inputs
 # to a scan output, through any buffers that repair put between them; its
-# flops must share one clock.
+# flops must share one clock. A chain that enters a partition at scan_in[N]
+# leaves it at scan_out[N], with the flops that the partition's layout
+# counted on that chain. Chains that carry core_clk flops must be of one
+# length: the longest within the spread of their mean.
 proc is_buffer {inst} {
   set master [$inst getMaster]
   return [expr {![is_flop $inst] && [$master findMTerm A] ne "NULL" && [$master findMTerm Y] ne "NULL"
                 && [llength [$inst getITerms]] <= 4}]
 }
 
-# Next scan flop or scan output reached from a net through buffers. The top's
-# placement repair strings up to eleven buffers on a long scan input, so the
-# search goes 32 cells deep.
+# Next scan flop, partition or scan output reached from a net through
+# buffers. The top's placement repair strings up to eleven buffers on a long
+# scan input, so the search goes 32 cells deep.
 proc next_on_chain {net} {
   set front [list $net]
   for {set depth 0} {$depth < 32 && [llength $front]} {incr depth} {
@@ -325,8 +328,12 @@ proc next_on_chain {net} {
           continue
         }
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
+        set pin  [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
           return [list flop $inst]
+        }
+        if {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+          return [list partition [list $inst $pin]]
         }
         if {[is_buffer $inst]} {
           lappend next_front [[$inst findITerm Y] getNet]
@@ -338,8 +345,20 @@ proc next_on_chain {net} {
   return {}
 }
 
+# Partition chain lengths, as the partition's layout wrote them
+proc partition_chain_flops {} {
+  if {![info exists ::partition_chain_flops]} {
+    if {![info exists ::env(PARTITION_SCAN_CHAINS)] || ![file exists $::env(PARTITION_SCAN_CHAINS)]} {
+      error "check_floorplan: a chain enters a partition, and no partition chain lengths are given"
+    }
+    uplevel #0 [list source $::env(PARTITION_SCAN_CHAINS)]
+  }
+  return $::partition_chain_flops
+}
+
 set clocks [register_clocks]
 set chain_clocks [dict create]
+set chain_lengths [dict create]
 set chain_faults {}
 set chained 0
 foreach bterm [$block getBTerms] {
@@ -350,28 +369,44 @@ foreach bterm [$block getBTerms] {
   set domain {}
   set last ""
   set length 0
+  set own 0
   while {[llength [set step [next_on_chain $net]]]} {
     lassign $step kind target
     if {$kind eq "port"} {
       break
     }
+    if {$kind eq "partition"} {
+      lassign $target inst pin
+      set out_pin [string map {scan_in scan_out} $pin]
+      set out_net [[$inst findITerm $out_pin] getNet]
+      if {![dict exists [partition_chain_flops] $out_pin] || $out_net eq "NULL"} {
+        lappend chain_faults "[$bterm getName] stops in [$inst getName] at $pin"
+        break
+      }
+      incr length [dict get [partition_chain_flops] $out_pin]
+      lappend domain [clock_port_of [$inst findITerm $partition_clock_pin]]
+      set net $out_net
+      continue
+    }
     lappend domain [dict get $clocks [$target getName]]
     set last $target
     incr length
+    incr own
     set net [[output_iterm $target] getNet]
   }
-  if {$last eq "" || [lindex $step 0] ne "port"} {
+  if {$length == 0 || [lindex $step 0] ne "port"} {
     continue
   }
-  incr chained $length
+  incr chained $own
   set domain [lsort -unique $domain]
   if {[llength $domain] != 1} {
     lappend chain_faults "[$bterm getName] crosses {$domain}"
   }
-  if {[is_first_stage $last $clocks]} {
+  if {$last ne "" && [is_first_stage $last $clocks]} {
     lappend chain_faults "[$bterm getName] ends on the synchronizer stage [$last getName]"
   }
   dict incr chain_clocks [lindex $domain 0]
+  dict lappend chain_lengths [lindex $domain 0] $length
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -384,6 +419,18 @@ verdict [expr {[lsort -stride 2 $chain_clocks] eq [lsort -stride 2 $wanted]}] sc
   "chains by clock {$chain_clocks}, wanted {$wanted}"
 verdict [expr {[llength $chain_faults] == 0 && $chained == $scan_flops}] scan_order \
   "$chained of $scan_flops scan flops on chains [lrange $chain_faults 0 4]"
+
+set core_lengths [expr {[dict exists $chain_lengths core_clk] ? [dict get $chain_lengths core_clk] : {}}]
+set spread [dict get $goal chain_spread]
+if {[llength $core_lengths]} {
+  set mean    [expr {[tcl::mathop::+ {*}$core_lengths] / double([llength $core_lengths])}]
+  set longest [tcl::mathfunc::max {*}$core_lengths]
+  verdict [expr {$longest <= (1.0 + $spread) * $mean}] scan_balance \
+    [format "longest core_clk chain %d flops, mean %.1f over %d chains, allowed %.1f" \
+      $longest $mean [llength $core_lengths] [expr {(1.0 + $spread) * $mean}]]
+} else {
+  verdict 0 scan_balance "no chain carries core_clk flops"
+}
 
 # ----------------------------------------------------------------------------
 # Routing layers
