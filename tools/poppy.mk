@@ -4,7 +4,7 @@
 
 POPPY_BUILD := $(TB_BUILD)/poppy
 
-bench-poppy:
+bench-four-state:
 	@mkdir -p $(POPPY_BUILD)/logs
 	@status=0; \
 	while read -r args; do \
