@@ -18,7 +18,7 @@ TB_BINARY  := $(TB_BUILD)/verilator/cranefly_ptw_tb
 # Lines starting with "- " are the simulator's closing report.
 TB_JUDGE = grep -q "BENCH FAIL" $$log || [ "$$(grep -v '^- ' $$log | tail -n 1)" != "BENCH PASS" ]
 
-.PHONY: bench bench-poppy
+.PHONY: bench bench-four-state
 
 $(TB_BINARY): $(TB_RTL) $(TB_SOURCES) $(TB_HEADERS) $(TB_MODELS) $(TB_DESIGN)
 	mkdir -p $(TB_BUILD)/verilator
