@@ -3,3 +3,6 @@
 # ============================================================================
 
 PNR ?= laypnr -no_splash -exit
+
+# Reader of the tree builder's clock figures in a clock-tree log
+LAYOUT_LOG ?= tools/layout_log.py
