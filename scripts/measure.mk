@@ -27,7 +27,8 @@ measure_env = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(TECH_CELL_LEFS)" MACRO_LEFS="$
 
 measure: measure-wire-rc measure-flat-timing measure-level-slice measure-level-top measure-stages
 
-measure-bad: measure-wire-rc-bad measure-flat-timing-bad measure-level-bad measure-stages-bad measure-paths-bad
+measure-bad: measure-wire-rc-bad measure-flat-timing-bad measure-level-bad measure-stages-bad measure-paths-bad \
+             measure-hold-buffers-bad
 
 # ----------------------------------------------------------------------------
 # Wire RC correlation of the routed partition
@@ -220,3 +221,54 @@ measure-paths-bad:
 	  --paths $(PATHS_DIR)/bad.tsv 2> $(PATHS_DIR)/bad.txt
 	cat $(PATHS_DIR)/bad.txt
 	@grep -q "^worst_paths: FAIL .*setup.rpt:[0-9]*: line not understood" $(PATHS_DIR)/bad.txt
+
+# ----------------------------------------------------------------------------
+# Hold buffers by stage, check and path
+# ----------------------------------------------------------------------------
+HOLD_LEVELS   ?= $(or $(LEVEL),ptw_slice cranefly_ptw)
+HOLD_SESSIONS ?= shift:fast func:fast shift:slow func:slow
+HOLD_SAMPLES  ?= 20
+HOLD_DIR       = $(MEASURE_DIR)/hold_buffers
+HOLD_TARGETS   = $(addprefix measure-hold-buffers-,$(HOLD_LEVELS))
+
+.PHONY: measure-hold-buffers measure-hold-buffers-bad $(HOLD_TARGETS)
+
+# The top reads each partition by its abstract and the timing view of the corner.
+# $(call hold_env,LEVEL,MODE,CORNER)
+hold_env = $(call measure_env,$(3)) DESIGN=$(1) MODE=$(2) CORNER=$(3) SDC=constraints/$(1).sdc \
+  LAYOUT_DIR=$(MEASURE_LAYOUT_DIR)/$(1) OUT_DIR=$(HOLD_DIR)/$(1) \
+  $(if $(filter cranefly_ptw,$(1)),MACRO_LEFS="$(TECH_MACRO_LEFS) $(MEASURE_SLICE)/ptw_slice.lef" \
+  LIB_FILES="$(TECH_$(call upper,$(3))_LIBS) $(TECH_MACRO_LIBS) $(MEASURE_SLICE)/ptw_slice_$(3).lib")
+
+# The fast sessions also time each path without derates, and the slow
+# session of mode func gives the clock insertion.
+# $(call hold_session,LEVEL,MODE:CORNER)
+define hold_session
+	@$(call hold_env,$(1),$(word 1,$(subst :, ,$(2))),$(word 2,$(subst :, ,$(2)))) \
+	  NOMINAL=$(if $(filter %:fast,$(2)),1,0) INSERTION=$(if $(filter func:slow,$(2)),1,0) \
+	  CHAINS=$(HOLD_DIR)/$(1)/chains.tsv \
+	  $(PNR) scripts/hold_buffers.tcl > $(HOLD_DIR)/$(1)/$(subst :,_,$(2)).log 2>&1 \
+	  || { tail -5 $(HOLD_DIR)/$(1)/$(subst :,_,$(2)).log; exit 1; }
+	@grep "^hold_buffers_paths" $(HOLD_DIR)/$(1)/$(subst :,_,$(2)).log
+
+endef
+
+measure-hold-buffers: $(HOLD_TARGETS)
+
+$(HOLD_TARGETS): measure-hold-buffers-%:
+	@mkdir -p $(HOLD_DIR)/$*
+	@rm -f $(HOLD_DIR)/$*/* $(HOLD_DIR)/$*.txt $(HOLD_DIR)/$*.rst
+	@$(MEASURE_PYTHON) scripts/hold_buffers.py stages --level $* --layout-dir $(MEASURE_LAYOUT_DIR)/$* \
+	  --flow-dir flow --layout-log $(LAYOUT_LOG) --out $(HOLD_DIR)/$*/stages.json
+	$(foreach session,$(HOLD_SESSIONS),$(call hold_session,$*,$(session)))
+	@$(MEASURE_PYTHON) scripts/hold_buffers.py report --work-dir $(HOLD_DIR)/$* --samples $(HOLD_SAMPLES) \
+	  --report $(HOLD_DIR)/$*.txt --rst $(HOLD_DIR)/$*.rst --paths $(HOLD_DIR)/$*_paths.txt > /dev/null
+	@tail -1 $(HOLD_DIR)/$*.txt
+
+# A layout folder without its stage databases and logs: the count must stop.
+measure-hold-buffers-bad:
+	@mkdir -p $(HOLD_DIR)/bad/empty
+	-@$(MEASURE_PYTHON) scripts/hold_buffers.py stages --level ptw_slice --layout-dir $(HOLD_DIR)/bad/empty \
+	  --flow-dir flow --layout-log $(LAYOUT_LOG) --out $(HOLD_DIR)/bad/stages.json 2> $(HOLD_DIR)/bad/stages.txt
+	cat $(HOLD_DIR)/bad/stages.txt
+	@grep -q "^hold_buffers: FAIL .*missing .*4_cts.def" $(HOLD_DIR)/bad/stages.txt

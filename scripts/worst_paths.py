@@ -20,7 +20,7 @@ NUMBER = re.compile(r"^-?\d+(\.\d+)?$")
 PIN = re.compile(r"^([\^v])\s+(\S+)\s+\((\S+)\)$")
 HEADER = re.compile(r"^(Startpoint|Endpoint|Path Group|Path Type):\s*(\S*)")
 KNOWN = re.compile(r"^(clock \S+ \((rise|fall) edge\)|clock source latency|clock network delay \((ideal|propagated)\)"
-                   r"|clock uncertainty|clock reconvergence pessimism|library (setup|hold) time"
+                   r"|clock uncertainty|clock reconvergence pessimism|library (setup|hold|recovery|removal) time"
                    r"|input external delay|output external delay|data arrival time|data required time"
                    r"|time borrowed from endpoint|time given to startpoint|slack \((MET|VIOLATED)\)"
                    r"|max_delay|min_delay|path delay|ideal clock network latency|source clock latency"
