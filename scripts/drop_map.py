@@ -143,13 +143,15 @@ def setting(text, name):
     return float(match.group(1))
 
 
-# The keep-out is the placement blockage that every routing layer also
-# blocks. A DEF without it falls back on the floorplan's own rule: the
-# settings' offset from the column's west edge, centred in the widest gap.
+# The keep-out is the square placement blockage that every routing layer
+# also blocks; the corridor to the die edge is blocked alike but is longer
+# than it is wide. A DEF without it falls back on the floorplan's own rule:
+# the settings' offset from the column's west edge, centred in the widest gap.
 def keep_out_box(blockages, partitions, settings_path):
     layer_boxes = {box for kind, box in blockages if kind == "layer"}
     for kind, box in blockages:
-        if kind == "placement" and box in layer_boxes:
+        square = abs((box[2] - box[0]) - (box[3] - box[1])) < 0.01
+        if kind == "placement" and box in layer_boxes and square:
             return box, "DEF blockage"
     if settings_path is None or not settings_path.is_file():
         fail(f"the DEF has no keep-out and the settings {settings_path} are missing")

@@ -20,8 +20,9 @@ report_worst_slack -min
 # Keep-outs
 # ----------------------------------------------------------------------------
 
-# A keep-out is a placement blockage with an obstruction of the same box on
-# every routing layer.
+# A keep-out, and the corridor that leads to it from the die edge, is a
+# placement blockage with an obstruction of the same box on every routing
+# layer.
 proc box_of {box} {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
@@ -76,7 +77,8 @@ proc shapes_in {box_um} {
 }
 
 # The abstract covers every layer whole, so each keep-out is cut out of its
-# obstructions again, leaving the hole in which the switch places its monitor.
+# obstructions again, leaving the hole in which the switch places its monitor
+# and the corridor through which it wires it.
 proc open_keep_outs {lef_file} {
   set holes [keep_outs]
   foreach hole $holes {
@@ -123,7 +125,7 @@ proc open_keep_outs {lef_file} {
   set handle [open $lef_file w]
   puts -nonewline $handle [join $out \n]
   close $handle
-  puts "handoff_views: [llength $holes] keep-outs left open in $lef_file: $holes"
+  puts "handoff_views: [llength $holes] keep-out and corridor boxes left open in $lef_file: $holes"
 }
 
 # ----------------------------------------------------------------------------

@@ -153,6 +153,22 @@ proc add_keep_out {box_um} {
   }
 }
 
+# Box from a keep-out to one die edge, centred on the keep-out across its run
+proc corridor_box {keep_out die edge width} {
+  lassign $keep_out kx1 ky1 kx2 ky2
+  lassign $die dx1 dy1 dx2 dy2
+  set half     [expr {$width / 2.0}]
+  set x_middle [expr {($kx1 + $kx2) / 2.0}]
+  set y_middle [expr {($ky1 + $ky2) / 2.0}]
+  switch $edge {
+    east    {return [list $kx2 [expr {$y_middle - $half}] $dx2 [expr {$y_middle + $half}]]}
+    west    {return [list $dx1 [expr {$y_middle - $half}] $kx1 [expr {$y_middle + $half}]]}
+    north   {return [list [expr {$x_middle - $half}] $ky2 [expr {$x_middle + $half}] $dy2]}
+    south   {return [list [expr {$x_middle - $half}] $dy1 [expr {$x_middle + $half}] $ky1]}
+    default {error "corridor_box: edge $edge is not east, west, north or south"}
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Registers and clocks
 # ----------------------------------------------------------------------------

@@ -53,7 +53,7 @@ foreach slice $slices orient {R0 MX R0 R0} gap [concat 0 $gaps] {
 }
 
 # ----------------------------------------------------------------------------
-# Keep-out
+# Keep-out and corridor
 # ----------------------------------------------------------------------------
 
 # The monitor sits in the wide channel, which lies in the north half, where
@@ -65,6 +65,15 @@ set keep_out_x   [expr {$column_x + $keep_out_offset}]
 set keep_out_y   [expr {($channel_low + $channel_high - $keep_out_size) / 2}]
 set keep_out     [list $keep_out_x $keep_out_y [expr {$keep_out_x + $keep_out_size}] [expr {$keep_out_y + $keep_out_size}]]
 add_keep_out $keep_out
+
+# The corridor from the keep-out to the die edge is blocked in the same way,
+# so that no later stage puts a cell, wire, strap, via or pin of the block in
+# the switch's route to the monitor.
+set die_box  [[ord::get_db_block] getDieArea]
+set die      [lmap value [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]] {um $value}]
+set corridor [corridor_box $keep_out $die $corridor_edge $corridor_width]
+add_keep_out $corridor
+puts [format "floorplan: corridor %.3f, %.3f to %.3f, %.3f um, to the %s edge" {*}$corridor $corridor_edge]
 
 # ----------------------------------------------------------------------------
 # Context table

@@ -58,7 +58,9 @@ pdngen
 
 # Supply bumps on a 50 um grid, the nets alternating along rows and columns.
 # Each becomes a pin on the M9 straps of its net under its 16 um pad; bumps
-# over the keep-out or off the die are left out.
+# over the keep-out or off the die are left out. A site whose pad reaches into
+# the corridor is dropped, because its bump would cover the switch's route on
+# the pad layer there.
 set bumps {
   { 25  25 VDD} { 75  25 VSS} {125  25 VDD} {175  25 VSS} {225  25 VDD} {275  25 VSS}
   { 25  75 VSS} { 75  75 VDD} {125  75 VSS} {175  75 VDD} {225  75 VSS} {275  75 VDD}
@@ -84,11 +86,18 @@ foreach name {VDD VSS} {
   set supply_pin($name) $bterm
 }
 set half [expr {$bump_pad / 2}]
+lassign $corridor cx1 cy1 cx2 cy2
 set fed 0
+set dropped {}
 foreach bump $bumps {
   lassign $bump x y name
-  set pad [lmap value [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] {dbu $value}]
+  set pad [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
   lassign $pad px1 py1 px2 py2
+  if {$px1 < $cx2 && $px2 > $cx1 && $py1 < $cy2 && $py2 > $cy1} {
+    lappend dropped "$name at $x, $y"
+    continue
+  }
+  lassign [lmap value $pad {dbu $value}] px1 py1 px2 py2
   foreach swire [[$block findNet $name] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [$wire getTechLayer] ne $m9} {
@@ -107,4 +116,5 @@ foreach bump $bumps {
     }
   }
 }
+puts "pdn: [llength $dropped] bump sites dropped in the corridor: [join $dropped {; }]"
 puts "pdn: $fed bump pins on M9"

@@ -17,6 +17,11 @@ set keep_out_size       25.0
 # The power map of the first top placement peaks along the wide channel over
 # an SRAM column of both partitions, 69.552 um from the column's west edge.
 set keep_out_offset     69.552
+
+# The monitor's supply and signals enter the keep-out through a corridor to
+# the nearest die edge, as wide as the keep-out is high.
+set corridor_width      25.0
+set corridor_edge       east
 set context_master      fakeram_256x64
 set context_inset       30.24
 set context_gap         10.8
