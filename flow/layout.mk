@@ -59,7 +59,7 @@ TOP_ENV   = $(call layout_env,cranefly_ptw,$(TOP_NETLIST),$(TOP_SDC), \
               $(TECH_MACRO_LEFS) $(SLICE_VIEW_LEF),$(TECH_MACRO_LIBS) $(SLICE_VIEW_LIB),M2-M7,M4-M7)
 
 .PHONY: floorplan-slice place-slice floorplan-top place-top \
-        check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad
+        check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-top-final check-floorplan-bad
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -96,9 +96,17 @@ check-floorplan-slice:
 check-floorplan-top:
 	$(TOP_ENV) $(OPENROAD) scripts/check_floorplan.tcl
 
-# A small layout that breaks the targets: the check must reject it, with a
-# verdict and not a crash.
+# The top's check on its routed layout, where the corridor must also hold no
+# wire or via of the router
+check-floorplan-top-final:
+	$(TOP_ENV) CHECK_DEF=$(LAYOUT_DIR)/cranefly_ptw/6_final.def $(OPENROAD) scripts/check_floorplan.tcl
+
+# Small layouts that break the targets: the check must reject them, with a
+# verdict and not a crash. The top's has a cell, a supply stripe, a routed
+# wire with its via and a pin in the corridor, and no obstruction on Pad
+# there; it reads the partition's abstract.
 BAD_FLOORPLAN_LOG = $(LAYOUT_DIR)/check_floorplan_bad.log
+BAD_CORRIDOR_LOG  = $(LAYOUT_DIR)/check_floorplan_corridor_bad.log
 
 check-floorplan-bad:
 	mkdir -p $(LAYOUT_DIR)
@@ -106,6 +114,13 @@ check-floorplan-bad:
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(BAD_FLOORPLAN_LOG) 2>&1 || true
 	grep "^FAIL\|^check_floorplan" $(BAD_FLOORPLAN_LOG)
 	grep -q "^check_floorplan ptw_slice: [0-9]* passed, [1-9][0-9]* failed" $(BAD_FLOORPLAN_LOG)
+	$(call layout_env,cranefly_ptw,,,$(TECH_MACRO_LEFS) $(SLICE_VIEW_LEF),,M2-M7,M4-M7) \
+	  CHECK_DEF=tests/cases/floorplan_corridor_bad.def \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BAD_CORRIDOR_LOG) 2>&1 || true
+	grep "^FAIL\|^check_floorplan" $(BAD_CORRIDOR_LOG)
+	grep -q "^FAIL corridor_layers: .* missing {Pad}$$" $(BAD_CORRIDOR_LOG)
+	grep -q "^FAIL corridor_clear: 1 cells, 1 supply shapes, 2 signal shapes and 1 pin shapes inside" $(BAD_CORRIDOR_LOG)
+	grep -q "^check_floorplan cranefly_ptw: [0-9]* passed, [1-9][0-9]* failed" $(BAD_CORRIDOR_LOG)
 
 # ----------------------------------------------------------------------------
 # Placed-design gate: constraints, macros, supplies

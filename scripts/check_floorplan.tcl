@@ -58,6 +58,17 @@ proc box_um {box} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
+proc box_dbu {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Overlap of a database shape with a box in database units; shapes that only
+# touch its edge stay outside.
+proc overlaps_dbu {shape box} {
+  lassign $box x1 y1 x2 y2
+  return [expr {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1}]
+}
+
 load_layout $placed_def
 set block [ord::get_db_block]
 set die   [box_um [$block getDieArea]]
@@ -291,6 +302,77 @@ if {$design eq "cranefly_ptw"} {
     }
     verdict [expr {[llength $intruders] == 0}] keep_out_clear \
       "[llength $intruders] cells or supply wires inside [lrange [lsort -unique $intruders] 0 4]"
+  }
+
+  # Corridor from the keep-out to the die edge of the settings
+  if {$keep_out eq ""} {
+    verdict 0 corridor_layers "no keep-out to lead the corridor from"
+  } else {
+    set corridor_um [corridor_box $keep_out $die $corridor_edge $corridor_width]
+    set corridor    [lmap value $corridor_um {dbu $value}]
+    set placement_blocked 0
+    foreach blockage [$block getBlockages] {
+      if {[box_dbu [$blockage getBBox]] eq $corridor} {
+        set placement_blocked 1
+      }
+    }
+    set blocked {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[box_dbu $box] eq $corridor} {
+        lappend blocked [[$box getTechLayer] getName]
+      }
+    }
+    set missing [lmap layer $routing {expr {$layer in $blocked ? [continue] : $layer}}]
+    verdict [expr {$placement_blocked && [llength $missing] == 0}] corridor_layers \
+      [format "%.3f,%.3f to %.3f,%.3f, %.1f um wide to the %s edge, placement blocked %d, obstructed on %d layers, missing {%s}" \
+        {*}$corridor_um $corridor_width $corridor_edge $placement_blocked [llength $blocked] $missing]
+
+    # Every kind of shape of the block, the router's wires and vias included
+    set inside [dict create cells {} supply {} signal {} pins {}]
+    foreach inst [$block getInsts] {
+      if {[overlaps_dbu [$inst getBBox] $corridor]} {
+        dict lappend inside cells [$inst getName]
+      }
+    }
+    set paths [odb::new_dbWirePathItr]
+    set path  [odb::new_dbWirePath]
+    set step  [odb::new_dbWirePathShape]
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[overlaps_dbu $wire $corridor]} {
+            dict lappend inside supply "[$net getName] [expr {[$wire isVia] ? {via} : [[$wire getTechLayer] getName]}]"
+          }
+        }
+      }
+      set wire [$net getWire]
+      if {$wire eq "NULL"} {
+        continue
+      }
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $step]} {
+          set shape [$step cget -shape]
+          if {[overlaps_dbu $shape $corridor]} {
+            dict lappend inside signal "[$net getName] [expr {[$shape isVia] ? {via} : [[$shape getTechLayer] getName]}]"
+          }
+        }
+      }
+    }
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[overlaps_dbu $box $corridor]} {
+            dict lappend inside pins "pin [$bterm getName]"
+          }
+        }
+      }
+    }
+    lassign [lmap kind {cells supply signal pins} {llength [dict get $inside $kind]}] cells supply signal pins
+    set examples [lrange [lsort -unique [concat {*}[dict values $inside]]] 0 4]
+    verdict [expr {$cells + $supply + $signal + $pins == 0}] corridor_clear \
+      "$cells cells, $supply supply shapes, $signal signal shapes and $pins pin shapes inside [join $examples {, }]"
   }
 }
 
