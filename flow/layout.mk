@@ -61,7 +61,7 @@ TOP_ENV   = $(call layout_env,cranefly_ptw,$(TOP_NETLIST),$(TOP_SDC), \
             PARTITION_SCAN_CHAINS=$(LAYOUT_DIR)/ptw_slice/scan_chains.tcl
 
 .PHONY: floorplan-slice place-slice floorplan-top place-top \
-        check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad
+        check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-top-final check-floorplan-bad
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -98,10 +98,18 @@ check-floorplan-slice:
 check-floorplan-top:
 	$(TOP_ENV) $(OPENROAD) scripts/check_floorplan.tcl
 
+# The top's check on its routed layout, where the corridor must also hold no
+# wire or via of the router
+check-floorplan-top-final:
+	$(TOP_ENV) CHECK_DEF=$(LAYOUT_DIR)/cranefly_ptw/6_final.def $(OPENROAD) scripts/check_floorplan.tcl
+
 # Small layouts that break the targets: the check must reject them, with a
-# verdict and not a crash. The second has one core_clk chain three times as
-# long as the other three.
+# verdict and not a crash. The top's has a cell, a supply stripe, a routed
+# wire with its via and a pin in the corridor, and no obstruction on Pad
+# there; it reads the partition's abstract. The scan layout has one core_clk
+# chain three times as long as the other three.
 BAD_FLOORPLAN_LOG = $(LAYOUT_DIR)/check_floorplan_bad.log
+BAD_CORRIDOR_LOG  = $(LAYOUT_DIR)/check_floorplan_corridor_bad.log
 BAD_SCAN_LOG      = $(LAYOUT_DIR)/check_floorplan_bad_scan.log
 
 check-floorplan-bad:
@@ -114,6 +122,13 @@ check-floorplan-bad:
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(BAD_SCAN_LOG) 2>&1 || true
 	grep "^FAIL scan\|^PASS scan" $(BAD_SCAN_LOG)
 	grep -q "^FAIL scan_balance: longest core_clk chain 3 flops" $(BAD_SCAN_LOG)
+	$(call layout_env,cranefly_ptw,,,$(TECH_MACRO_LEFS) $(SLICE_VIEW_LEF),,M2-M7,M4-M7) \
+	  CHECK_DEF=tests/cases/floorplan_corridor_bad.def \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BAD_CORRIDOR_LOG) 2>&1 || true
+	grep "^FAIL\|^check_floorplan" $(BAD_CORRIDOR_LOG)
+	grep -q "^FAIL corridor_layers: .* missing {Pad}$$" $(BAD_CORRIDOR_LOG)
+	grep -q "^FAIL corridor_clear: 1 cells, 1 supply shapes, 2 signal shapes and 1 pin shapes inside" $(BAD_CORRIDOR_LOG)
+	grep -q "^check_floorplan cranefly_ptw: [0-9]* passed, [1-9][0-9]* failed" $(BAD_CORRIDOR_LOG)
 
 # ----------------------------------------------------------------------------
 # Placed-design gate: constraints, macros, supplies
