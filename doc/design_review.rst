@@ -366,3 +366,80 @@ with the run that covers it.
        paths at the slow corner and the worst hold path at the fast corner of
        each sign-off run, with what limits each one and its figures.
      - ``make measure-paths`` on run 08, and on every later run
+
+6 Review of release 1.0
+=======================
+
+Release 1.0 (run 11) was reviewed against the requirements and the
+specification, with its records, sign-off reports, layouts and scripts. The
+cases are given in the following table, each with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11-1
+     - The layout scripts must keep to OpenROAD's commands and options, but
+       two options there belong to the layout tool alone:
+       ``repair_timing -few_cells`` in the partition's global-route stage and
+       ``clock_tree_synthesis -max_skew`` in both levels' clock-tree stages.
+       OpenROAD's help lists neither.
+     - medium
+     - The two options come from ``tools/layout_options.tcl`` through the
+       procs ``narrow_setup_options`` and ``tree_skew_options``, which give
+       no option where the file is not read. Every other command and option
+       of the layout and measurement scripts was compared once with
+       OpenROAD's own help, and all are OpenROAD's.
+     - Both levels' layouts, release 1.1
+   * - R11-2
+     - The testbench make file names the simulator in a target
+       (``bench-poppy``), and that file is not held by the lock.
+     - low
+     - The target is ``bench-four-state``.
+     - ``tb/tb.mk``, release 1.1
+   * - R11-3
+     - The README has two sections numbered 2.
+     - low
+     - The sections are numbered again.
+     - README, release 1.1
+   * - R11-4
+     - The hold repair ignores the technology set-up's hold-fix list.
+     - medium
+     - The set-up chooses the list for intrinsic delay per area at the fast
+       corner (BUFx4_ASAP7_75t_R and BUFx2_ASAP7_75t_R), and every hold
+       repair bars every other buffer for its call (Cranefly-PTW Flow
+       Library, Section 1.4).
+     - Run 13, release 1.1
+   * - R11-5
+     - The hold buffers make up about 14% of all placed cells: 11,994 at the
+       top and 1,423 in each partition, 17,686 of 129,522.
+     - high
+     - The chains are stitched again along the built clock tree, the fabric
+       tree is delayed to the core tree's mean arrival, and the repair draws
+       on the hold-fix list (runs 12 and 13).
+     - Runs 12 and 13, release 1.1
+   * - R11-6
+     - The chains are unbalanced: the top's core chains hold 3,252 flops, a
+       partition's 855 and the fabric chains 501, so a pattern takes 2.3
+       times the shift cycles that it needs.
+     - medium
+     - Each partition chain goes on through a segment of the top's core_clk
+       flops, so all 22 core_clk chains are of one length, and the floorplan
+       and scan check holds them within 10% of their mean.
+     - Run 13, release 1.1
+   * - R11-7
+     - The thermal monitor cannot be wired. The top's LEF obstructs every
+       layer around the keep-out and no route to it is reserved, so the
+       switch cannot bring the monitor's supply and signals into the box.
+     - high
+     - A corridor of 25 um, free of the block's own shapes on every layer,
+       runs from the keep-out to the east die edge. The grid feeds the
+       straps that it cuts from both sides, the floorplan check holds it,
+       and the LEF view leaves it open (Cranefly-PTW Integration Notes,
+       Section 3).
+     - Release 1.1

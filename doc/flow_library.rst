@@ -152,34 +152,54 @@ Role         Cells                                           Origin
 Clock root   BUFx12_ASAP7_75t_L                              project, base flavour LVT
 Clock tree   BUFx4_ASAP7_75t_L, BUFx8_ASAP7_75t_L,           project, base flavour LVT
              BUFx12_ASAP7_75t_L
-Hold fix     BUFx2_ASAP7_75t_R, BUFx2_ASAP7_75t_L            kit's hold buffer in RVT, then
-                                                             LVT, the slower one first
+Hold fix     BUFx4_ASAP7_75t_R, BUFx2_ASAP7_75t_R            ranked from the kit's fast
+                                                             libraries, delay per area
 Tie          TIELOx1_ASAP7_75t_L, TIEHIx1_ASAP7_75t_L        project
 ===========  ==============================================  ================================
 
 The clock-tree scripts of both levels pass the root and tree cells to the tree
-builder, and every clock buffer in the final layouts of run 08 is from that
-list (251 in the partition and 2,326 at the top). Synthesis takes the tie
-cells.
+builder. Synthesis takes the tie cells.
 
-The hold-fix list is written but not yet read by the layout. The hold repair
-chooses from every buffer that the don't-use list allows. In run 08 it inserted
-the buffers of the following table, counted by the names that the repair gives
-them in the final DEF.
+Hold binds at the fast corner, so the set-up ranks the buffers of the kit's
+fast libraries that the don't-use list allows by their intrinsic delay (the
+mean of rise and fall at the first point of each table, 5 ps of input slew
+and 1.44 fF) over their area, and lists those within a tenth of the best,
+the best first. The kit's own hold buffer must be among the candidates, or the
+set-up fails. The ranking is given in the following table.
 
-======================  =========  ============
-Hold buffer             ptw_slice  cranefly_ptw
-======================  =========  ============
-BUFx2_ASAP7_75t_R       1,348      9,363
-BUFx2_ASAP7_75t_L       29         29
-BUFx4_ASAP7_75t_R       217        3,099
-Other buffers           0          13
-Total                   1,594      12,504
-======================  =========  ============
+======================  ==========  ===========  ============
+Buffer                  Area, um2   Delay, ps    ps per um2
+======================  ==========  ===========  ============
+BUFx4_ASAP7_75t_R       0.1021      18.4         180.7
+BUFx2_ASAP7_75t_R       0.0729      13.1         179.9
+BUFx4_ASAP7_75t_L       0.1021      15.8         154.4
+BUFx2_ASAP7_75t_L       0.0729      11.1         152.7
+BUFx4_ASAP7_75t_SL      0.1021      14.3         140.3
+BUFx2_ASAP7_75t_SL      0.0729      10.0         136.5
+======================  ==========  ===========  ============
 
-The other buffers at the top are 9 BUFx3_ASAP7_75t_R, one BUFx6f_ASAP7_75t_R
-and three SLVT buffers. Holding the repair to the list is an open point of the
-flow.
+The kit's delay cells (HB1xp67 to HB4xp67) would give up to about 420 ps per
+um2, but the kit's don't-use list bars every cell named xp, and the set-up
+only tightens the kit. Every hold repair of both levels bars every other
+buffer for the length of its call, so the repair inserts these two cells
+alone. The setup repair that follows may still resize a hold buffer. The hold
+buffers of the release 1.1 layouts are given in the following table, counted
+by the names that the repair gives them in the final DEF, with release 1.0
+for comparison.
+
+======================  ===============  ===============  ===============  ===============
+Hold buffer             ptw_slice, 1.0   ptw_slice, 1.1   top, 1.0         top, 1.1
+======================  ===============  ===============  ===============  ===============
+BUFx2_ASAP7_75t_R       1,188            140              8,725            597
+BUFx4_ASAP7_75t_R       235              216              3,171            595
+BUFx2_ASAP7_75t_L       0                0                77               8
+Other buffers           0                0                21               3
+Total                   1,423            356              11,994           1,203
+======================  ===============  ===============  ===============  ===============
+
+The top's other buffers in release 1.1 are three BUFx3_ASAP7_75t_SL. They and
+the eight BUFx2_ASAP7_75t_L are hold buffers that the later setup repair
+resized.
 
 1.5 SLVT cap
 ------------

@@ -473,23 +473,33 @@ runs during shift. Capture is timed by mode func.
 ----------
 
 The block has full scan in 24 chains. Each scan_out bit ends the chain that
-starts at the scan_in bit of the same index. The chains are given in the
-following table (``make scan-shift``, run 11).
+starts at the scan_in bit of the same index. A chain of bits [15:0] enters
+partition copy k at its own scan input, runs through that partition's chain
+and leaves it on the top's own core_clk flops before it reaches its scan
+output. The chains are given in the following table (``make scan-shift``,
+release 1.1).
 
-===========  ==========  ======================================  =============
-Bits         Clock       Chains                                  Flops a chain
-===========  ==========  ======================================  =============
-[4k+3:4k]    core_clk    the four chains of partition copy k     855, 855, 855, 854
-[20:16]      core_clk    the top's own                           3,252
-[21]         core_clk    the top's own                           3,250
-[23:22]      fabric_clk  the top's own                           501
-===========  ==========  ======================================  =============
+===========  ==========  ============================================  ====================
+Bits         Clock       Chains                                        Flops a chain
+===========  ==========  ============================================  ====================
+[4k+3:4k]    core_clk    copy k's four chains, each then top flops     1,508 (855 + 653,
+                                                                       854 + 654)
+[21:16]      core_clk    the top's own                                 1,509 to 1,510
+[23:22]      fabric_clk  the top's own                                 501
+===========  ==========  ============================================  ====================
+
+A pattern takes 1,510 shift cycles, set by the longest chain, against 3,252
+in release 1.0. The 22 core_clk chains lie within 0.1% of their mean, and the
+floorplan and scan check holds them within 10%. The two fabric_clk chains
+are shorter, since the fabric domain holds 1,002 scan flops.
 
 The block holds 20,512 scan flops of its own and 3,419 in each partition copy,
 none outside a chain. The scan flops (SDFHx1) have an inverting output only,
 so data inverts along a chain, and the scan check's report gives each chain's
 count of inversions. No chain crosses a clock domain or ends on the first
-stage of a synchronizer.
+stage of a synchronizer, and no chain holds a lockup latch. Within each level
+the chains follow the clock tree, so consecutive flops mostly share a leaf of
+the tree.
 
 10 SRAMs and power
 ==================

@@ -278,13 +278,14 @@ on M4 and M6, and pins on the north and south edges on M5 and M7.
 The scan ports are assigned to chains as the following table gives. Each
 scan_out bit ends the chain that starts at the scan_in bit of the same index.
 
-=================  ==========  ==================================
+=================  ==========  ====================================================
 Bits               Clock       Chains
-=================  ==========  ==================================
-[4k+3:4k]          core_clk    the four chains of slice k
+=================  ==========  ====================================================
+[4k+3:4k]          core_clk    the four chains of slice k, each continued through
+                               a segment of the top's core_clk flops
 [21:16]            core_clk    the top's six core_clk chains
 [23:22]            fabric_clk  the top's two fabric_clk chains
-=================  ==========  ==================================
+=================  ==========  ====================================================
 
 2 Partition ports
 =================

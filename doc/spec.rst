@@ -716,24 +716,41 @@ fewer at each level.
 11 Test
 =======
 
-The design has full scan in 24 chains. Every slice has four core_clk chains,
-which the top takes straight to its ports. The top adds six core_clk chains and
+The design has full scan in 24 chains, 22 on core_clk and two on fabric_clk.
+Every slice has four core_clk chains, and the top continues each of them
+through a segment of its own core_clk flops to its scan output, so that all 22
+core_clk chains are of one length and the shift time of a pattern is set by
+about 1,510 flops. The top adds six core_clk chains of its own flops alone and
 two fabric_clk chains. The assignment of chains to scan ports is given in
 Cranefly-PTW Interface, Section 1.3. No chain crosses a clock domain or ends on
-the first stage of a synchronizer. The chains are stitched by location after
-the first global placement.
+the first stage of a synchronizer.
+
+The chains are stitched by location after the first global placement, and
+stitched again in the built clock tree's order at the clock-tree stage, with
+the same ports and lengths. Consecutive flops then share a leaf net wherever
+the tree allows, so that a scan link sees the skew and derate of a leaf and
+not of two far branches. A chain passes from a partition to the top's flops
+with no lockup latch, and the order settles that link: the partition's chain
+comes first. Its last flop is clocked about 13 ps after the top's mean
+register arrival in run 12, and it launches through the
+partition's output path and the top's buffered wire, so the capturing top flop
+has the later data. None of the 16 links needed a hold buffer in release 1.1.
+A lockup latch would add a latch to the netlist and to the sign-off's list of
+allowed latches for no gain at these links.
 
 Clock gates are ICG cells behind ``ptw_clock_gate`` and pass the clock while
 scan_en is 1. The reset synchronizers are bypassed by scan_mode, so the reset
 pins are controllable during test.
 
-Mode shift times core_clk and fabric_clk as one in-phase pair, while the top's
-core_clk tree is about 200 ps longer than its fabric_clk tree. The functional
-paths into the crossings' first stages then miss hold in shift, although they
-carry nothing while scan_en is 1, and the reset pins' removal at the
-synchronizers is timed there as well. The layout repairs hold on both, with
-func's hold false paths lifted, after the clock tree and after global
-routing.
+Mode shift times core_clk and fabric_clk as one in-phase pair. The top's
+core_clk tree is about 200 ps longer than its fabric_clk tree as built, so
+the clock-tree stage delays the fabric_clk root with tree cells until the mean
+register arrival of the two clocks lies within 8 ps at the slow corner. The
+functional paths between the domains then meet hold in shift with few
+buffers, although they carry nothing while scan_en is 1. The reset pins'
+removal at the synchronizers is timed in shift as well. The layout repairs
+hold on both, with func's hold false paths lifted, after the clock tree and
+after global routing.
 
 12 Sizes and margins
 ====================
