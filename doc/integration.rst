@@ -27,16 +27,19 @@ Routing layers used             M2 to M7 signals, M8 and M9     layout, run 11
 core_clk, mode func             1.111 ns (900 MHz)              specification
 fabric_clk, mode func           1.333 ns (750 MHz)              specification
 Logic cells, top level's own    43,537                          sign-off, run 11
-Worst slack, mode func          setup +61.4 ps (slow), hold     sign-off, run 11
-                                +5.9 ps (fast)
+Worst slack, mode func          setup +38.3 ps (slow), hold     sign-off, run 12
+                                +8.9 ps (fast)
 Power, workload run, TT         121.5 mW, estimate              sign-off, run 11
 ==============================  ==============================  ==========================
 
 Run 11 is the release run, a whole sign-off run of both levels from a clean
-checkout. Both levels pass every check of their sign-off there. The partition's
-worst slack is +86.9 ps setup at the slow corner and +12.2 ps hold at the fast
-corner. The hand-off views' port timing misses its allowed band in two places
-and is listed as an open item (Section 12.2).
+checkout. Both levels pass every check of their sign-off there. Run 12 adds
+the corridor of Section 3 to the top's layout. The partition passes its whole
+sign-off again, and the top passes the checks of drop, DRC, LVS, grid,
+routing and slack, which are the ones that the corridor touches. The
+partition's worst slack is +86.9 ps setup at the slow corner and +12.2 ps hold
+at the fast corner. The hand-off views' port timing misses its allowed band in
+two places and is listed as an open item (Section 12.2).
 
 2 Pins
 ======
@@ -113,26 +116,76 @@ the pin therefore stands 21.25 um above the copy's south edge. The top's clock
 tree is built to the pin where it stands, and both levels' clock checks pass
 with it, so the deviation has no effect outside the block.
 
-3 Keep-out
-==========
+3 Keep-out and corridor
+=======================
 
 A keep-out of 25 um by 25 um on all layers is reserved for the switch's
-process and thermal monitor. It spans x from 215.136 to 240.136 um and y from
-395.713 to 420.713 um (LEF view, run 11), in the wide channel between the
-partition copies ``u_slice0`` and ``u_slice1``, at the hot spot of the block's
-power map (Cranefly-PTW Specification, Section 8.4).
+process and thermal monitor, in the wide channel between the partition copies
+``u_slice0`` and ``u_slice1``, at the hot spot of the block's power map
+(Cranefly-PTW Specification, Section 8.4). A corridor of the keep-out's height
+leads from its east edge to the die's east edge, the nearest one, so that the
+switch can bring the monitor's supply and signals in at the block's edge. The
+two boxes are given in the following table (LEF view, run 12).
 
-The block's LEF view leaves the keep-out open on every layer, so that the
-monitor can be placed in it. The view is written from the routed database only
-after a check that no cell and no supply wire of the block lies in the box.
-Signal wires are kept out of it by obstructions on every routing layer, which
-the router honours.
+========  ==================  ==================  ==============================
+Box       x, um               y, um               Size
+========  ==================  ==================  ==============================
+Keep-out  215.136 to 240.136  395.713 to 420.713  25 um by 25 um
+Corridor  240.136 to 275.184  395.713 to 420.713  25 um wide, 35.048 um to the
+                                                  east edge
+========  ==================  ==================  ==============================
 
-Around the keep-out the LEF view obstructs every layer from M1 to M9 and Pad
-up to the box's edges, so no track on any layer of the block leads into it.
-The monitor's supply and signals can therefore reach it only from above,
-through the open box, and the chip's plan must provide that route. No such
-route is reserved in run 11.
+Together the two boxes form one opening of 60.048 um by 25 um that meets the
+east edge, which holds no signal pin. The opening stands 5.07 um above
+``u_slice1`` and 5.10 um below ``u_slice0``.
+
+Both boxes are open on every layer from M1 to M9 and Pad. The floorplan puts
+a placement blockage and an obstruction on every routing layer over each of
+them, so no cell, tap or fill cell, wire, via, supply strap or pin of the
+block lies inside. The floorplan check confirms this on the placed and on the
+routed layout (``make check-floorplan-top`` and ``make
+check-floorplan-top-final``, run 12). The LEF view is written from the routed
+database only after a check that no cell and no supply wire lies in either
+box, and it obstructs every layer up to the boxes' edges, so the chip's router
+keeps its spacing to the block there as at any other obstruction.
+
+The switch places the monitor in the keep-out and routes the monitor's supply
+and signals through the corridor, on any layer and with the vias between them.
+The block has no pin inside either box and does not feed the monitor. Buffers
+or other cells of the switch's own can stand in the corridor only with their
+own supply, since the block has no rows and no rails there.
+
+The block's own grid is fed from both sides of the corridor. Each strap that
+the corridor cuts leaves a piece on either side, and each piece is joined to
+the M8 and M9 mesh on its own side, which the bump sites of Section 4.1 on
+that side feed: those at y = 375 um and below in the south, and those at
+y = 425 um and above in the north. The straps at the corridor are given in
+the following table (layout, run 12). Every cut piece has vias of its own to
+the mesh and ends at its last via, so none floats or leaves a stub.
+
+=====  ===============================  ========================================
+Layer  Straps at the corridor           Feed of the cut pieces
+=====  ===============================  ========================================
+M9     ten cut, five of each net, at    South pieces end at y = 391.46 um (VDD)
+       x = 242.86 to 271.46 um          and 394.46 um (VSS), with 65 and 66
+                                        vias to M8. North pieces start at y =
+                                        425.86 um (VDD) and 422.86 um (VSS),
+                                        with 21 vias to M8 each. The pair at
+                                        x = 266.86 and 269.86 um also carries
+                                        bump pins on both sides
+M8     nine within the corridor's       Fed from the west, up to the keep-out,
+       height end at the keep-out's     as before the corridor
+       west edge
+M7     three pairs of the channel's     Each piece has vias to M6 and M8
+       straps cut
+M5,    left out east of the keep-out,   The channel east of the keep-out holds
+M6     but for one M6 pair along each   no cells
+       partition's edge
+=====  ===============================  ========================================
+
+The VSS bump site at x = 275 um, y = 425 um is left out, since its pad would
+reach 3.7 um into the corridor and its bump would cover the corridor's Pad
+layer there.
 
 4 Supply
 ========
@@ -141,15 +194,18 @@ route is reserved in run 11.
 ------------------
 
 The supply nets are VDD and VSS. The block's mesh on M8 and M9 covers the die
-except the keep-out. It is fed at bump sites on a 50 um grid, the nets
-alternating along rows and columns, with the first site at x = 25 um, y =
-25 um. Each site has a pad of 16 um by 16 um, and the block's supply pins are
-the parts of its M9 straps under the pads. Every pad covers two or three
-straps of its net. In run 11 all 66 sites on the die carry pins, 33 of each
-net, with 89 pin shapes of VDD and 87 of VSS in the LEF view. The chip must
-connect a bump to every site.
+except the keep-out and the corridor (Section 3). It is fed at bump sites on
+a 50 um grid, the nets alternating along rows and columns, with the first site
+at x = 25 um, y = 25 um. Each site has a pad of 16 um by 16 um, and the
+block's supply pins are the parts of its M9 straps under the pads. Every pad
+covers two or three straps of its net. In run 12, 65 sites on the die carry
+pins, 33 of VDD and 32 of VSS, with 89 pin shapes of VDD and 86 of VSS in the
+LEF view. The VSS site at x = 275 um, y = 425 um is left out for the corridor.
+The pad of the VDD site at x = 225 um, y = 425 um reaches 3.7 um into the
+keep-out's north edge, over x from 217 to 233 um, while its pins lie north of
+the box. The chip must connect a bump to every site.
 
-The grid of run 11 is given in the following table. The pitch of the straps is
+The grid of run 12 is given in the following table. The pitch of the straps is
 that of one net, with the VDD and VSS straps of each layer alternating. The
 rails alternate with the rows of 0.27 um.
 
@@ -189,7 +245,7 @@ partition's drop is counted from its own M6 supply pins, as if they were
 ideal, and the top's drop from the bumps to the partition copies' supply pins,
 where the top's analysis draws each copy's current. The drop at a partition's
 cell is therefore the top's drop at that copy plus the partition's own, and
-the sum of the two levels' worst points is an upper bound. In run 11 the top's
+the sum of the two levels' worst points is an upper bound. In run 12 the top's
 worst point on VDD is at x = 209.304 um, y = 330.204 um in u_slice1, and on
 VSS at x = 209.304 um, y = 62.22 um in u_slice3. The partition's worst point
 is by a clock buffer, at x = 33.8 um, y = 72.1 um (VDD) and 72.4 um (VSS) in
@@ -199,13 +255,15 @@ supply of 0.7 V. They rest on the SRAMs' stated power and are estimates.
 ======================  ======  ==================  ==================  ===========================
 Drop                    Limit   VDD                 VSS                 Source
 ======================  ======  ==================  ==================  ===========================
-Partition, own          1%      0.184%, 1.29 mV     0.192%, 1.34 mV     partition sign-off, run 11
-Top, worst point        2%      0.812%, 5.69 mV     0.902%, 6.32 mV     top sign-off, run 11
-Both levels, at most    3%      0.996%, 6.98 mV     1.094%, 7.66 mV     sum of the two rows
+Partition, own          1%      0.184%, 1.29 mV     0.192%, 1.34 mV     partition sign-off, run 12
+Top, worst point        2%      0.814%, 5.70 mV     0.902%, 6.31 mV     top sign-off, ir, run 12
+Both levels, at most    3%      0.998%, 6.99 mV     1.094%, 7.65 mV     sum of the two rows
 ======================  ======  ==================  ==================  ===========================
 
-Both levels meet their shares on both rails in run 11, and the sum is under
-1.1% on the worse rail, VSS. The drop of the chip's package, bumps and its own
+Both levels meet their shares on both rails in run 12, and the sum is under
+1.1% on the worse rail, VSS. The corridor and the site left out for it moved
+the top's drop by 0.002% of the supply or less on both rails against run 11
+(0.812% on VDD and 0.902% on VSS). The drop of the chip's package, bumps and its own
 grid above the block comes on top and belongs to the chip's budget.
 
 5 Clocks
@@ -514,13 +572,15 @@ SRAMs, whole block            51 mW, assumed        Cranefly-PTW Specification
 =============================
 
 The following figures and properties are estimated, or were not measured in
-run 11.
+runs 11 and 12.
 
 - Every timing and power figure that rests on the SRAMs' typical view, as
   Section 10 gives. This includes the worst slack inside each level and the
   drop figures of Section 4.3.
 - Dynamic drop, electromigration and the package, none of which was analysed.
-- The route of the monitor's connections to the keep-out (Section 3).
+- The top's checks of clocks, electrical limits and power, and the function
+  and logic groups, on the layout of run 12. Their figures here are those of
+  run 11, on the same netlist without the corridor.
 - The timing of mode shift through the Liberty views, which are written in
   mode func only. Shift is timed on the netlist with its SPEF and the SDC of
   mode shift.
@@ -564,7 +624,7 @@ with. The views are given in the following table.
        and LVS judged
    * - ``LEVEL.lef``
      - Abstract: outline, pins, supply pins, obstructions on every layer but
-       the keep-out
+       in the keep-out and the corridor
      - ``make handoff-pins``, and the partition's also ``make
        handoff-netlist`` as the file that the top's sign-off read
    * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
@@ -730,12 +790,12 @@ this session. Flat timing across both levels is ``make measure-flat-timing``.
 
 The following properties of the block must not be changed.
 
-- The keep-out's place and size, which the power map set, and its openness on
-  every layer.
+- The keep-out's place and size, which the power map set, the corridor from
+  it to the east edge, and the openness of both on every layer.
 - The partition copies' places and orientations inside the block: u_slice0,
   u_slice2 and u_slice3 in R0 and u_slice1 mirrored (MX), so that the SRAM rows
   of u_slice0 and u_slice1 both border the keep-out's channel.
-- The 66 bump sites of Section 4.1, each of which must have its bump.
+- The 65 bump sites of Section 4.1, each of which must have its bump.
 - The block's orientation against the chip's logic: requests and responses
   face the port logic to the south, invalidations and acknowledgments the
   endpoint side to the north, and AXI4 and configuration the management block

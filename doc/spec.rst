@@ -613,6 +613,14 @@ against 4.40 mW at the middle of the column. It spans x from 215.14 to
 The power mesh leaves it out, and the invalidation bus and the acknowledgment
 reduction are routed around it.
 
+A corridor of the keep-out's height, 25 um, leads from the keep-out's east
+edge to the die's east edge, the nearest one, over x from 240.14 to 275.18 um,
+so that the switch can bring the monitor's supply and signals in at the
+block's edge. It is blocked on every layer like the keep-out, the power mesh
+leaves it out, and the one bump site whose pad would reach into it (VSS at
+275, 425 um) is dropped. Cranefly-PTW Integration Notes, Section 3, gives its
+use and the feed of the straps that it cuts.
+
 At that activity the densest 25 um square of the whole die, 1.05 mW, lies in
 the spine near mid-height on the AXI4 master's registers, against 0.91 mW for
 the densest square in the partition column.
@@ -689,11 +697,12 @@ counted against the mean clock arrival at the port registers.
 10 Power
 ========
 
-The top has a mesh on M8 and M9 that covers the die except the keep-out. It is
-fed on its M9 straps at the bump sites that the top's power-grid script places,
-which are the sources of the drop analysis. A partition's grid has rails on M1
-and M2 and straps on M5 and M6, and its supply pins are on M6. The spine's rows
-have the same rails and straps, and via stacks join both to the mesh.
+The top has a mesh on M8 and M9 that covers the die except the keep-out and
+its corridor. It is fed on its M9 straps at the bump sites that the top's
+power-grid script places, which are the sources of the drop analysis. A
+partition's grid has rails on M1 and M2 and straps on M5 and M6, and its
+supply pins are on M6. The spine's rows have the same rails and straps, and
+via stacks join both to the mesh.
 
 The static drop limit of 3% of the supply on each rail is shared between the
 levels, since their drops add. The following table gives the shares and the

@@ -139,6 +139,24 @@ global router's; area is the standard-cell area in um2.
      - 0
      - 0
      - 12,700
+   * - 12
+     - ptw_slice
+     - whole sign-off, PASS
+     - +86.9
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 2,409
+   * - 12
+     - cranefly_ptw
+     - partial sign-off, corridor
+     - +38.3
+     - \-
+     - +8.9
+     - 0
+     - 0
+     - \-
 
 Area is the sign-off command's cell area figure. ``signoff.csv`` holds the
 figures of run 11 as the sign-off command wrote them with ``--record``.
