@@ -27,13 +27,13 @@ Routing layers used             M2 to M7 signals, M8 and M9     layout, run 11
 core_clk, mode func             1.111 ns (900 MHz)              specification
 fabric_clk, mode func           1.333 ns (750 MHz)              specification
 Logic cells, top level's own    43,537                          sign-off, run 11
-Worst slack, mode func          setup +38.3 ps (slow), hold     sign-off, run 12
+Worst slack, mode func          setup +38.3 ps (slow), hold     sign-off, run 14
                                 +8.9 ps (fast)
 Power, workload run, TT         121.5 mW, estimate              sign-off, run 11
 ==============================  ==============================  ==========================
 
 Run 11 is the release run, a whole sign-off run of both levels from a clean
-checkout. Both levels pass every check of their sign-off there. Run 12 adds
+checkout. Both levels pass every check of their sign-off there. Run 14 adds
 the corridor of Section 3 to the top's layout. The partition passes its whole
 sign-off again, and the top passes the checks of drop, DRC, LVS, grid,
 routing and slack, which are the ones that the corridor touches. The
@@ -125,7 +125,7 @@ process and thermal monitor, in the wide channel between the partition copies
 (Cranefly-PTW Specification, Section 8.4). A corridor of the keep-out's height
 leads from its east edge to the die's east edge, the nearest one, so that the
 switch can bring the monitor's supply and signals in at the block's edge. The
-two boxes are given in the following table (LEF view, run 12).
+two boxes are given in the following table (LEF view, run 14).
 
 ========  ==================  ==================  ==============================
 Box       x, um               y, um               Size
@@ -144,7 +144,7 @@ a placement blockage and an obstruction on every routing layer over each of
 them, so no cell, tap or fill cell, wire, via, supply strap or pin of the
 block lies inside. The floorplan check confirms this on the placed and on the
 routed layout (``make check-floorplan-top`` and ``make
-check-floorplan-top-final``, run 12). The LEF view is written from the routed
+check-floorplan-top-final``, run 14). The LEF view is written from the routed
 database only after a check that no cell and no supply wire lies in either
 box, and it obstructs every layer up to the boxes' edges, so the chip's router
 keeps its spacing to the block there as at any other obstruction.
@@ -160,7 +160,7 @@ the corridor cuts leaves a piece on either side, and each piece is joined to
 the M8 and M9 mesh on its own side, which the bump sites of Section 4.1 on
 that side feed: those at y = 375 um and below in the south, and those at
 y = 425 um and above in the north. The straps at the corridor are given in
-the following table (layout, run 12). Every cut piece has vias of its own to
+the following table (layout, run 14). Every cut piece has vias of its own to
 the mesh and ends at its last via, so none floats or leaves a stub.
 
 =====  ===============================  ========================================
@@ -198,14 +198,14 @@ except the keep-out and the corridor (Section 3). It is fed at bump sites on
 a 50 um grid, the nets alternating along rows and columns, with the first site
 at x = 25 um, y = 25 um. Each site has a pad of 16 um by 16 um, and the
 block's supply pins are the parts of its M9 straps under the pads. Every pad
-covers two or three straps of its net. In run 12, 65 sites on the die carry
+covers two or three straps of its net. In run 14, 65 sites on the die carry
 pins, 33 of VDD and 32 of VSS, with 89 pin shapes of VDD and 86 of VSS in the
 LEF view. The VSS site at x = 275 um, y = 425 um is left out for the corridor.
 The pad of the VDD site at x = 225 um, y = 425 um reaches 3.7 um into the
 keep-out's north edge, over x from 217 to 233 um, while its pins lie north of
 the box. The chip must connect a bump to every site.
 
-The grid of run 12 is given in the following table. The pitch of the straps is
+The grid of run 14 is given in the following table. The pitch of the straps is
 that of one net, with the VDD and VSS straps of each layer alternating. The
 rails alternate with the rows of 0.27 um.
 
@@ -245,7 +245,7 @@ partition's drop is counted from its own M6 supply pins, as if they were
 ideal, and the top's drop from the bumps to the partition copies' supply pins,
 where the top's analysis draws each copy's current. The drop at a partition's
 cell is therefore the top's drop at that copy plus the partition's own, and
-the sum of the two levels' worst points is an upper bound. In run 12 the top's
+the sum of the two levels' worst points is an upper bound. In run 14 the top's
 worst point on VDD is at x = 209.304 um, y = 330.204 um in u_slice1, and on
 VSS at x = 209.304 um, y = 62.22 um in u_slice3. The partition's worst point
 is by a clock buffer, at x = 33.8 um, y = 72.1 um (VDD) and 72.4 um (VSS) in
@@ -255,12 +255,12 @@ supply of 0.7 V. They rest on the SRAMs' stated power and are estimates.
 ======================  ======  ==================  ==================  ===========================
 Drop                    Limit   VDD                 VSS                 Source
 ======================  ======  ==================  ==================  ===========================
-Partition, own          1%      0.184%, 1.29 mV     0.192%, 1.34 mV     partition sign-off, run 12
-Top, worst point        2%      0.814%, 5.70 mV     0.902%, 6.31 mV     top sign-off, ir, run 12
+Partition, own          1%      0.184%, 1.29 mV     0.192%, 1.34 mV     partition sign-off, run 14
+Top, worst point        2%      0.814%, 5.70 mV     0.902%, 6.31 mV     top sign-off, ir, run 14
 Both levels, at most    3%      0.998%, 6.99 mV     1.094%, 7.65 mV     sum of the two rows
 ======================  ======  ==================  ==================  ===========================
 
-Both levels meet their shares on both rails in run 12, and the sum is under
+Both levels meet their shares on both rails in run 14, and the sum is under
 1.1% on the worse rail, VSS. The corridor and the site left out for it moved
 the top's drop by 0.002% of the supply or less on both rails against run 11
 (0.812% on VDD and 0.902% on VSS). The drop of the chip's package, bumps and its own
@@ -589,7 +589,7 @@ runs 11 and 12.
   drop figures of Section 4.3.
 - Dynamic drop, electromigration and the package, none of which was analysed.
 - The top's checks of clocks, electrical limits and power, and the function
-  and logic groups, on the layout of run 12. Their figures here are those of
+  and logic groups, on the layout of run 14. Their figures here are those of
   run 11, on the same netlist without the corridor.
 - The timing of mode shift through the Liberty views, which are written in
   mode func only. Shift is timed on the netlist with its SPEF and the SDC of

@@ -140,6 +140,33 @@ global router's; area is the standard-cell area in um2.
      - 0
      - 12,700
    * - 12
+     - both
+     - measurement of run 11's hold buffers
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - 13c
+     - ptw_slice
+     - route, flow's extraction
+     - +63.5
+     - \-
+     - +12.0
+     - 0
+     - \-
+     - \-
+   * - 13c
+     - cranefly_ptw
+     - route, flow's extraction
+     - +65.6
+     - \-
+     - +12.7
+     - 0
+     - \-
+     - \-
+   * - 14
      - ptw_slice
      - whole sign-off, PASS
      - +86.9
@@ -148,7 +175,7 @@ global router's; area is the standard-cell area in um2.
      - 0
      - 0
      - 2,409
-   * - 12
+   * - 14
      - cranefly_ptw
      - partial sign-off, corridor
      - +38.3

@@ -1,5 +1,5 @@
 ==================================================
-Run 12: corridor to the monitor's keep-out
+Run 14: corridor to the monitor's keep-out
 ==================================================
 
 1 Cause
@@ -74,7 +74,7 @@ obstruction or pin of it overlaps either box. The figures before and after are
 given in the following table.
 
 =====================================  ==================  ==================
-Figure                                 Run 11              Run 12
+Figure                                 Run 11              Run 14
 =====================================  ==================  ==================
 Bump sites on the die                  66, 33 of each net  65, 32 of VSS
 Pin shapes in the abstract             89 VDD, 87 VSS      89 VDD, 86 VSS
