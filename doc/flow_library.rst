@@ -438,6 +438,13 @@ Route, slice          +10     +1.5           +0.8
 Route, top            +10     -1.8           +8.1
 ====================  ======  =============  ======================
 
+Release 1.1 (run 15) changed the clock-tree stage of both levels: the chains
+are stitched again along the tree and the hold repair draws on the hold-fix
+list, and the top's fabric tree is delayed. With the margins unchanged, the
+partition's +53.5 ps after the clock tree predicts 78.5 ps against 74.4 ps
+signed off (+4.1 ps), and the top's +45.1 ps predicts 70.1 ps against 67.6 ps
+(+2.5 ps), both within 30 ps (``make measure-stages``, run 15).
+
 After the clock tree, the partition's +68.5 ps predicts 93.5 ps against
 86.9 ps signed off, and the top's +32.6 ps predicts 57.6 ps against 61.4 ps,
 both within 30 ps. Synthesis and placement time with ideal clocks and are not

@@ -26,20 +26,20 @@ Routing layers used             M2 to M7 signals, M8 and M9     layout, run 11
                                 supply
 core_clk, mode func             1.111 ns (900 MHz)              specification
 fabric_clk, mode func           1.333 ns (750 MHz)              specification
-Logic cells, top level's own    43,537                          sign-off, run 11
-Worst slack, mode func          setup +38.3 ps (slow), hold     sign-off, run 14
-                                +8.9 ps (fast)
-Power, workload run, TT         121.5 mW, estimate              sign-off, run 11
+Logic cells, top level's own    46,334                          sign-off, run 15
+Worst slack, all modes          setup +67.6 ps (slow), hold     sign-off, run 15
+                                +12.1 ps (fast)
+Power, workload run, TT         121.7 mW, estimate              sign-off, run 15
 ==============================  ==============================  ==========================
 
-Run 11 is the release run, a whole sign-off run of both levels from a clean
-checkout. Both levels pass every check of their sign-off there. Run 14 adds
-the corridor of Section 3 to the top's layout. The partition passes its whole
-sign-off again, and the top passes the checks of drop, DRC, LVS, grid,
-routing and slack, which are the ones that the corridor touches. The
-partition's worst slack is +86.9 ps setup at the slow corner and +12.2 ps hold
-at the fast corner. The hand-off views' port timing misses its allowed band in
-two places and is listed as an open item (Section 12.2).
+Run 15 is the release run of release 1.1, a whole sign-off run of both levels
+from a clean checkout, with the corridor of Section 3 and the chains of
+Section 9. Both levels pass every check of their sign-off there. The
+partition's worst slack is +74.4 ps setup at the slow corner and +12.9 ps hold
+at the fast corner. Figures that name run 11 are release 1.0's: the pins, the
+outline and the partition's pin places did not change, and the views' other
+figures moved by a few ps. The hand-off views' port timing misses its allowed
+band and is listed as an open item (Section 12.2).
 
 2 Pins
 ======
@@ -295,19 +295,24 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The chip therefore clocks its own port logic that much after the
 block's clock pin. The mean arrival and the spread of the port registers about
 it are given in the following table, from the top's sign-off at each corner
-(run 11). The spread is the largest distance of a port register's arrival from
+(run 15). The spread is the largest distance of a port register's arrival from
 the mean.
 
 ==========  ======  ================  ====================  ===========
 Clock       Corner  Mean arrival      Port registers' skew  Limit
 ==========  ======  ================  ====================  ===========
-core_clk    SS      388.3 ps          10.1 ps               55.6 ps
-core_clk    TT      290.3 ps          10.1 ps               55.6 ps
-core_clk    FF      235.0 ps          10.9 ps               55.6 ps
-fabric_clk  SS      192.7 ps          14.0 ps               66.7 ps
-fabric_clk  TT      142.0 ps          10.1 ps               66.7 ps
-fabric_clk  FF      112.8 ps          7.9 ps                66.7 ps
+core_clk    SS      391.0 ps          14.5 ps               55.6 ps
+core_clk    TT      291.1 ps          11.3 ps               55.6 ps
+core_clk    FF      234.0 ps          10.1 ps               55.6 ps
+fabric_clk  SS      384.5 ps          9.2 ps                66.7 ps
+fabric_clk  TT      280.3 ps          7.7 ps                66.7 ps
+fabric_clk  FF      219.2 ps          7.1 ps                66.7 ps
 ==========  ======  ================  ====================  ===========
+
+fabric_clk arrives about 190 ps later than in release 1.0 (192.7 ps at the
+slow corner in run 11), since the top delays its tree with nine tree cells at
+its root to the core tree's mean arrival, so that the two trees meet in mode
+shift.
 
 The skew of the top's clock trees over all its own registers is 29.4 ps (top
 sign-off, run 11).
@@ -325,6 +330,11 @@ cranefly_ptw   core_clk    353.4 to 410.5   261.2 to 305.2   209.7 to 246.0
 cranefly_ptw   fabric_clk  165.8 to 200.0   122.5 to 147.9   97.6 to 118.1
 ptw_slice      core_clk    146.3 to 175.2   107.8 to 127.5   85.8 to 100.6
 =============  ==========  ===============  ===============  ===============
+
+These are the views of release 1.0. In the views of release 1.1 (``make
+handoff`` on run 15) fabric_clk's insertion is larger by the delay of the
+tree cells at its root, about 190 ps at the slow corner, and the check of
+Section 12.2 finds the views' AXI4 port timing outside its band there.
 
 A timing tool that reads the views with ideal clocks puts the block's clock
 pin at this insertion, negated, taking the early time from the minimum and the

@@ -1012,44 +1012,44 @@ entered as the runs pass. Run 11 is the release run.
      - Measured
    * - Hit translations a cycle
      - 3.95 or more
-     - test=workload, run 11
+     - test=workload, run 15
      - 3.9688
    * - Hit latency without contention
      - 9 cycles or fewer
-     - test=workload, run 11
+     - test=workload, run 15
      - 8 cycles
    * - Cells, partition and top
      - Section 12.1
-     - sign-off of each level and final netlists, run 11
-     - 11,414 and 43,537 logic cells synthesized; 14,359 and 72,086 placed
+     - sign-off of each level and final netlists, run 15
+     - 11,414 and 46,334 logic cells synthesized; 13,280 and 64,621 placed, 117,741 in all
    * - SLVT share, each level
      - 32% or less
-     - final netlists, run 11
-     - 0.5% and 4.3%, 2.6% in all
+     - final netlists, run 15
+     - 0.6% and 5.3%, 3.1% in all
    * - Partition utilization at the start
      - 54%
      - first placement
      - 54.0%
    * - Static drop, partition
      - 1% or less
-     - partition sign-off, run 11
-     - 0.18% VDD, 0.19% VSS
+     - partition sign-off, run 15
+     - 0.19% VDD, 0.22% VSS
    * - Static drop, top
      - 2% or less
-     - top sign-off, run 11
+     - top sign-off, run 15
      - 0.81% VDD, 0.90% VSS
    * - Worst setup and hold slack, modes func and shift
      - 0 ps or more
-     - sign-off of each level, run 11
-     - slice +86.9 and +12.2 ps, top +61.4 and +5.9 ps
+     - sign-off of each level, run 15
+     - slice +74.4 and +12.9 ps, top +67.6 and +12.1 ps
    * - Power in the workload
      - none
-     - sign-off of each level, run 11
-     - 24.62 mW a partition, 121.5 mW for the block
+     - sign-off of each level, run 15
+     - 24.61 mW a partition, 121.7 mW for the block
    * - Scan chain lengths
      - none
-     - ``make scan-shift``, run 11
-     - 854 and 855 in the partition; 3,252, 3,250 and 501 at the top
+     - ``make scan-shift``, run 15
+     - 854 and 855 in the partition; 1,508 through each partition chain, 1,509 and 1,510 on the top's own core_clk chains, and 501 on fabric_clk
    * - Protocol models
      - no error, no deadlock
      - make model

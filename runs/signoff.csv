@@ -4,33 +4,33 @@ cranefly_ptw,bench_hit_latency_cycles,8
 cranefly_ptw,bench_hit_translations_per_cycle,3.9688
 cranefly_ptw,bench_sustained_end_ns,25222.9
 cranefly_ptw,bench_sustained_start_ns,2982.9
-cranefly_ptw,cell_area_um2,12700.5
+cranefly_ptw,cell_area_um2,12028.6
 cranefly_ptw,core_area_um2,78300.9
 cranefly_ptw,die_area_um2,151452
 cranefly_ptw,excepted_endpoints,1528
 cranefly_ptw,exceptions,8
-cranefly_ptw,hold_slack_ns,0.005929
+cranefly_ptw,hold_slack_ns,0.012132
 cranefly_ptw,max_delays_ns,1.111
 cranefly_ptw,period_ns,1.111
-cranefly_ptw,power_mw,121.547
-cranefly_ptw,setup_slack_ns,0.061422
-cranefly_ptw,synth_cells,43585
+cranefly_ptw,power_mw,121.653
+cranefly_ptw,setup_slack_ns,0.067569
+cranefly_ptw,synth_cells,46382
 cranefly_ptw,timed_endpoints,85831
-cranefly_ptw,wire_length_um,790722
+cranefly_ptw,wire_length_um,835451
 ptw_slice,bench_cycles,22802
 ptw_slice,bench_hit_latency_cycles,8
 ptw_slice,bench_hit_translations_per_cycle,3.9688
 ptw_slice,bench_sustained_end_ns,25222.9
 ptw_slice,bench_sustained_start_ns,2982.9
-ptw_slice,cell_area_um2,2408.76
+ptw_slice,cell_area_um2,2315.58
 ptw_slice,core_area_um2,14493.7
 ptw_slice,die_area_um2,15580.3
 ptw_slice,excepted_endpoints,0
 ptw_slice,exceptions,1
-ptw_slice,hold_slack_ns,0.012171
+ptw_slice,hold_slack_ns,0.012903
 ptw_slice,period_ns,1.111
-ptw_slice,power_mw,24.6217
-ptw_slice,setup_slack_ns,0.086854
+ptw_slice,power_mw,24.6137
+ptw_slice,setup_slack_ns,0.074371
 ptw_slice,synth_cells,11419
 ptw_slice,timed_endpoints,14936
-ptw_slice,wire_length_um,138300
+ptw_slice,wire_length_um,143686
