@@ -20,9 +20,12 @@ RUN_RECORDS ?= measure-paths power-map-workload drop-map
 
 # A level is judged only once every level below it has its GDS and views.
 # The verdict line is kept, and the run goes on to the next level, so that
-# one run shows every miss.
+# one run shows every miss. The level's folder is removed first, because the
+# sign-off command refuses a folder that holds files it did not write, as a
+# run stopped by hand can leave it.
 signoff_level = echo "signoff $(1): log in $(SIGNOFF_DIR)/$(1).log"; \
   mkdir -p $(SIGNOFF_DIR); \
+  rm -rf $(SIGNOFF_DIR)/$(1) $(SIGNOFF_DIR)/$(1).verdict; \
   signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
   tail -n 1 $(SIGNOFF_DIR)/$(1).log | tee $(SIGNOFF_DIR)/$(1).verdict
 
