@@ -38,8 +38,9 @@ Section 9. Both levels pass every check of their sign-off there. The
 partition's worst slack is +74.4 ps setup at the slow corner and +12.9 ps hold
 at the fast corner. Figures that name run 11 are release 1.0's: the pins, the
 outline and the partition's pin places did not change, and the views' other
-figures moved by a few ps. The hand-off views' port timing misses its allowed
-band and is listed as an open item (Section 12.2).
+figures moved by a few ps. The hand-off views' port timing missed its
+allowed band in release 1.1 through faults of its check, and passes on the
+run 16 trial build (Section 12.3).
 
 2 Pins
 ======
@@ -333,14 +334,15 @@ ptw_slice      core_clk    146.3 to 175.2   107.8 to 127.5   85.8 to 100.6
 
 These are the views of release 1.0. In the views of release 1.1 (``make
 handoff`` on run 15) fabric_clk's insertion is larger by the delay of the
-tree cells at its root, about 190 ps at the slow corner, and the check of
-Section 12.2 finds the views' AXI4 port timing outside its band there.
+tree cells at its root, about 190 ps at the slow corner.
 
 A timing tool that reads the views with ideal clocks puts the block's clock
 pin at this insertion, negated, taking the early time from the minimum and the
-late time from the maximum. The port registers' mean arrival of the first
-table lies inside that range at every corner. The check of Section 12.2 shows
-what that difference does to the port slack.
+late time from the maximum. The check of Section 12.3 found the early time
+taken at the clock's transition and the late time at zero transition. The
+port registers' mean arrival of the first table lies inside that range at
+every corner. Section 12.3 shows how the check moves the pin to that
+arrival.
 
 The partition's own sign-off reads a mean arrival at its port registers of
 182.3 ps at the slow corner, 132.5 ps at the typical and 104.3 ps at the fast
@@ -604,12 +606,13 @@ runs 11 and 12.
 - The timing of mode shift through the Liberty views, which are written in
   mode func only. Shift is timed on the netlist with its SPEF and the SDC of
   mode shift.
-- The hand-off views' port timing, which misses its allowed band in two
-  places (Section 12.2). It is an open item of the release.
+- The hand-off views of a whole sign-off run since the check's fix. The
+  check of Section 12.3 passes on the run 16 trial build, a build of release
+  1.1's commit 7fd8d48 with its layouts unchanged, and its netlist check was
+  not run there, since that build has no sign-off run.
 - The views leave out path exceptions given with -to or -through, which the
-  crossings between core_clk and fabric_clk use. Neither miss of the check of
-  Section 12.2 lies on such a path, since the partition has no crossing and
-  req{k}_ready is timed in core_clk alone.
+  crossings between core_clk and fabric_clk use. The partition has no
+  crossing.
 
 12 Hand-off views
 =================
@@ -701,7 +704,8 @@ given in the following table.
      - fail in two places: the partition's slow view reads hold at all 14
        input groups 11.4 ps optimistic, and the top's typical view reads hold
        at req{k}_ready 32.7 ps pessimistic. Every other group and corner is
-       within the band
+       within the band. On the run 16 trial build both levels pass
+       (Section 12.3)
    * - ``handoff-netlist``
      - The sign-off run passed equiv and rtl on the DEF and synthesized
        netlist that stand in the build, by their SHA-256, and the hand-off
@@ -716,43 +720,72 @@ given in the following table.
      - pass: 2,763 figures a mode at the top and 719 in the partition, none
        differs
 
-In the view session the clocks stay ideal, and the block's clock pin is
-moved from the view's insertion to the late and early arrival of the register
-that the SDC takes as the mean of the port registers, less the clock port's
-own driver, which the views leave out. The remaining differences are the
-views' own, and the following table gives their range over the three corners
-and all groups (``make handoff-model``, run 11). A positive difference means
+The views are written one corner a session, from the committed SDC without
+its ``set_driving_cell`` line, so that no driver delay enters their arcs, and
+with the clocks propagated. Each arc that starts or ends at a clock pin is a
+table over the transition at that pin.
+
+12.3 Port slack of the views
+----------------------------
+
+In the wrapper session the clocks stay ideal. Each clock gets the transition
+that the routed block's clock port has from the SDC's driving cell, and the
+block's clock pin is moved to the early and late arrival of the register that
+the SDC takes as the mean of the port registers, less the arrival of the
+clock port's first load. The routed database is timed without credit for
+clock reconvergence pessimism, because the reference register stands in for
+a register outside the block, which shares no clock buffer with the port
+registers. The driving cell's early and late delays then differ on the two
+sides of every port path, and the reference arrivals keep that difference.
+
+Release 1.1 missed the band at both levels, and the comparison had three
+faults, which the following table gives with their share of the offsets at
+the slow corner. The views were written as intended in every respect
+checked: one corner a session, no driving cell, no clock latency or
+transition set by the writer, one set of parasitics, propagated clocks, and
+the clock trees' root cells inside the arcs.
+
+=========================================  =====================  =====================  ====================
+Fault in the comparison                    ptw_slice inputs,      cranefly_ptw AXI4      cranefly_ptw AXI4
+                                           hold                   inputs, hold           outputs, hold
+=========================================  =====================  =====================  ====================
+View timed at a clock transition of 0 ps   +9.4 ps (35 ps in      +10.5 ps (49 ps in     -9.7 ps
+                                           the routed block)      the routed block)
+Reconvergence credit on the routed side    none                   none                   -31.0 ps
+Driving cell's early and late spread lost  +2.4 ps                +2.6 ps                +2.6 ps
+Offset, view against routed                +11.8 ps               +13.1 ps               -38.1 ps
+=========================================  =====================  =====================  ====================
+
+The transition of the partition's clock port falls with the corner (35, 24
+and 18 ps at slow, typical and fast), which gave the offsets of 11.7, 6.4 and
+3.7 ps. The top's fabric_clk port drives the first of the eight balance
+cells (BUFx4) through 7.2 fF, and its transition of 49 ps slows that cell by
+about 10 ps. The eight balance cells and the root buffer are common to every
+fabric_clk register, so the timer credited 31 ps of reconvergence pessimism
+between a port register and the reference register on every output path,
+against 23 ps on core_clk. Note that sign-off times the ports with that
+credit, so a chip that times the block by its view reads the AXI4 outputs up
+to 31 ps tighter in setup and in hold than the block's sign-off does.
+
+The following table gives the widest difference over all groups and the
+three corners, before and after the fix, both on the run 16 trial build, a
+build of release 1.1's commit 7fd8d48 with its layouts unchanged. The first
+column repeats the failing groups of run 15. A positive difference means
 that the view reads more slack than the routed database.
 
-=============  ============  ==================  ==================
-Level          Direction     Setup               Hold
-=============  ============  ==================  ==================
-cranefly_ptw   inputs        -0.7 to -6.1 ps     +2.3 to +7.3 ps
-cranefly_ptw   outputs       -2.6 to -21.6 ps    -5.7 to -32.7 ps
-ptw_slice      inputs        -1.0 to -5.6 ps     +3.7 to +11.4 ps
-ptw_slice      outputs       +4.3 to -4.2 ps     -4.6 to -13.5 ps
-=============  ============  ==================  ==================
-
-The views are optimistic on hold at the inputs of both levels, which fits a
-clock latency inside the view without its 5% derate, and the partition's slow
-and typical views also read its outputs up to 4.3 ps optimistic on setup. The
-check reads the views with the SDC's derates, as a chip's constraints would.
-In a trial on the partition's slow view of run 08 with the derates taken off
-the view, its outputs read up to 19.2 ps optimistic on setup, so the derates
-are kept.
-
-Two results of run 11 lie outside the allowed band, and they are listed as an
-open item of the release. The partition's slow view reads hold at every one
-of its 14 input groups 11.4 ps better than the routed partition, against the
-10 ps allowed. The same offset is 6.4 ps at the typical corner and 3.7 ps at
-the fast corner, where hold binds, and the cause of the offset at the slow
-corner was not found. The top's typical view reads hold at req{k}_ready
-32.7 ps worse than the routed block, against the 30 ps allowed. That miss is
-pessimistic, and at the slow and fast corners the same group is within the
-band. Hold across the partition boundary does not rest on the views alone.
-The top's flat timing with the four partition netlists and their parasitics
-(``make measure-flat-timing``) passes in run 11, with a worst hold slack of
-+6.3 ps at the fast corner in mode func.
+=============  ============================  ============================
+Level          Check of release 1.1          Check of run 16 trial build
+=============  ============================  ============================
+ptw_slice      +11.8 ps (in_valid and 13     +1.5 ps (fetch_addr, output
+               more input groups, hold,      hold, slow), -2.2 ps
+               slow), -13.5 ps (fetch_valid, (fetch_walker, output setup,
+               output hold, slow), 14 groups typical), pass
+               fail
+cranefly_ptw   +13.2 ps (axi_rresp, input    +3.2 ps (axi_arvalid, output
+               hold, slow), -38.1 ps         hold, slow), -14.7 ps
+               (axi_arid, output hold,       (cfg_in_valid, input setup,
+               slow), 11 groups fail         slow), pass
+=============  ============================  ============================
 
 The optimistic bound of 10 ps is the hold margin that the top's layout keeps
 at the fast corner, so a hold miss that the views hide is smaller than that
@@ -760,7 +793,7 @@ margin. The pessimistic bound of 30 ps is the tolerance within which the
 layout's stage estimates must predict sign-off (Cranefly-PTW Specification,
 Section 12.5).
 
-12.3 Reading the views
+12.4 Reading the views
 ----------------------
 
 The abstract and a Liberty view are read as in the following OpenROAD session,
@@ -779,7 +812,8 @@ The cell is ``cranefly_ptw`` in the library ``cranefly_ptw_slow``, with 1,377
 signal pins and the supply pins VDD and VSS. A chip that times the block by
 its view reads the view of each corner in that corner's session. The view's
 arcs are read with the chip's derates like any cell's, as the check of
-Section 12.2 reads them.
+Section 12.3 reads them, and with the transition that the chip's clock has at
+the block's clock pin.
 
 The block's own netlist is timed in OpenSTA (``sta``), which links a netlist
 from Liberty alone, as the following session does at the slow corner. The SDC
