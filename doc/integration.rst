@@ -739,31 +739,33 @@ registers. The driving cell's early and late delays then differ on the two
 sides of every port path, and the reference arrivals keep that difference.
 
 Release 1.1 missed the band at both levels, and the comparison had three
-faults, which the following table gives with their share of the offsets at
-the slow corner. The views were written as intended in every respect
-checked: one corner a session, no driving cell, no clock latency or
-transition set by the writer, one set of parasitics, propagated clocks, and
-the clock trees' root cells inside the arcs.
+faults. The following table gives their shares of the offset at one port of
+each failing kind at the slow corner, each measured by taking its fix away
+again. The views were written as intended in every respect checked: one
+corner a session, no driving cell, no clock latency or transition set by the
+writer, one set of parasitics, propagated clocks, and the clock trees' root
+cells inside the arcs.
 
-=========================================  =====================  =====================  ====================
-Fault in the comparison                    ptw_slice inputs,      cranefly_ptw AXI4      cranefly_ptw AXI4
-                                           hold                   inputs, hold           outputs, hold
-=========================================  =====================  =====================  ====================
-View timed at a clock transition of 0 ps   +9.4 ps (35 ps in      +10.5 ps (49 ps in     -9.7 ps
-                                           the routed block)      the routed block)
-Reconvergence credit on the routed side    none                   none                   -31.0 ps
-Driving cell's early and late spread lost  +2.4 ps                +2.6 ps                +2.6 ps
-Offset, view against routed                +11.8 ps               +13.1 ps               -38.1 ps
-=========================================  =====================  =====================  ====================
+==========================================  ================  ================  ================
+Share of the offset                         ptw_slice         cranefly_ptw      cranefly_ptw
+                                            in_valid, hold    axi_rid, hold     axi_araddr, hold
+==========================================  ================  ================  ================
+View timed at a clock transition of 0 ps    +11.2 ps          +14.1 ps          -12.6 ps
+Reconvergence credit on the routed side     none              none              -31.0 ps
+Driving cell's early and late spread lost   +2.4 ps           +2.6 ps           +2.6 ps
+Remainder, the view's own                   -1.8 ps           -3.6 ps           +2.9 ps
+Offset, view against routed                 +11.8 ps          +13.1 ps          -38.1 ps
+==========================================  ================  ================  ================
 
 The transition of the partition's clock port falls with the corner (35, 24
 and 18 ps at slow, typical and fast), which gave the offsets of 11.7, 6.4 and
 3.7 ps. The top's fabric_clk port drives the first of the eight balance
 cells (BUFx4) through 7.2 fF, and its transition of 49 ps slows that cell by
-about 10 ps. The eight balance cells and the root buffer are common to every
-fabric_clk register, so the timer credited 31 ps of reconvergence pessimism
-between a port register and the reference register on every output path,
-against 23 ps on core_clk. Note that sign-off times the ports with that
+about 10 ps, which the view gives only when it is read at that transition.
+The eight balance cells and the root buffer are common to every fabric_clk
+register, so the timer credited 31 ps of reconvergence pessimism between a
+port register and the reference register on every output path, against
+23 ps on core_clk. Note that sign-off times the ports with that
 credit, so a chip that times the block by its view reads the AXI4 outputs up
 to 31 ps tighter in setup and in hold than the block's sign-off does.
 
