@@ -775,19 +775,18 @@ build of release 1.1's commit 7fd8d48 with its layouts unchanged. The first
 column repeats the failing groups of run 15. A positive difference means
 that the view reads more slack than the routed database.
 
-=============  ============================  ============================
-Level          Check of release 1.1          Check of run 16 trial build
-=============  ============================  ============================
-ptw_slice      +11.8 ps (in_valid and 13     +1.5 ps (fetch_addr, output
-               more input groups, hold,      hold, slow), -2.2 ps
-               slow), -13.5 ps (fetch_valid, (fetch_walker, output setup,
-               output hold, slow), 14 groups typical), pass
-               fail
-cranefly_ptw   +13.2 ps (axi_rresp, input    +3.2 ps (axi_arvalid, output
-               hold, slow), -38.1 ps         hold, slow), -14.7 ps
-               (axi_arid, output hold,       (cfg_in_valid, input setup,
-               slow), 11 groups fail         slow), pass
-=============  ============================  ============================
+=============  ================================  ================================
+Level          Check of release 1.1              Check of run 16 trial build
+=============  ================================  ================================
+ptw_slice      +11.8 ps (in_valid and 13 more    +1.5 ps (fetch_addr, output
+               input groups, hold, slow),        hold, slow), -2.2 ps
+               -13.5 ps (fetch_valid, output     (fetch_walker, output setup,
+               hold, slow), 14 groups fail       typical), pass
+cranefly_ptw   +13.2 ps (axi_rresp, input        +3.2 ps (axi_arvalid, output
+               hold, slow), -38.1 ps             hold, slow), -14.7 ps
+               (axi_arid, output hold, slow),    (cfg_in_valid, input setup,
+               11 groups fail                    slow), pass
+=============  ================================  ================================
 
 The optimistic bound of 10 ps is the hold margin that the top's layout keeps
 at the fast corner, so a hold miss that the views hide is smaller than that
