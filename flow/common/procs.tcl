@@ -260,58 +260,6 @@ proc pin_center {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# ----------------------------------------------------------------------------
-# Layer plan
-# ----------------------------------------------------------------------------
-proc net_span_um {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [pin_center $iterm] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  if {[llength $xs] < 2} {
-    return 0.0
-  }
-  set xs [lsort -integer $xs]
-  set ys [lsort -integer $ys]
-  return [um [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
-}
-
-# Each signal net whose pins span at least a class's length is held to that
-# class's pair of layers, one for each direction, in both routers, so that
-# the detailed router cannot trade a run between layers of one direction.
-proc apply_layer_plan {plan} {
-  set classes [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-      continue
-    }
-    set sta_net [sta::find_net [$net getName]]
-    if {$sta_net eq "NULL"} {
-      continue
-    }
-    set span [net_span_um $net]
-    foreach {min_span layers} $plan {
-      if {$span >= $min_span} {
-        dict lappend classes $layers $sta_net
-        break
-      }
-    }
-  }
-  foreach {min_span layers} $plan {
-    set nets [expr {[dict exists $classes $layers] ? [dict get $classes $layers] : {}}]
-    net_layer_range $nets $layers
-    puts "layer plan: [llength $nets] nets of [format %g $min_span] um or more on $layers"
-  }
-}
-
 # A clock net that the given clock port reaches through buffers alone, with
 # no gate
 proc is_ungated_clock {net port} {

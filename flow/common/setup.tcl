@@ -18,8 +18,6 @@ proc tree_skew_options {max_skew} {
 proc narrow_setup_options {} {
   return {}
 }
-proc net_layer_range {nets layers} {
-}
 if {[info exists ::env(LAYOUT_TOOL_TCL)] && $::env(LAYOUT_TOOL_TCL) ne ""} {
   source $::env(LAYOUT_TOOL_TCL)
 }

@@ -7,7 +7,6 @@ set ::clock_tree_built 1
 read_stage 4_cts
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-apply_layer_plan $layer_plan
 
 # ----------------------------------------------------------------------------
 # Route

@@ -62,13 +62,8 @@ set route_setup_margin  10
 # Global use is near 15%, but one spot north of the slot between ways 1 and
 # 2 kept an edge or two over capacity on M2 at 0.30 and on M4 at 0.20, so the
 # horizontal layers keep less in hand there; M5 already loses tracks to straps.
-set layer_adjustments   {M2 0.20 M3 0.20 M4 0.05 M5 0.05 M6 0.10}
+set layer_adjustments   {M2 0.20 M3 0.20 M4 0.10 M5 0.10 M6 0.10}
 set route_slack_floor   -25
-
-# Nets by the span of their pins: the longest on M5 and M6, the middle ones
-# on M4 and M5, one layer for each direction, so that both routers and the
-# global-route estimate see the same layers.
-set layer_plan          {40 M5-M6 10 M4-M5}
 
 # ----------------------------------------------------------------------------
 # Detailed route and finish
