@@ -11,10 +11,3 @@ proc tree_skew_options {max_skew} {
 proc narrow_setup_options {} {
   return [list -few_cells]
 }
-
-# laypnr's per-net layer range, which its routers and repairs keep to
-proc net_layer_range {nets layers} {
-  if {[llength $nets] > 0} {
-    set_net_routing -layers $layers $nets
-  }
-}
