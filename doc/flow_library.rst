@@ -329,6 +329,85 @@ barely move its choice: fresh global routes with adjustments of 0, 0.10 and
 0.50, with every net or none taken as critical, and with unlimited capacity
 gave 20.7% to 23.4%.
 
+The guides that the detailed router reads were compared with its wires on
+the release layout (run 15), for the 1,104 nets of the layer-assignment class
+there. The guides lie on the layers of the global route's own segments, with
+a stack from M1 to the segment's layer at each pin and one at each change of
+layer. Each routed wire was put in the first of the following groups that
+holds it, with one gcell of tolerance around the guides.
+
+===================================================  ===============
+Routed wire of the class                             Share of length
+===================================================  ===============
+On a guide segment of its own layer                  47.4%
+In a pin stack, on a layer the route did not use     6.9%
+In a via stack at a change of layer                  0.3%
+Off the guides, above or below a guide of the net    41.5%
+Off the guides and away from them                    3.8%
+===================================================  ===============
+
+Each net is counted by the group that holds most of its length off the global
+route's layers, as the following table gives. No net is moved by extra guide
+layers alone, and none by track assignment inside its guides.
+
+===============================================================  =====
+Cause                                                            Nets
+===============================================================  =====
+Run moved off its guide to another layer of the same direction   949
+Pin access inside the pin stacks                                 95
+Run moved off the guides to another path                         60
+Via stacks at changes of layer                                   0
+===============================================================  =====
+
+The runs that leave their guides go between layers of one direction, and in
+both senses, as the following table gives in um of routed wire.
+
+===============  =============  ======
+Routed on        Guide on       um
+===============  =============  ======
+M4               M6             5,012
+M6               M4             4,728
+M5               M3             2,826
+M3               M5             1,845
+M2               M4 or M6       2,409
+M4 or M6         M2             2,157
+===============  =============  ======
+
+The twenty nets of the class with the largest share of the error are given
+in the following table, with the layers that hold 15% or more of each route.
+
+================  ======  =====  =======  ==============  ==============  ===============
+Net               Length  Loads  Error    Global route    Routed          Cause
+================  ======  =====  =======  ==============  ==============  ===============
+fetch_addr[0]     80.5    1      -58.7%   M6 M4           M2 M4 M6        same direction
+fetch_addr[1]     83.8    1      -60.5%   M6              M6 M4 M2        same direction
+net1720           95.1    1      -69.6%   M6              M4 M2           same direction
+sd_drained        112.7   1      -41.4%   M6 M3           M4 M6 M2        same direction
+fetch_addr[3]     79.7    1      -46.7%   M4 M6           M4 M2           same direction
+_06660_           138.3   4      -30.0%   M6 M5           M6 M3 M4        same direction
+fetch_addr[4]     71.7    1      -42.7%   M4 M6           M4 M2           same direction
+_06980_           135.4   4      +38.3%   M6 M3           M6 M5           same direction
+_06807_           134.1   4      -29.5%   M6 M5           M6 M3 M4        same direction
+net1239           124.5   4      +48.0%   M6 M4 M3        M6 M4 M5        same direction
+net789            76.7    29     +85.0%   M4 M2 M3        M6 M5           same direction
+net1618           88.4    1      -60.1%   M6 M4           M2 M4 M6        same direction
+scan_enable1707   72.7    69     +167.4%  M3 M2           M3 M6 M5 M4     same direction
+net1241           124.2   4      +46.4%   M6 M4 M3        M6 M4 M5        same direction
+_09416_           91.1    17     +116.8%  M2 M4           M6              other path
+_06877_           130.6   4      -29.5%   M6 M5           M6 M4 M3        same direction
+net1654           100.2   1      -48.8%   M4 M6           M4              same direction
+_07405_           84.1    6      -53.1%   M6 M4           M4 M2           same direction
+net1102           94.8    42     +62.3%   M4 M3           M6 M5 M4        same direction
+out_data[72]      52.1    1      -54.5%   M6 M4           M2 M4 M6        same direction
+================  ======  =====  =======  ==============  ==============  ===============
+
+The detailed router therefore keeps each net to the footprint of its guides
+but treats the layers of one direction as one resource. Its timing does not
+drive this: routed without timing (build 16a), the layout still has 1,081
+nets in the class. Guides restricted to the global route's layers cannot help
+where the router leaves the guides, but a net held to one layer in each
+direction leaves it no such choice.
+
 2.4 Result
 ----------
 
@@ -343,11 +422,14 @@ Run 11, the release run, not fitted on         not run       21.6%
 =============================================  ============  ======================
 
 The target of 10% is not met. The attempts are listed in the following
-table, each on the run 08 layout.
+table, each on the run 08 layout unless the row names another. The trial
+builds of run 16 start from the release layout of run 15 (repository at
+commit 7fd8d48) with its placement and clock tree, which the values were not
+fitted on.
 
-=================================================================  =====
+=================================================================  ========
 Attempt                                                            MAE
-=================================================================  =====
+=================================================================  ========
 Kit values                                                         24.8%
 Fit of every layer on routed lengths                               20.8%
 Fit with exact resistance and capacitance weighted by relative     20.6%
@@ -357,13 +439,59 @@ Fit of the ten layer factors to the delay error itself             20.2%
 One value for every layer, the routed mix                          23.6%
 Global-route adjustments and critical-net settings                 20.7 to 23.4%
 Estimate at gcell centres                                          21.9%
-=================================================================  =====
+Release layout of run 15, unchanged                                21.5%
+Detailed routing without timing (build 16a)                        19.9%
+Layer plan, M5-M6 from 40 um and M3-M4 from 10 um (build 16b)      overflow
+Layer plan, M5-M6 from 40 um and M4-M5 from 10 um (build 16c)      overflow
+Plan of 16c, M4 and M5 adjustments 0.05 (build 16d)                21.1%
+=================================================================  ========
 
 The fit to the delay error was not adopted, because it moves several layers'
 values 10% to 50% away from the extraction to absorb a route-shape error that
-changes from layout to layout, for a gain of 0.4 points. The miss stays open
-with its cause: the pre-route estimate can meet 10% only where the detailed
-router keeps to the global route's layers.
+changes from layout to layout, for a gain of 0.4 points.
+
+The builds of run 16 act on the route's shape, not on the values. Build 16a
+routes in detail without timing. Builds 16b to 16d hold every signal net to
+one layer in each direction, in both routers, by the span of its pins: 671
+nets of 40 um or more on M5 and M6, and 2,285 of 10 um or more on M3 and M4
+(16b) or M4 and M5 (16c, 16d). The spans were chosen before the first build
+and not changed for the error. Builds 16b and 16c stopped at the global
+route's overflow check, with 8 and 3 edges over capacity north of the slot
+between ways 1 and 2. Build 16d lowered the adjustments of M4 and M5 to 0.05
+and still kept one such edge; it was routed past the check for this
+measurement alone. The costs are given in the following table, with the
+slacks of the flow's own extraction after the finish stage.
+
+=====================================  ==========  ==========  ==========
+Figure                                 Run 15      Build 16a   Build 16d
+=====================================  ==========  ==========  ==========
+Mean absolute error                    21.5%       19.9%       21.1%
+Nets in the layer-assignment class     1,104       1,081       11
+Setup slack, slow, ps                  63.5        36.2        33.5
+Hold slack, slow, ps                   40.1        38.9        40.2
+Setup slack, fast, ps                  260.1       244.4       254.7
+Hold slack, fast, ps                   12.0        10.7        12.6
+Routed wire length, um                 143,686     143,158     148,203
+Vias                                   169,143     163,358     203,613
+Violations after detailed routing      0           0           0
+Global-route edges over capacity       0           0           1
+Detailed routing at 4 threads, s       2.2         1.8         94.9
+=====================================  ==========  ==========  ==========
+
+Build 16d keeps the detailed router on the global route's layers, but the
+error moves to other causes. The class of detours grows to 836 nets and that
+of pin access to 610, since upper-layer nets reach their pins through stacks
+of cuts (V4 cuts on the 2,000 nets rise from 9,031 to 32,504). The denser
+upper layers also carry more capacitance than the fitted values, by 38% on
+M4, 18% on M5 and 13% on M6, so the estimate reads 19% low on average. A fit
+on build 16d itself, which is no held-out figure, gives 16.1%, so even values
+fitted to the plan's density miss the target. Neither build was adopted. The
+plan stands in the repository at commit 72eaa47 and was reverted after it.
+
+The miss stays open with its cause. The detailed router trades runs between
+layers of one direction, and holding it to one layer each way moves the error
+into detours, via stacks and the coupling of the denser layers, at 30 ps of
+route slack.
 
 3 Stage margins
 ===============
