@@ -20,7 +20,7 @@ measure_env = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(TECH_CELL_LEFS)" MACRO_LEFS="$
   LIB_FILES="$(TECH_$(call upper,$(1))_LIBS) $(TECH_MACRO_LIBS)" THREADS=$(MEASURE_THREADS) FLOW_DIR=flow
 
 .PHONY: measure measure-bad \
-        measure-wire-rc measure-wire-rc-bad \
+        measure-wire-rc measure-wire-rc-bad measure-wire-rc-guides measure-wire-rc-guides-bad \
         measure-flat-timing measure-flat-timing-slice measure-flat-timing-bad \
         measure-level-slice measure-level-top measure-level-bad \
         measure-stages measure-stages-bad
@@ -28,7 +28,7 @@ measure_env = TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(TECH_CELL_LEFS)" MACRO_LEFS="$
 measure: measure-wire-rc measure-flat-timing measure-level-slice measure-level-top measure-stages
 
 measure-bad: measure-wire-rc-bad measure-flat-timing-bad measure-level-bad measure-stages-bad measure-paths-bad \
-             measure-hold-buffers-bad
+             measure-hold-buffers-bad measure-wire-rc-guides-bad
 
 # ----------------------------------------------------------------------------
 # Wire RC correlation of the routed partition
@@ -74,6 +74,61 @@ wire-rc-fit:
 	@test -s $(MEASURE_DIR)/wire_rc/nets.tsv || { echo "wire-rc-fit: run make measure-wire-rc on the layout first"; exit 1; }
 	$(MEASURE_PYTHON) scripts/wire_rc_fit.py --design ptw_slice --nets $(MEASURE_DIR)/wire_rc/nets.tsv \
 	  --extracted $(MEASURE_SLICE)/6_final.spef --source "$(WIRE_RC_SOURCE)" --out flow/tech/wire_rc_fit.tcl
+
+# ----------------------------------------------------------------------------
+# Routed wires of the layer-assignment class against their guides
+# ----------------------------------------------------------------------------
+GUIDES_STAGE ?= 5_1_global_route
+GUIDES_DIR    = $(MEASURE_DIR)/wire_rc_guides
+
+# The nets are those of the wire RC report, taken again in the work folder so
+# that the class is never read from an older layout's table.
+# $(call wire_rc_guides_sessions,WORK FOLDER)
+define wire_rc_guides_sessions
+	@mkdir -p $(1)
+	@rm -rf $(1)/nets.tsv $(1)/global_route_layers $(1)/guides.tsv $(1)/wires.tsv
+	@$(call measure_env,slow) DESIGN=ptw_slice LAYOUT_DIR=$(MEASURE_SLICE) ROUTED_STAGE=$(WIRE_RC_STAGE) \
+	  SDC=constraints/ptw_slice.sdc RC_TCL=$(WIRE_RC_SETUP) NET_COUNT=$(WIRE_RC_NETS) OUT_DIR=$(1) \
+	  $(PNR) scripts/wire_rc_nets.tcl > $(1)/nets.log 2>&1 || { tail -20 $(1)/nets.log; exit 1; }
+	@$(call measure_env,slow) LAYOUT_DIR=$(MEASURE_SLICE) NETS=$(1)/nets.tsv \
+	  KIND=guides STAGE=$(GUIDES_STAGE) OUT=$(1)/guides.tsv \
+	  $(PNR) scripts/wire_rc_guides.tcl > $(1)/guides.log 2>&1 || { tail -5 $(1)/guides.log; exit 1; }
+	@$(call measure_env,slow) LAYOUT_DIR=$(MEASURE_SLICE) NETS=$(1)/nets.tsv \
+	  KIND=wires STAGE=$(WIRE_RC_STAGE) OUT=$(1)/wires.tsv \
+	  $(PNR) scripts/wire_rc_guides.tcl > $(1)/wires.log 2>&1 || { tail -5 $(1)/wires.log; exit 1; }
+endef
+
+# $(call wire_rc_guides,WORK FOLDER,GUIDES,WIRES,REPORT,RST)
+wire_rc_guides = $(MEASURE_PYTHON) scripts/wire_rc_guides.py --design ptw_slice --nets $(1)/nets.tsv \
+  --layer-estimates $(1)/global_route_layers --setup $(WIRE_RC_SETUP) --guides $(2) --wires $(3) \
+  --report $(4) $(if $(5),--rst $(5))
+
+measure-wire-rc-guides:
+	@rm -f $(GUIDES_DIR)/ptw_slice.txt $(GUIDES_DIR)/ptw_slice.rst
+	$(call wire_rc_guides_sessions,$(GUIDES_DIR)/ptw_slice)
+	@$(call wire_rc_guides,$(GUIDES_DIR)/ptw_slice,$(GUIDES_DIR)/ptw_slice/guides.tsv,$(GUIDES_DIR)/ptw_slice/wires.tsv,\
+	  $(GUIDES_DIR)/ptw_slice.txt,$(GUIDES_DIR)/ptw_slice.rst) > /dev/null
+	@tail -1 $(GUIDES_DIR)/ptw_slice.txt
+
+# A guide table cut off in mid-row, and a missing wire table: the
+# comparison must stop on each.
+GUIDES_BAD_DIR = $(GUIDES_DIR)/bad
+
+# $(call wire_rc_guides_refused,CASE,GUIDES,WIRES,EXPECTED MESSAGE)
+wire_rc_guides_refused = $(call wire_rc_guides,$(GUIDES_BAD_DIR),$(2),$(3),$(GUIDES_BAD_DIR)/$(1).txt) \
+  > /dev/null 2> $(GUIDES_BAD_DIR)/$(1).log; \
+  status=$$?; echo "$(1): exit $$status, $$(tail -n 1 $(GUIDES_BAD_DIR)/$(1).log)"; \
+  [ $$status -ne 0 ] && grep -q "^wire_rc_guides: FAIL $(4)" $(GUIDES_BAD_DIR)/$(1).log
+
+measure-wire-rc-guides-bad:
+	@rm -rf $(GUIDES_BAD_DIR)
+	$(call wire_rc_guides_sessions,$(GUIDES_BAD_DIR))
+	@sed -f tests/cases/wire_rc_guides_cut.sed $(GUIDES_BAD_DIR)/guides.tsv > $(GUIDES_BAD_DIR)/guides_cut.tsv
+	@if cmp -s $(GUIDES_BAD_DIR)/guides.tsv $(GUIDES_BAD_DIR)/guides_cut.tsv; then \
+	  echo "measure-wire-rc-guides-bad: tests/cases/wire_rc_guides_cut.sed changed nothing"; exit 1; fi
+	@$(call wire_rc_guides_refused,cut,$(GUIDES_BAD_DIR)/guides_cut.tsv,$(GUIDES_BAD_DIR)/wires.tsv,.*guides_cut.tsv:[0-9]*: line not understood)
+	@$(call wire_rc_guides_refused,missing,$(GUIDES_BAD_DIR)/guides.tsv,$(GUIDES_BAD_DIR)/no_wires.tsv,missing .*no_wires.tsv)
+	@echo "measure-wire-rc-guides-bad: the cut guide table and the missing wire table were refused"
 
 # ----------------------------------------------------------------------------
 # Utilization, clock arrival and threshold mix of each level
