@@ -334,72 +334,83 @@ the release layout (run 15), for the 1,104 nets of the layer-assignment class
 there. The guides lie on the layers of the global route's own segments, with
 a stack from M1 to the segment's layer at each pin and one at each change of
 layer. Each routed wire was put in the first of the following groups that
-holds it, with one gcell of tolerance around the guides.
+holds it, with one gcell (0.57 um) of tolerance around the guides. The
+figures from here to the end of the section come from ``make
+measure-wire-rc-guides`` on the run 15 layout, which takes the class from the
+wire RC report's own rule.
 
-===================================================  ===============
-Routed wire of the class                             Share of length
-===================================================  ===============
-On a guide segment of its own layer                  47.4%
-In a pin stack, on a layer the route did not use     6.9%
-In a via stack at a change of layer                  0.3%
-Off the guides, above or below a guide of the net    41.5%
-Off the guides and away from them                    3.8%
-===================================================  ===============
+====================================================  ===============
+Routed wire of the class                              Share of length
+====================================================  ===============
+On a guide segment of its own layer                   47.4%
+In a pin stack of its own layer                       6.9%
+In a via stack of its own layer at a change of layer  0.3%
+Off the guides, above or below a guide of the net     45.3%
+Off the guides and away from them                     0.1%
+====================================================  ===============
 
-Each net is counted by the group that holds most of its length off the global
-route's layers, as the following table gives. No net is moved by extra guide
-layers alone, and none by track assignment inside its guides.
+Each net is counted by the group that holds most of its length off its guide
+segments, as the following table gives. No net has most of that length in
+the via stacks or away from its guides.
 
-===============================================================  =====
-Cause                                                            Nets
-===============================================================  =====
-Run moved off its guide to another layer of the same direction   949
-Pin access inside the pin stacks                                 95
-Run moved off the guides to another path                         60
-Via stacks at changes of layer                                   0
-===============================================================  =====
+=======================================================  =====
+Cause                                                    Nets
+=======================================================  =====
+Run moved off its guides to a layer above or below them  1,010
+Pin access inside the pin stacks                         94
+Run moved off the guides to another path                 0
+Via stacks at changes of layer                           0
+Every run on a guide segment of its own layer            0
+=======================================================  =====
 
-The runs that leave their guides go between layers of one direction, and in
-both senses, as the following table gives in um of routed wire.
+A run that leaves its guides lies over a guide of another layer, and for 89%
+of that length (18,293 of 20,481 um) the layer has the run's direction. Each
+run is counted against the layer whose guides cover most of it, the nearer
+layer on a tie, as the following table gives in um of routed wire.
 
-===============  =============  ======
-Routed on        Guide on       um
-===============  =============  ======
-M4               M6             5,012
-M6               M4             4,728
-M5               M3             2,826
-M3               M5             1,845
-M2               M4 or M6       2,409
-M4 or M6         M2             2,157
-===============  =============  ======
+===========  ========  =========  =====
+Routed on    Guide on  Direction  um
+===========  ========  =========  =====
+M4           M6        same       5,012
+M6           M4        same       4,955
+M5           M3        same       3,221
+M3           M5        same       1,816
+M2           M6        same       1,224
+M2           M4        same       1,172
+M4           M3        other      834
+M6           M2        same       480
+M5           M4        other      429
+M4           M2        same       414
+other pairs                       926
+===========  ========  =========  =====
 
-The twenty nets of the class with the largest share of the error are given
-in the following table, with the layers that hold 15% or more of each route.
+The twenty nets of the class with the largest delay error are given in the
+following table, with the layers that hold 15% or more of each route.
 
-================  ======  =====  =======  ==============  ==============  ===============
-Net               Length  Loads  Error    Global route    Routed          Cause
-================  ======  =====  =======  ==============  ==============  ===============
-fetch_addr[0]     80.5    1      -58.7%   M6 M4           M2 M4 M6        same direction
-fetch_addr[1]     83.8    1      -60.5%   M6              M6 M4 M2        same direction
-net1720           95.1    1      -69.6%   M6              M4 M2           same direction
-sd_drained        112.7   1      -41.4%   M6 M3           M4 M6 M2        same direction
-fetch_addr[3]     79.7    1      -46.7%   M4 M6           M4 M2           same direction
-_06660_           138.3   4      -30.0%   M6 M5           M6 M3 M4        same direction
-fetch_addr[4]     71.7    1      -42.7%   M4 M6           M4 M2           same direction
-_06980_           135.4   4      +38.3%   M6 M3           M6 M5           same direction
-_06807_           134.1   4      -29.5%   M6 M5           M6 M3 M4        same direction
-net1239           124.5   4      +48.0%   M6 M4 M3        M6 M4 M5        same direction
-net789            76.7    29     +85.0%   M4 M2 M3        M6 M5           same direction
-net1618           88.4    1      -60.1%   M6 M4           M2 M4 M6        same direction
-scan_enable1707   72.7    69     +167.4%  M3 M2           M3 M6 M5 M4     same direction
-net1241           124.2   4      +46.4%   M6 M4 M3        M6 M4 M5        same direction
-_09416_           91.1    17     +116.8%  M2 M4           M6              other path
-_06877_           130.6   4      -29.5%   M6 M5           M6 M4 M3        same direction
-net1654           100.2   1      -48.8%   M4 M6           M4              same direction
-_07405_           84.1    6      -53.1%   M6 M4           M4 M2           same direction
-net1102           94.8    42     +62.3%   M4 M3           M6 M5 M4        same direction
-out_data[72]      52.1    1      -54.5%   M6 M4           M2 M4 M6        same direction
-================  ======  =====  =======  ==============  ==============  ===============
+===============  ======  =====  =======  ============  ===========  ===========
+Net              Length  Loads  Error    Global route  Routed       Cause
+===============  ======  =====  =======  ============  ===========  ===========
+fetch_addr[0]    80.5    1      -58.7%   M6 M4         M2 M4 M6     other layer
+fetch_addr[1]    83.8    1      -60.5%   M6            M6 M4 M2     other layer
+net1720          95.1    1      -69.6%   M6            M4 M2        other layer
+sd_drained       112.7   1      -41.4%   M6 M4         M4 M6 M2     other layer
+fetch_addr[3]    79.7    1      -46.7%   M4 M6         M4 M2        other layer
+_06660_          138.3   4      -30.0%   M6 M5         M6 M3 M4     other layer
+fetch_addr[4]    71.7    1      -42.7%   M4 M6         M4 M2        other layer
+_06980_          135.4   4      +38.3%   M6 M3         M6 M5        other layer
+_06807_          134.1   4      -29.5%   M6 M5         M6 M3 M4     other layer
+net1239          124.5   4      +48.0%   M6 M4 M3      M6 M4 M5     other layer
+net789           76.7    29     +85.0%   M4 M2 M3      M6 M5        other layer
+net1618          88.4    1      -60.1%   M6 M4         M2 M4 M6     other layer
+scan_enable1707  72.7    69     +167.4%  M3 M2         M3 M6 M5 M4  other layer
+net1241          124.2   4      +46.4%   M6 M4 M3      M6 M4 M5     other layer
+_09416_          91.1    17     +116.8%  M2 M4         M6           other layer
+_06877_          130.6   4      -29.5%   M6 M5         M6 M4 M3     other layer
+net1654          100.2   1      -48.8%   M4 M6         M4           other layer
+_07405_          84.1    6      -53.1%   M6 M4         M4 M2        other layer
+net1102          94.8    42     +62.3%   M4 M3         M6 M5 M4     other layer
+out_data[72]     52.1    1      -54.5%   M6 M4         M2 M4 M6     other layer
+===============  ======  =====  =======  ============  ===========  ===========
 
 The detailed router therefore keeps each net to the footprint of its guides
 but treats the layers of one direction as one resource. Its timing does not
