@@ -189,7 +189,7 @@ PATHS_TARGETS = $(addprefix measure-paths-,$(PATHS_LEVELS))
 
 # The top reads each partition by its abstract and the timing view of the corner.
 # $(call paths_env,LEVEL,CORNER)
-paths_env = $(call measure_env,$(2)) DESIGN=$(1) MODE=$(PATHS_MODE) SDC=constraints/$(1).sdc \
+paths_env = $(call measure_env,$(2)) DESIGN=$(1) MODE=$(PATHS_MODE) SDC=constraints/$(1).sdc LAYOUT_TOOL_TCL=$(LAYOUT_TOOL_TCL) \
   $(if $(filter cranefly_ptw,$(1)),MACRO_LEFS="$(TECH_MACRO_LEFS) $(MEASURE_SLICE)/ptw_slice.lef" \
   LIB_FILES="$(TECH_$(call upper,$(2))_LIBS) $(TECH_MACRO_LIBS) $(MEASURE_SLICE)/ptw_slice_$(2).lib")
 

@@ -5,6 +5,13 @@
 set started [clock milliseconds]
 set_thread_count $::env(THREADS)
 
+# Sign-off's timer takes the inputs of a gate that carry one signal one by
+# one. The layout tool's own file says how that tool is told to do the same.
+proc time_inputs_apart {} {}
+if {[info exists ::env(LAYOUT_TOOL_TCL)] && $::env(LAYOUT_TOOL_TCL) ne ""} {
+  source $::env(LAYOUT_TOOL_TCL)
+}
+
 foreach input [list $::env(NETLIST) $::env(SPEF) $::env(SDC) $::env(PATHS)] {
   if {![file exists $input]} {
     error "worst_paths: missing $input"
@@ -24,6 +31,7 @@ foreach lib $::env(LIB_FILES) {
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 read_spef $::env(SPEF)
+time_inputs_apart
 
 set ::SIGNOFF_MODE     $::env(MODE)
 set ::clock_tree_built 1
