@@ -180,32 +180,53 @@ measure-stages-bad:
 # ----------------------------------------------------------------------------
 # Worst paths of a sign-off run
 # ----------------------------------------------------------------------------
-PATHS_LEVELS ?= ptw_slice cranefly_ptw
-PATHS_MODE   ?= func
-PATHS_DIR     = $(MEASURE_DIR)/worst_paths
-PATHS_TARGETS = $(addprefix measure-paths-,$(PATHS_LEVELS))
+PATHS_LEVELS  ?= ptw_slice cranefly_ptw
+PATHS_MODES   ?= func shift
+PATHS_CORNERS ?= SS:slow TT:typical FF:fast
+PATHS_DIR      = $(MEASURE_DIR)/worst_paths
+PATHS_TARGETS  = $(addprefix measure-paths-,$(PATHS_LEVELS))
+PATHS_SESSIONS = $(foreach mode,$(PATHS_MODES),$(foreach corner,$(PATHS_CORNERS),$(mode):$(corner)))
+PATHS_TIMER   ?= $(OPENROAD)
+PATHS_LIST     = --modes $(PATHS_MODES) --corners $(foreach corner,$(PATHS_CORNERS),$(firstword $(subst :, ,$(corner))))
 
 .PHONY: measure-paths measure-paths-bad $(PATHS_TARGETS)
 
 # The top reads each partition by its abstract and the timing view of the corner.
-# $(call paths_env,LEVEL,CORNER)
-paths_env = $(call measure_env,$(2)) DESIGN=$(1) MODE=$(PATHS_MODE) SDC=constraints/$(1).sdc LAYOUT_TOOL_TCL=$(LAYOUT_TOOL_TCL) \
+# $(call paths_env,LEVEL,MODE,CORNER,LIBRARY SET)
+paths_env = $(call measure_env,$(4)) DESIGN=$(1) MODE=$(2) CORNER=$(3) SDC=constraints/$(1).sdc \
   $(if $(filter cranefly_ptw,$(1)),MACRO_LEFS="$(TECH_MACRO_LEFS) $(MEASURE_SLICE)/ptw_slice.lef" \
-  LIB_FILES="$(TECH_$(call upper,$(2))_LIBS) $(TECH_MACRO_LIBS) $(MEASURE_SLICE)/ptw_slice_$(2).lib")
+  LIB_FILES="$(TECH_$(call upper,$(4))_LIBS) $(TECH_MACRO_LIBS) $(MEASURE_SLICE)/ptw_slice_$(4).lib")
+
+# One timing session a mode and corner, one thread each
+# $(call paths_session,LEVEL,RUN FOLDER,WORK FOLDER,MODE,CORNER:LIBRARY SET)
+paths_session = $(call paths_env,$(1),$(4),$(word 1,$(subst :, ,$(5))),$(word 2,$(subst :, ,$(5)))) THREADS=1 \
+  NETLIST=$(2)/layout/final.v SPEF=$(2)/parasitics/$(word 1,$(subst :, ,$(5))).spef RUN_LIBERTY=$(2)/liberty \
+  PATHS=$(3)/paths.tsv $(PATHS_TIMER) scripts/worst_paths.tcl > $(3)/$(4)_$(word 1,$(subst :, ,$(5))).log 2>&1
+
+# The corners of a mode side by side
+# $(call paths_mode,LEVEL,RUN FOLDER,WORK FOLDER,MODE)
+define paths_mode
+	@jobs=""; \
+	$(foreach corner,$(PATHS_CORNERS),{ $(call paths_session,$(1),$(2),$(3),$(4),$(corner)); } & jobs="$$jobs $$!"; ) \
+	status=0; for job in $$jobs; do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -n 3 $(3)/$(4)_*.log; exit 1; fi
+
+endef
 
 # $(call worst_paths,LEVEL,RUN FOLDER,WORK FOLDER)
 # Sign-off's reports give the paths but not the wire delay on them, so each
 # path is timed again from the run's netlist and parasitics with input pins.
+# OpenROAD's timer does this, because the layout tool times an output's
+# budget from the early clock arrival at the reference pin, and sign-off from
+# the late one (16 ps apart at the partition's outputs, typical corner).
 define worst_paths
 	@mkdir -p $(3)
-	@rm -f $(3)/paths.tsv $(3)/slow.log $(3)/fast.log $(3)/table.rst $(PATHS_DIR)/$(1).txt
-	@$(MEASURE_PYTHON) scripts/worst_paths.py --run-dir $(2) --mode $(PATHS_MODE) list --paths $(3)/paths.tsv
-	@$(call paths_env,$(1),slow) KIND=setup NETLIST=$(2)/layout/final.v SPEF=$(2)/parasitics/SS.spef PATHS=$(3)/paths.tsv \
-	  $(PNR) scripts/worst_paths.tcl > $(3)/slow.log 2>&1 || { tail -5 $(3)/slow.log; exit 1; }
-	@$(call paths_env,$(1),fast) KIND=hold NETLIST=$(2)/layout/final.v SPEF=$(2)/parasitics/FF.spef PATHS=$(3)/paths.tsv \
-	  $(PNR) scripts/worst_paths.tcl > $(3)/fast.log 2>&1 || { tail -5 $(3)/fast.log; exit 1; }
-	@$(MEASURE_PYTHON) scripts/worst_paths.py --run-dir $(2) --mode $(PATHS_MODE) table \
-	  --retimed $(3)/slow.log $(3)/fast.log --report $(PATHS_DIR)/$(1).txt --rst $(3)/table.rst > /dev/null
+	@rm -f $(3)/* $(PATHS_DIR)/$(1).txt $(PATHS_DIR)/$(1)_excerpts.txt
+	@$(MEASURE_PYTHON) scripts/worst_paths.py --run-dir $(2) list $(PATHS_LIST) --paths $(3)/paths.tsv
+	$(foreach mode,$(PATHS_MODES),$(call paths_mode,$(1),$(2),$(3),$(mode)))
+	@$(MEASURE_PYTHON) scripts/worst_paths.py --run-dir $(2) table $(PATHS_LIST) \
+	  --retimed $(foreach session,$(PATHS_SESSIONS),$(3)/$(word 1,$(subst :, ,$(session)))_$(word 2,$(subst :, ,$(session))).log) \
+	  --report $(PATHS_DIR)/$(1).txt --rst $(3)/table.rst --excerpts $(PATHS_DIR)/$(1)_excerpts.txt > /dev/null
 	@tail -1 $(PATHS_DIR)/$(1).txt
 endef
 
@@ -217,7 +238,7 @@ $(PATHS_TARGETS): measure-paths-%:
 # A setup report cut off in mid-line: the listing must stop with the line.
 measure-paths-bad:
 	@mkdir -p $(PATHS_DIR)
-	-@$(MEASURE_PYTHON) scripts/worst_paths.py --run-dir tests/cases/worst_paths --mode $(PATHS_MODE) list \
+	-@$(MEASURE_PYTHON) scripts/worst_paths.py --run-dir tests/cases/worst_paths list $(PATHS_LIST) \
 	  --paths $(PATHS_DIR)/bad.tsv 2> $(PATHS_DIR)/bad.txt
 	cat $(PATHS_DIR)/bad.txt
 	@grep -q "^worst_paths: FAIL .*setup.rpt:[0-9]*: line not understood" $(PATHS_DIR)/bad.txt

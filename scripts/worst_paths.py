@@ -9,8 +9,6 @@ import os
 import re
 import sys
 
-SETUP_COUNT = 5
-
 # Limit labels, taken in this order
 WIRE_SHARE_PCT = 30.0
 SKEW_LOSS_PS = {"setup": 25.0, "hold": 10.0}
@@ -58,11 +56,12 @@ def parse_paths(path, text, first_line=1):
             if header[1] == "Startpoint":
                 if current is not None:
                     raise ReportError("%s: path from line %d has no slack line" % (where, current["line"]))
-                current = {"line": number, "rows": [], "file": path}
+                current = {"line": number, "rows": [], "file": path, "header": []}
                 rows = current["rows"]
             elif current is None:
                 raise ReportError("%s: '%s' before any Startpoint" % (where, header[1]))
             current[header[1].lower().replace(" ", "_")] = header[2]
+            current["header"].append(line)
             continue
         if current is None or not line.strip():
             continue
@@ -77,12 +76,13 @@ def parse_paths(path, text, first_line=1):
             if len(numbers) < 2:
                 raise ReportError("%s: pin line without delay and time: %s" % (where, stripped))
             rows.append({"kind": "pin", "edge": pin[1], "pin": pin[2], "cell": pin[3],
-                         "driver": len(numbers) >= 5, "delay": numbers[-2], "time": numbers[-1], "line": number})
+                         "driver": len(numbers) >= 5, "delay": numbers[-2], "time": numbers[-1], "line": number,
+                         "text": line})
         elif KNOWN.match(description):
             if not numbers:
                 raise ReportError("%s: no figure on '%s'" % (where, description))
             rows.append({"kind": description, "delay": numbers[-2] if len(numbers) > 1 else None,
-                         "time": numbers[-1], "line": number})
+                         "time": numbers[-1], "line": number, "text": line})
             if description.startswith("slack"):
                 finish(current, where)
                 paths.append(current)
@@ -221,7 +221,11 @@ def limit_label(kind, figure):
 # Sign-off run
 # ----------------------------------------------------------------------------
 
-def read_run(run_dir, mode, slow, fast):
+CHECKS = (("setup", "max"), ("hold", "min"))
+
+
+def read_run(run_dir, modes, corners):
+    """The worst path of each check at each mode and corner, in that order."""
     report_path = os.path.join(run_dir, "report.json")
     try:
         with open(report_path) as handle:
@@ -233,37 +237,37 @@ def read_run(run_dir, mode, slow, fast):
     figures = report.get("figures")
     if not isinstance(figures, dict):
         raise ReportError("%s has no figures section" % report_path)
-    wanted = {"setup": "setup_slack_%s_%s_ns" % (mode, slow), "hold": "hold_slack_%s_%s_ns" % (mode, fast)}
-    for kind, name in wanted.items():
-        if not isinstance(figures.get(name), (int, float)):
-            raise ReportError("%s has no figure %s" % (report_path, name))
 
-    setup = read_report(os.path.join(run_dir, "timing", mode, slow, "setup.rpt"))
-    hold = read_report(os.path.join(run_dir, "timing", mode, fast, "hold.rpt"))
-    for kind, paths, expected_type in (("setup", setup, "max"), ("hold", hold, "min")):
-        for path in paths:
-            if path["path_type"] != expected_type:
-                raise ReportError("%s:%d: path type %s in a %s report" % (path["file"], path["line"], path["path_type"], kind))
-        paths.sort(key=lambda path: path["slack_ps"])
-        worst = paths[0]["slack_ps"]
-        figure = 1000.0 * figures[wanted[kind]]
-        # The report lists a few paths a group, so its worst must be the run's.
-        if abs(worst - figure) > 0.15:
-            raise ReportError("%s: worst %s slack %.1f ps is not the run's %s of %.1f ps, so the report is incomplete"
-                              % (paths[0]["file"], kind, worst, wanted[kind], figure))
-    if len(setup) < SETUP_COUNT:
-        raise ReportError("%s lists %d setup paths, fewer than %d" % (setup[0]["file"], len(setup), SETUP_COUNT))
+    worst = []
+    for mode in modes:
+        for corner in corners:
+            for kind, expected_type in CHECKS:
+                paths = read_report(os.path.join(run_dir, "timing", mode, corner, "%s.rpt" % kind))
+                for path in paths:
+                    if path["path_type"] != expected_type:
+                        raise ReportError("%s:%d: path type %s in a %s report"
+                                          % (path["file"], path["line"], path["path_type"], kind))
+                paths.sort(key=lambda path: path["slack_ps"])
+                name = "%s_slack_%s_%s_ns" % (kind, mode, corner)
+                if not isinstance(figures.get(name), (int, float)):
+                    raise ReportError("%s has no figure %s" % (report_path, name))
+                figure = 1000.0 * figures[name]
+                # The report lists a few paths a group, so its worst must be the run's.
+                if abs(paths[0]["slack_ps"] - figure) > 0.15:
+                    raise ReportError("%s: worst %s slack %.1f ps is not the run's %s of %.1f ps, so the report is incomplete"
+                                      % (paths[0]["file"], kind, paths[0]["slack_ps"], name, figure))
+                worst.append((mode, corner, kind, paths[0]))
     partial = report.get("verdict") == "PARTIAL" or bool(report.get("not_run"))
-    return report, setup[:SETUP_COUNT], hold[:1], partial
+    return report, worst, partial
 
 
 def write_list(args):
-    report, setup, hold, _ = read_run(args.run_dir, args.mode, args.slow, args.fast)
+    report, worst, _ = read_run(args.run_dir, args.modes, args.corners)
     with open(args.paths, "w") as out:
-        for kind, paths in (("setup", setup), ("hold", hold)):
-            for path in paths:
-                out.write("%s\t%s\t%s\t%.1f\n" % (kind, path["startpoint"], path["endpoint"], path["slack_ps"]))
-    print("worst_paths %s: %d setup and %d hold paths listed" % (report.get("name", "?"), len(setup), len(hold)))
+        for mode, corner, kind, path in worst:
+            out.write("%s\t%s\t%s\t%s\t%s\t%.1f\n" % (mode, corner, kind, path["startpoint"], path["endpoint"], path["slack_ps"]))
+    print("worst_paths %s: %d paths listed, the worst setup and hold path of %d modes at %d corners"
+          % (report.get("name", "?"), len(worst), len(args.modes), len(args.corners)))
 
 
 # ----------------------------------------------------------------------------
@@ -283,49 +287,48 @@ def read_retimed(log_path):
         raise ReportError("%s: the timing session did not finish" % log_path)
     for number, index in enumerate(marks):
         fields = lines[index].split("\t")
-        if len(fields) != 4:
+        if len(fields) != 6:
             raise ReportError("%s:%d: marker line not understood" % (log_path, index + 1))
-        _, kind, start, end = fields
+        key = tuple(fields[1:])
         stop = marks[number + 1] if number + 1 < len(marks) else len(lines)
         body = "\n".join(line for line in lines[index + 1:stop] if not line.startswith("worst_paths_"))
         paths = parse_paths(log_path, body, index + 2)
         if len(paths) != 1:
-            raise ReportError("%s:%d: %d paths timed for %s to %s, one expected" % (log_path, index + 1, len(paths), start, end))
-        found[(kind, start, end)] = paths[0]
+            raise ReportError("%s:%d: %d paths timed for %s to %s, one expected" % (log_path, index + 1, len(paths), key[3], key[4]))
+        found[key] = paths[0]
     return found
 
 
 def table(args):
-    report, setup, hold, partial = read_run(args.run_dir, args.mode, args.slow, args.fast)
+    report, worst, partial = read_run(args.run_dir, args.modes, args.corners)
     retimed = {}
     for log_path in args.retimed:
         retimed.update(read_retimed(log_path))
 
     rows = []
-    for kind, paths in (("setup", setup), ("hold", hold)):
-        for rank, path in enumerate(paths, 1):
-            key = (kind, path["startpoint"], path["endpoint"])
-            if key not in retimed:
-                raise ReportError("no timed path for %s %s to %s" % key)
-            again = retimed[key]
-            difference = again["slack_ps"] - path["slack_ps"]
-            if abs(difference) > args.tolerance:
-                raise ReportError("%s path %s to %s: timed again at %.1f ps against sign-off's %.1f ps"
-                                  % (kind, path["startpoint"], path["endpoint"], again["slack_ps"], path["slack_ps"]))
-            figure = figures(again)
-            if not figure["input_pins"]:
-                raise ReportError("%s: path %s to %s was timed without its input pins" % (again["file"], path["startpoint"], path["endpoint"]))
-            rows.append((kind, rank, path, figure, difference))
+    for mode, corner, kind, path in worst:
+        key = (mode, corner, kind, path["startpoint"], path["endpoint"])
+        if key not in retimed:
+            raise ReportError("no timed path for %s %s %s %s to %s" % key)
+        again = retimed[key]
+        difference = again["slack_ps"] - path["slack_ps"]
+        if abs(difference) > args.tolerance:
+            raise ReportError("%s %s %s path %s to %s: timed again at %.1f ps against sign-off's %.1f ps"
+                              % (mode, corner, kind, path["startpoint"], path["endpoint"], again["slack_ps"], path["slack_ps"]))
+        figure = figures(again)
+        if not figure["input_pins"]:
+            raise ReportError("%s: path %s to %s was timed without its input pins" % (again["file"], path["startpoint"], path["endpoint"]))
+        rows.append(("%s %s %s" % (mode, corner, kind), kind, path, figure, difference))
 
     name = report.get("name", os.path.basename(os.path.normpath(args.run_dir)))
-    lines = ["Worst paths of %s, mode %s: setup at %s, hold at %s" % (name, args.mode, args.slow, args.fast),
+    lines = ["Worst paths of %s, modes %s at corners %s" % (name, " ".join(args.modes), " ".join(args.corners)),
              "Sign-off run %s, verdict %s%s" % (args.run_dir, report.get("verdict"), ", partial" if partial else ""),
              "Paths from the sign-off reports; wire and cell delays from the same paths timed again with the",
              "run's netlist and parasitics, with input pins", ""]
-    for kind, rank, path, figure, difference in rows:
+    for label, kind, path, figure, difference in rows:
         share = 100.0 * figure["wire_ps"] / figure["data_ps"] if figure["data_ps"] > 0 else 0.0
         lines += [
-            "%s %d  %s  slack %.1f ps (timed again %+.1f ps)" % (kind, rank, limit_label(kind, figure), path["slack_ps"], difference),
+            "%s  %s  slack %.1f ps (timed again %+.1f ps)" % (label, limit_label(kind, figure), path["slack_ps"], difference),
             "  from %s (%s)" % (path["startpoint"], figure["start_master"]),
             "  to   %s" % path["endpoint"],
             "  data path %.1f ps: wire %.1f ps (%.0f%%), %d cells %.1f ps (%d buffers or inverters, %d hold buffers "
@@ -334,22 +337,54 @@ def table(args):
             "  clock latency launch %.1f ps, capture %.1f ps, reconvergence credit %+.1f ps, skew %+.1f ps"
             % (figure["launch_ps"], figure["capture_ps"], figure["credit_ps"], figure["skew_ps"]),
             ""]
-    lines.append("worst_paths %s: listed %d setup and %d hold paths" % (name, len(setup), len(hold)))
+    lines.append("worst_paths %s: listed %d paths of %d modes at %d corners" % (name, len(rows), len(args.modes), len(args.corners)))
     text = "\n".join(lines) + "\n"
     with open(args.report, "w") as out:
         out.write(text)
     if args.rst:
         with open(args.rst, "w") as out:
             out.write(rst_table(rows))
+    if args.excerpts:
+        with open(args.excerpts, "w") as out:
+            out.write(excerpts(args.run_dir, rows))
     sys.stdout.write(text)
+
+
+EXCERPT_KINDS = ("clock uncertainty", "clock reconvergence pessimism", "data arrival time", "data required time",
+                 "input external delay", "output external delay")
+
+
+def excerpts(run_dir, rows):
+    """Sign-off's own lines for each path: its ends, clock edges and pins, and the sums."""
+    blocks = []
+    for label, kind, path, _, _ in rows:
+        report_rows = path["rows"]
+        keep = set()
+        edges = [index for index, row in enumerate(report_rows) if row["kind"].startswith("clock ") and "edge" in row["kind"]]
+        keep.update(edges[:2])
+        seen = set()
+        for index, row in enumerate(report_rows):
+            if row["kind"] in EXCERPT_KINDS or row["kind"].startswith("library ") or row["kind"].startswith("slack"):
+                # The closing sum repeats the required and arrival times.
+                if row["kind"] not in seen:
+                    keep.add(index)
+                seen.add(row["kind"])
+        for name in (path["startpoint"], path["endpoint"]):
+            for index, row in enumerate(report_rows):
+                if row["kind"] == "pin" and instance_of(row["pin"]) == name:
+                    keep.add(index)
+        where = "%s:%d" % (os.path.relpath(path["file"], run_dir), path["line"])
+        blocks.append("\n".join(["%s, from %s" % (label, where)] + path["header"]
+                                + [report_rows[index]["text"] for index in sorted(keep)]))
+    return "\n\n".join(blocks) + "\n"
 
 
 def rst_table(rows):
     header = ("Path", "Startpoint", "Endpoint", "Slack ps", "Limit", "Wire", "Cells", "Clock-to-q ps", "Skew ps")
     body = []
-    for kind, rank, path, figure, _ in rows:
+    for label, kind, path, figure, _ in rows:
         share = 100.0 * figure["wire_ps"] / figure["data_ps"] if figure["data_ps"] > 0 else 0.0
-        body.append(("%s %d" % (kind, rank), path["startpoint"], path["endpoint"], "%.1f" % path["slack_ps"],
+        body.append((label, path["startpoint"], path["endpoint"], "%.1f" % path["slack_ps"],
                      limit_label(kind, figure), "%.0f%%, %.0f ps" % (share, figure["wire_ps"]),
                      "%d, %.0f ps%s" % (figure["cells"], figure["cell_ps"],
                                          ", %d hold %.0f ps" % (figure["hold_buffers"], figure["hold_ps"])
@@ -366,16 +401,17 @@ def rst_table(rows):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run-dir", required=True)
-    parser.add_argument("--mode", default="func")
-    parser.add_argument("--slow", default="SS")
-    parser.add_argument("--fast", default="FF")
+    sessions = argparse.ArgumentParser(add_help=False)
+    sessions.add_argument("--modes", nargs="+", default=["func", "shift"])
+    sessions.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     commands = parser.add_subparsers(dest="command", required=True)
-    listing = commands.add_parser("list")
+    listing = commands.add_parser("list", parents=[sessions])
     listing.add_argument("--paths", required=True)
-    tabling = commands.add_parser("table")
+    tabling = commands.add_parser("table", parents=[sessions])
     tabling.add_argument("--retimed", nargs="+", required=True)
     tabling.add_argument("--report", required=True)
     tabling.add_argument("--rst")
+    tabling.add_argument("--excerpts")
     tabling.add_argument("--tolerance", type=float, default=5.0)
     args = parser.parse_args()
     try:
