@@ -11,10 +11,3 @@ proc tree_skew_options {max_skew} {
 proc narrow_setup_options {} {
   return [list -few_cells]
 }
-
-# Inputs of one gate that carry the same signal are timed one by one, as
-# OpenSTA times them. laypnr otherwise adds the delay of inputs that switch
-# together, which sign-off does not charge.
-proc time_inputs_apart {} {
-  set_joint_inputs 0
-}
