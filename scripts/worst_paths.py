@@ -149,7 +149,11 @@ def latency(rows, index, edge_time):
     """Clock arrival at a clock pin or at the reference of a port delay."""
     row = rows[index]
     if row["kind"] in ("input external delay", "output external delay"):
-        return (rows[index - 1]["time"] - edge_time) if index > 0 else 0.0
+        # The reference pin's line; uncertainty and credit lines may stand between.
+        for before in range(index - 1, -1, -1):
+            if rows[before]["kind"] == "pin" or "edge" in rows[before]["kind"]:
+                return rows[before]["time"] - edge_time
+        return 0.0
     return row["time"] - edge_time
 
 
