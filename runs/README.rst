@@ -202,6 +202,24 @@ global router's; area is the standard-cell area in um2.
      - 0
      - 0
      - 12,029
+   * - 16
+     - ptw_slice
+     - whole sign-off again, PASS
+     - +74.4
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 2,316
+   * - 16
+     - cranefly_ptw
+     - partial sign-off, slack
+     - +67.6
+     - \-
+     - +12.1
+     - \-
+     - \-
+     - \-
 
 Area is the sign-off command's cell area figure. ``signoff.csv`` holds the
 figures of run 15 as the sign-off command wrote them with ``--record``.
