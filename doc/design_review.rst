@@ -443,3 +443,83 @@ cases are given in the following table, each with the run that covers it.
        and the LEF view leaves it open (Cranefly-PTW Integration Notes,
        Section 3).
      - Release 1.1
+
+7 Review of release 1.1
+=======================
+
+Release 1.1 (run 15) was read against its records, the README, the
+Cranefly-PTW Flow Library, Section 2, and the Cranefly-PTW Integration Notes,
+Section 12. The cases are given in the following table, each with the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15-1
+     - The wire RC correlation misses its target at 21.5% against 10%. The
+       detailed router puts a large share of the length of 1,057 nets on
+       other layers than the global route, and every attempt so far changed
+       the estimate's values or the global router's settings.
+     - high
+     - Not closed. The routed wires were compared with the guides that the
+       detailed router reads: the router keeps to the footprint of its
+       guides but trades runs between layers of one direction (Flow
+       Library, Section 2.3, ``make measure-wire-rc-guides``). A layer plan
+       by pin span for both routers took the class from 1,104 nets to 11,
+       but moved the error into detours, via stacks and coupling, and
+       routing without timing gave 19.9%. Neither was adopted, and the miss
+       stays in ``signoff/pending`` (Flow Library, Section 2.4).
+     - Run 16 builds 16a to 16d, open
+   * - R15-2
+     - The hand-off views read port hold outside the band: the top's AXI4
+       ports 38 ps pessimistic at the outputs and 13 ps optimistic at the
+       inputs, the partition's inputs 11.7 ps optimistic at the slow corner.
+     - high
+     - The faults were in the check's comparison, not in the views. The
+       view was timed at no clock transition, the routed side took a
+       reconvergence credit on the common root of the reference and port
+       registers that no view can carry, and the reference arrivals lost the
+       clock driver's early and late spread. All three are corrected in
+       ``scripts/handoff_port_slack.tcl`` with the band unchanged
+       (Integration Notes, Section 12.3).
+     - Run 17, release 1.2
+   * - R15-3
+     - ``make measure-paths`` stopped on its own consistency check, so the
+       release had no worst-path tables.
+     - medium
+     - The layout tool's timer treats gate inputs on one net as switching
+       together and takes the reference pin's early arrival for output
+       budgets. The record now times its paths on OpenROAD's timer, lists
+       the worst setup and hold path of each mode and corner, and keeps
+       sign-off's report lines beside them; its tolerance is unchanged.
+     - Runs 16 and 17, release 1.2
+   * - R15-4
+     - The release run's top sign-off stopped with an error on a folder left
+       by a run stopped by hand.
+     - medium
+     - Each level's sign-off folder is removed before its run
+       (``flow/signoff.mk``), and the release run starts from an empty
+       build folder behind a new link.
+     - Run 17, release 1.2
+   * - R15-5
+     - The Integration Notes keep release 1.0's figures wherever they name
+       run 11, and the hold-fix buffers were not counted on the release top.
+     - low
+     - The figures are read again from the release run, and ``make
+       measure-hold-buffers`` was run on the release layouts of both levels.
+     - Run 17, release 1.2
+   * - R15-6
+     - Listed weaknesses: top clock insertion of about 380 ps with a timer
+       register skew of 88 ps against the tree builder's 40 ps, the
+       partition's clock pin at 101.0 um of its west edge, and the top's
+       lightly used west region.
+     - low
+     - Unchanged in this release and still listed in the README's open
+       items.
+     - Open

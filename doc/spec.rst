@@ -690,7 +690,7 @@ down the spine to the top's registers and to the clock pin of each partition.
 That pin stands on the partition's west edge on M4, at y = 101.00 um of its
 122.26 um, where the pin placer set it with the other partition pins. The
 top's tree is balanced against each partition's internal insertion delay,
-which is read from its timing views. fabric_clk enters on M6, 32.7 um north of
+which is read from its timing views. fabric_clk enters on M4, 35.28 um north of
 core_clk, and serves only the AXI4 unit. The port budgets are
 counted against the mean clock arrival at the port registers.
 
