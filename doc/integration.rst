@@ -19,10 +19,10 @@ that measured it.
 ==============================  ==============================  ==========================
 Figure                          Value                           Source
 ==============================  ==============================  ==========================
-Outline                         275.184 um by 550.368 um        LEF view, run 11
-Signal pins                     1,377                           LEF view, run 11
-Supply nets                     VDD and VSS, pins on M9         LEF view, run 11
-Routing layers used             M2 to M7 signals, M8 and M9     layout, run 11
+Outline                         275.184 um by 550.368 um        LEF view, run 17
+Signal pins                     1,377                           LEF view, run 17
+Supply nets                     VDD and VSS, pins on M9         LEF view, run 17
+Routing layers used             M2 to M7 signals, M8 and M9     layout, run 17
                                 supply
 core_clk, mode func             1.111 ns (900 MHz)              specification
 fabric_clk, mode func           1.333 ns (750 MHz)              specification
@@ -52,7 +52,7 @@ Every signal pin stands on the edge that the pin plan of Cranefly-PTW
 Specification, Section 8.5 gives it. Pins on the west edge are on the
 horizontal layers M4 and M6, and pins on the north and south edges on the
 vertical layers M5 and M7. The pins of each edge are given in the following
-table (LEF view, run 11).
+table (LEF view, run 17).
 
 =====  =====================================================  =====  ========
 Edge   Groups                                                 Pins   Layers
@@ -71,44 +71,44 @@ The east edge abuts the partition column and holds no pin.
 The pins of one group are interleaved with those of its neighbours within the
 span that the following table gives, measured from the die's lower-left corner
 along the edge (x on the north and south edges, y on the west edge). The exact
-place and layer of every pin is in the LEF view (run 11).
+place and layer of every pin is in the LEF view (run 17).
 
 ============  ============================  =====  ========  ==================
 Edge          Group                         Pins   Layers    Span, um
 ============  ============================  =====  ========  ==================
-south         req0_data                     96     M5, M7    2.19 to 104.46
-south         req1_data                     96     M5, M7    3.98 to 100.24
-south         req2_data                     96     M5, M7    5.78 to 140.82
-south         req3_data                     96     M5, M7    80.56 to 145.55
-south         req{k}_valid, req{k}_ready    8      M5, M7    80.08 to 103.40
-south         rsp0_data, valid, ready       82     M5, M7    113.10 to 138.77
-south         rsp1_data, valid, ready       82     M5, M7    117.23 to 145.07
-south         rsp2_data, valid, ready       82     M5, M7    118.28 to 141.58
-south         rsp3_data, valid, ready       82     M5, M7    118.54 to 143.44
-north         inv_data                      96     M5, M7    3.47 to 144.78
-north         inv_valid                     1      M5        69.80
-north         ack_valid                     36     M5, M7    54.67 to 70.80
+south         req0_data                     96     M5, M7    2.19 to 107.92
+south         req1_data                     96     M5, M7    3.98 to 109.33
+south         req2_data                     96     M5, M7    5.78 to 142.96
+south         req3_data                     96     M5, M7    89.10 to 145.55
+south         req{k}_valid, req{k}_ready    8      M5, M7    92.94 to 102.54
+south         rsp0_data, valid, ready       82     M5, M7    115.98 to 140.30
+south         rsp1_data, valid, ready       82     M5, M7    110.99 to 142.48
+south         rsp2_data, valid, ready       82     M5, M7    112.04 to 138.44
+south         rsp3_data, valid, ready       82     M5, M7    110.35 to 144.78
+north         inv_data                      96     M5, M7    77.96 to 144.78
+north         inv_valid                     1      M7        63.38
+north         ack_valid                     36     M5, M7    55.40 to 68.75
 west          scan_in, scan_out             48     M4, M6    0.78 to 549.52
-west          scan_en                       1      M6        172.56
+west          scan_en                       1      M4        171.76
 west          core_clk                      1      M4        275.20
-west          fabric_clk                    1      M6        307.86
-west          core_rst_n, fabric_rst_n      2      M4        283.50, 283.79
-west          scan_mode                     1      M6        283.79
-west          cfg_in and cfg_out            134    M4, M6    284.82 to 308.65
-west          axi_r channel                 267    M4, M6    183.47 to 312.97
-west          axi_ar channel                69     M4, M6    278.70 to 327.31
+west          fabric_clk                    1      M4        310.48
+west          core_rst_n, fabric_rst_n      2      M6, M4    307.60, 308.75
+west          scan_mode                     1      M4        307.88
+west          cfg_in and cfg_out            134    M4, M6    280.34 to 305.68
+west          axi_r channel                 267    M4, M6    183.47 to 314.03
+west          axi_ar channel                69     M4, M6    289.55 to 332.05
 ============  ============================  =====  ========  ==================
 
 All pins of the north and south edges stand within the spine, west of x =
 145.58 um. The partition's own pins, 355 of them, are all on its west edge on
-M4, where they abut the spine (``ptw_slice`` LEF view, run 11).
+M4, where they abut the spine (``ptw_slice`` LEF view, run 17).
 
 2.3 Known deviation
 -------------------
 
 The plan put the partition's clock pin core_clk at the middle of its west
 edge. The built partition has it at y = 101.00 um of its 122.256 um height, on
-M4, 39.9 um north of the middle (``ptw_slice`` LEF view, run 11). Cranefly-PTW
+M4, 39.9 um north of the middle (``ptw_slice`` LEF view, run 17). Cranefly-PTW
 Specification, Section 9, and Cranefly-PTW Interface, Section 2, give the
 built position. The pin
 placer places core_clk with the other partition pins after the first global
@@ -235,7 +235,7 @@ no signals.
 
 A partition's grid has rails on M1 and M2 and straps on M5 and M6. Its supply
 pins are 22 straps of each net on M6, across its full width (``ptw_slice`` LEF
-view, run 11). The block joins them from M7.
+view, run 17). The block joins them from M7.
 
 4.3 Static drop
 ---------------
@@ -274,19 +274,19 @@ grid above the block comes on top and belongs to the chip's budget.
 ----------------
 
 The block takes the two clocks of the following table, at the pins that the
-LEF view of run 11 places. They are asynchronous to each other, and the chip
+LEF view of run 17 places. They are asynchronous to each other, and the chip
 needs no phase relation between them.
 
 ==========  ================================  ============  ==========
 Clock       Pin                               Mode func     Mode shift
 ==========  ================================  ============  ==========
 core_clk    west edge, y = 275.20 um, M4      900 MHz       100 MHz
-fabric_clk  west edge, y = 307.86 um, M6      750 MHz       100 MHz
+fabric_clk  west edge, y = 310.48 um, M4      750 MHz       100 MHz
 ==========  ================================  ============  ==========
 
 core_clk reaches each partition copy at its clock pin, which stands on the
 partition's west edge at y = 101.00 um of its 122.256 um, on M4 (``ptw_slice``
-LEF view, run 11, and Section 2.3). fabric_clk serves only the AXI4 read
+LEF view, run 17, and Section 2.3). fabric_clk serves only the AXI4 read
 master.
 
 5.2 Insertion delay and skew
