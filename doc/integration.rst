@@ -322,19 +322,19 @@ The block's Liberty views give the insertion delay from each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The partition's views give
 its internal insertion, to which the block's tree is balanced. Both are given
 in the following table in ps, for a rising clock at zero slew (views of run
-11).
+17).
 
 =============  ==========  ===============  ===============  ===============
 View           Clock       Slow             Typical          Fast
 =============  ==========  ===============  ===============  ===============
-cranefly_ptw   core_clk    353.4 to 410.5   261.2 to 305.2   209.7 to 246.0
-cranefly_ptw   fabric_clk  165.8 to 200.0   122.5 to 147.9   97.6 to 118.1
-ptw_slice      core_clk    146.3 to 175.2   107.8 to 127.5   85.8 to 100.6
+cranefly_ptw   core_clk    341.1 to 398.0   255.5 to 297.2   206.1 to 239.5
+cranefly_ptw   fabric_clk  339.1 to 366.6   250.4 to 270.6   197.3 to 214.7
+ptw_slice      core_clk    145.9 to 175.4   107.4 to 127.7   85.4 to 100.8
 =============  ==========  ===============  ===============  ===============
 
-These are the views of release 1.0. In the views of release 1.1 (``make
-handoff`` on run 15) fabric_clk's insertion is larger by the delay of the
-tree cells at its root, about 190 ps at the slow corner.
+fabric_clk's insertion is about 170 ps larger at the slow corner than in
+the views of release 1.0 (165.8 to 200.0 ps in run 11), by the delay of the
+tree cells at its root.
 
 A timing tool that reads the views with ideal clocks puts the block's clock
 pin at this insertion, negated, taking the early time from the minimum and the
@@ -345,9 +345,9 @@ every corner. Section 12.3 shows how the check moves the pin to that
 arrival.
 
 The partition's own sign-off reads a mean arrival at its port registers of
-182.3 ps at the slow corner, 132.5 ps at the typical and 104.3 ps at the fast
-corner. These lie 7.1, 5.0 and 3.7 ps above the maximum of its view at zero
-slew.
+184.0 ps at the slow corner, 133.5 ps at the typical and 105.0 ps at the fast
+corner (run 17). These lie 8.6, 5.8 and 4.2 ps above the maximum of its view
+at zero slew.
 
 6 Port budgets
 ==============
@@ -360,32 +360,32 @@ external delay is 0. The budgets of mode func, the register that each port
 meets inside the block, and the worst slack of each group on the routed
 database with its extracted parasitics are given in the following table. Setup
 slack is at the slow corner and hold slack at the fast corner, measured by
-``make handoff-model`` on the databases of run 11. No port path passes
+``make handoff-model`` on the databases of run 17. No port path passes
 through an SRAM.
 
 =============================  =======  =======  ============================================  =======  ======
 Group                          In, ps   Out, ps  Register behind the pin                       Setup    Hold
 =============================  =======  =======  ============================================  =======  ======
-req{k}_valid                   600               ``gen_req_port[k].u_req_port.arrive_q``       168.1    28.9
-req{k}_data                    600               ``gen_req_port[k].u_req_port.port_data_q``    64.1     12.8
-req{k}_ready                            580      ``ready_q`` and ``u_core_ready_reset``        100.2    89.0
-rsp{k}_valid                            580      ``gen_rsp_port[k].u_rsp_port.rsp_valid``      139.1    91.5
-rsp{k}_data                             580      ``gen_rsp_port[k].u_rsp_port.rsp_data``       147.1    33.8
-rsp{k}_ready                   600               ``u_rsp_xbar`` and ``u_sd_tracker``, logic    94.6     25.9
-inv_valid                               610      ``u_sd_tracker.inv_valid_q``                  192.5    98.0
-inv_data                                610      ``u_sd_tracker.inv_entry_q``                  90.7     28.4
-ack_valid                      600               ``u_ack_count.pulse_q``                       136.0    28.7
-cfg_in_valid, cfg_in_last      450               ``u_cfg.ready_q``, ``u_cfg.in_last_q``        316.4    37.5
-cfg_in_data                    450               ``u_cfg.in_data_q``                           305.9    30.6
-cfg_in_ready                            450      ``u_core_ready_reset.stage2_n``               267.7    100.9
-cfg_out_valid, last, data               450      ``u_cfg.cfg_out_*``                           285.0    75.7
-cfg_out_ready                  450               ``u_sd_tracker.awaiting_q``, logic first      119.6    44.6
-axi_arvalid, axi_rready                 530      ``u_fabric_reset.stage2_n``                   278.9    100.7
-axi_araddr, axi_arid                    530      ``u_axi_rd.axi_araddr``, ``axi_arid``         354.1    79.5
-axi_arready                    500               ``u_axi_rd.u_address_gate``, clock gate       398.2    32.3
-axi_rvalid                     500               ``u_axi_rd.rready_q``                         487.1    34.5
-axi_rid, axi_rdata, axi_rresp  500               ``u_axi_rd.capture_word_q``, ``_error_q``     181.5    11.1
-scan_in, scan_out              555      555      first and last flop of each chain             77.7     22.6
+req{k}_valid                   600               ``gen_req_port[k].u_req_port.arrive_q``       125.8    31.9
+req{k}_data                    600               ``gen_req_port[k].u_req_port.port_data_q``    71.0     23.1
+req{k}_ready                            580      ``ready_q`` and ``u_core_ready_reset``        78.6     88.9
+rsp{k}_valid                            580      ``gen_rsp_port[k].u_rsp_port.rsp_valid``      119.1    82.7
+rsp{k}_data                             580      ``gen_rsp_port[k].u_rsp_port.rsp_data``       106.4    22.8
+rsp{k}_ready                   600               ``u_rsp_xbar`` and ``u_sd_tracker``, logic    88.3     28.2
+inv_valid                               610      ``u_sd_tracker.inv_valid_q``                  178.3    81.8
+inv_data                                610      ``u_sd_tracker.inv_entry_q``                  95.7     18.0
+ack_valid                      600               ``u_ack_count.pulse_q``                       126.6    38.2
+cfg_in_valid, cfg_in_last      450               ``u_cfg.ready_q``, ``u_cfg.in_last_q``        303.5    41.9
+cfg_in_data                    450               ``u_cfg.in_data_q``                           290.8    31.4
+cfg_in_ready                            450      ``u_core_ready_reset.stage2_n``               158.1    67.6
+cfg_out_valid, last, data               450      ``u_cfg.cfg_out_*``                           219.9    26.4
+cfg_out_ready                  450               ``u_sd_tracker.awaiting_q``, logic first      92.4     48.5
+axi_arvalid, axi_rready                 530      ``u_fabric_reset.stage2_n``                   300.0    78.2
+axi_araddr, axi_arid                    530      ``u_axi_rd.axi_araddr``, ``axi_arid``         310.9    62.6
+axi_arready                    500               ``u_axi_rd.u_address_gate``, clock gate       318.7    30.3
+axi_rvalid                     500               ``u_axi_rd.rready_q``                         442.9    29.7
+axi_rid, axi_rdata, axi_rresp  500               ``u_axi_rd.capture_word_q``, ``_error_q``     192.9    16.1
+scan_in, scan_out              555      555      first and last flop of each chain             60.5     26.9
 =============================  =======  =======  ============================================  =======  ======
 
 The ready outputs req{k}_ready, cfg_in_ready and axi_rready, and axi_arvalid,
@@ -404,9 +404,9 @@ synchronizers are held to one core_clk period.
 
 Every partition port is registered inside the partition, and its budget is
 667 ps in both directions, 60% of the core_clk period taken by the top. On the
-partition's routed database the worst boundary slack is 133.2 ps setup at the
-slow corner and 12.1 ps hold at the fast corner (``make handoff-model``, run
-11).
+partition's routed database the worst boundary slack is 92.2 ps setup at the
+slow corner and 12.8 ps hold at the fast corner (``make handoff-model``, run
+17).
 
 7 Resets
 ========
@@ -818,8 +818,8 @@ the block's clock pin.
 
 The block's own netlist is timed in OpenSTA (``sta``), which links a netlist
 from Liberty alone, as the following session does at the slow corner. The SDC
-sources no file of its own. On the databases of run 11 it gives a worst slack
-of +63.0 ps setup and +18.8 ps hold at that corner, with the flow's
+sources no file of its own. On the views of run 17 it gives a worst slack
+of +66.4 ps setup and +31.1 ps hold at that corner, with the flow's
 extraction. Both are estimates, since paths to and from the SRAMs are among
 those timed.
 
