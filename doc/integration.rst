@@ -606,10 +606,11 @@ runs 11 and 12.
 - The timing of mode shift through the Liberty views, which are written in
   mode func only. Shift is timed on the netlist with its SPEF and the SDC of
   mode shift.
-- The hand-off views of a whole sign-off run since the check's fix. The
-  check of Section 12.3 passes on the run 16 trial build, a build of release
-  1.1's commit 7fd8d48 with its layouts unchanged, and its netlist check was
-  not run there, since that build has no sign-off run.
+- The netlist check of the hand-off views on run 17 (Section 12.2).
+  FILL-IN: remove this item once ``make handoff-netlist`` passes at both
+  levels.
+- The port slack comparison of Section 12.3 with its routed side timed as
+  sign-off times it.
 - The views leave out path exceptions given with -to or -through, which the
   crossings between core_clk and fabric_clk use. The partition has no
   crossing.
@@ -681,7 +682,7 @@ handoff-checks-bad`` shows each of them failing on a bad input from
 whole sign-off run, which the sign-off command leaves in
 ``build/signoff/LEVEL/``. Where the views come from another folder, that
 folder's ``signoff/LEVEL/`` is read, or the folder that
-``HANDOFF_SIGNOFF_DIR`` names. Their results on the databases of run 11 are
+``HANDOFF_SIGNOFF_DIR`` names. Their results on the databases of run 17 are
 given in the following table.
 
 .. list-table::
@@ -690,7 +691,7 @@ given in the following table.
 
    * - Target
      - What it compares
-     - Result, run 11
+     - Result, run 17
    * - ``handoff-pins``
      - Every LEF pin against the netlist's ports by name and direction, and
        its edge and layer against Section 2.1, and the partition's pins
@@ -701,17 +702,14 @@ given in the following table.
        typical and fast corners, from the Liberty view in a wrapper against
        the routed database with its SPEF, both with the committed SDC. The
        view may read at most 10 ps more optimistic and 30 ps more pessimistic
-     - fail in two places: the partition's slow view reads hold at all 14
-       input groups 11.4 ps optimistic, and the top's typical view reads hold
-       at req{k}_ready 32.7 ps pessimistic. Every other group and corner is
-       within the band. On the run 16 trial build both levels pass
-       (Section 12.3)
+     - pass at both levels and all three corners, with every group within
+       the band (Section 12.3)
    * - ``handoff-netlist``
      - The sign-off run passed equiv and rtl on the DEF and synthesized
        netlist that stand in the build, by their SHA-256, and the hand-off
        netlist's statements equal those of the run's export of that DEF. The
        GDS and the partition's views are the files that the runs read
-     - pass at both levels
+     - FILL-IN: result of ``make handoff-netlist`` on run 17 at both levels
    * - ``handoff-sdc``
      - Each mode's written SDC against the committed one on the routed
        database with its SPEF at the slow corner: worst and total negative
@@ -728,23 +726,15 @@ table over the transition at that pin.
 12.3 Port slack of the views
 ----------------------------
 
-In the wrapper session the clocks stay ideal. Each clock gets the transition
-that the routed block's clock port has from the SDC's driving cell, and the
-block's clock pin is moved to the early and late arrival of the register that
-the SDC takes as the mean of the port registers, less the arrival of the
-clock port's first load. The routed database is timed without credit for
-clock reconvergence pessimism, because the reference register stands in for
-a register outside the block, which shares no clock buffer with the port
-registers. The driving cell's early and late delays then differ on the two
-sides of every port path, and the reference arrivals keep that difference.
-
-Release 1.1 missed the band at both levels, and the comparison had three
-faults. The following table gives their shares of the offset at one port of
-each failing kind at the slow corner, each measured by taking its fix away
-again. The views were written as intended in every respect checked: one
-corner a session, no driving cell, no clock latency or transition set by the
-writer, one set of parasitics, propagated clocks, and the clock trees' root
-cells inside the arcs.
+The port slack of the views missed its band at both levels in release 1.1
+(run 15), because the comparison had three faults. The views were written as
+intended in every respect checked: one corner a session, no driving cell, no
+clock latency or transition set by the writer, one set of parasitics,
+propagated clocks, and the clock trees' root cells inside the arcs. The
+following table gives the shares of the three faults in the offset at one
+port of each failing kind at the slow corner. Each share was measured by
+taking its fix away again, on a build of release 1.1's commit 7fd8d48 with
+run 15's layouts.
 
 ==========================================  ================  ================  ================
 Share of the offset                         ptw_slice         cranefly_ptw      cranefly_ptw
@@ -769,14 +759,24 @@ port register and the reference register on every output path, against
 credit, so a chip that times the block by its view reads the AXI4 outputs up
 to 31 ps tighter in setup and in hold than the block's sign-off does.
 
-The following table gives the widest difference over all groups and the
-three corners, before and after the fix, both on the run 16 trial build, a
-build of release 1.1's commit 7fd8d48 with its layouts unchanged. The first
-column repeats the failing groups of run 15. A positive difference means
-that the view reads more slack than the routed database.
+Since the fix, each clock in the wrapper session stays ideal and gets the
+transition that the routed block's clock port has from the SDC's driving
+cell. The block's clock pin is moved to the early and late arrival of the
+register that the SDC takes as the mean of the port registers, less the
+arrival of the clock port's first load. The routed database is timed
+without credit for clock reconvergence pessimism, because the reference
+register stands in for a register outside the block, which shares no clock
+buffer with the port registers. The driving cell's early and late delays
+then differ on the two sides of every port path, and the reference arrivals
+keep that difference.
+
+The widest difference over all groups and the three corners is given in the
+following table, before the fix in release 1.1 (run 15) and after it in
+release 1.2 (run 17). A positive difference means that the view reads more
+slack than the routed database.
 
 =============  ================================  ================================
-Level          Check of release 1.1              Check of run 16 trial build
+Level          Before the fix, run 15            After the fix, run 17
 =============  ================================  ================================
 ptw_slice      +11.8 ps (in_valid and 13 more    +1.5 ps (fetch_addr, output
                input groups, hold, slow),        hold, slow), -2.2 ps
@@ -793,6 +793,13 @@ at the fast corner, so a hold miss that the views hide is smaller than that
 margin. The pessimistic bound of 30 ps is the tolerance within which the
 layout's stage estimates must predict sign-off (Cranefly-PTW Specification,
 Section 12.5).
+
+The check has one known weakness. It times the routed side with the layout
+tool, which times gate inputs that carry one signal as switching together
+and takes the reference pin's early clock arrival for output budgets, where
+sign-off's timer differs (Run 16: worst paths timed as sign-off times them,
+Section 1). This was found for the worst-path record and was not checked for
+this comparison.
 
 12.4 Reading the views
 ----------------------
