@@ -26,21 +26,23 @@ Routing layers used             M2 to M7 signals, M8 and M9     layout, run 17
                                 supply
 core_clk, mode func             1.111 ns (900 MHz)              specification
 fabric_clk, mode func           1.333 ns (750 MHz)              specification
-Logic cells, top level's own    46,334                          sign-off, run 15
-Worst slack, all modes          setup +67.6 ps (slow), hold     sign-off, run 15
+Logic cells, top level's own    46,334                          sign-off, run 15, FILL-IN
+Worst slack, all modes          setup +67.6 ps (slow), hold     sign-off, run 15, FILL-IN
                                 +12.1 ps (fast)
-Power, workload run, TT         121.7 mW, estimate              sign-off, run 15
+Power, workload run, TT         121.7 mW, estimate              sign-off, run 15, FILL-IN
 ==============================  ==============================  ==========================
 
-Run 15 is the release run of release 1.1, a whole sign-off run of both levels
-from a clean checkout, with the corridor of Section 3 and the chains of
-Section 9. Both levels pass every check of their sign-off there. The
-partition's worst slack is +74.4 ps setup at the slow corner and +12.9 ps hold
-at the fast corner. Figures that name run 11 are release 1.0's: the pins, the
-outline and the partition's pin places did not change, and the views' other
-figures moved by a few ps. The hand-off views' port timing missed its
-allowed band in release 1.1 through faults of its check, and passes on the
-run 16 trial build (Section 12.3).
+Run 17 is the release run of release 1.2, a whole sign-off run of both levels
+from a clean checkout, and every figure in these notes comes from it unless
+its sentence names another run. Its layouts equal those of release 1.1's run
+15 in every figure, with the corridor of Section 3 and the chains of Section
+9, since the flow is deterministic and no input of the layout changed. The
+partition passes every check of its sign-off there, with a worst slack of
++74.4 ps setup at the slow corner and +12.9 ps hold at the fast corner.
+FILL-IN: the top's verdict of run 17. Figures that name run 11 are release
+1.0's and are given for comparison. The hand-off views' port timing, which
+missed its allowed band in release 1.1 through faults of its check, is within
+it at both levels (Section 12.3).
 
 2 Pins
 ======
@@ -296,8 +298,8 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The chip therefore clocks its own port logic that much after the
 block's clock pin. The mean arrival and the spread of the port registers about
 it are given in the following table, from the top's sign-off at each corner
-(run 15). The spread is the largest distance of a port register's arrival from
-the mean.
+(run 15, FILL-IN with run 17). The spread is the largest distance of a port
+register's arrival from the mean.
 
 ==========  ======  ================  ====================  ===========
 Clock       Corner  Mean arrival      Port registers' skew  Limit
@@ -316,7 +318,7 @@ its root to the core tree's mean arrival, so that the two trees meet in mode
 shift.
 
 The skew of the top's clock trees over all its own registers is 29.4 ps (top
-sign-off, run 11).
+sign-off, run 11, FILL-IN with run 17).
 
 The block's Liberty views give the insertion delay from each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The partition's views give
@@ -339,10 +341,12 @@ tree cells at its root.
 A timing tool that reads the views with ideal clocks puts the block's clock
 pin at this insertion, negated, taking the early time from the minimum and the
 late time from the maximum. The check of Section 12.3 found the early time
-taken at the clock's transition and the late time at zero transition. The
-port registers' mean arrival of the first table lies inside that range at
-every corner. Section 12.3 shows how the check moves the pin to that
-arrival.
+taken at the clock's transition and the late time at zero transition. For
+core_clk the port registers' mean arrival of the first table lies inside
+that range at every corner. For fabric_clk it lies above the maximum at zero
+slew, by 17.9, 9.7 and 4.5 ps at the slow, typical and fast corners with the
+arrivals of run 15 (FILL-IN with run 17). Section 12.3 shows how the check
+moves the pin to that arrival.
 
 The partition's own sign-off reads a mean arrival at its port registers of
 184.0 ps at the slow corner, 133.5 ps at the typical and 105.0 ps at the fast
@@ -547,7 +551,7 @@ starts at the scan_in bit of the same index. A chain of bits [15:0] enters
 partition copy k at its own scan input, runs through that partition's chain
 and leaves it on the top's own core_clk flops before it reaches its scan
 output. The chains are given in the following table (``make scan-shift``,
-release 1.1).
+release 1.1, FILL-IN with run 17).
 
 ===========  ==========  ============================================  ====================
 Bits         Clock       Chains                                        Flops a chain
@@ -585,8 +589,8 @@ table.
 ============================  ====================  ==============================
 Figure                        Value                 Source
 ============================  ====================  ==============================
-Block, workload run, TT       121.5 mW, estimate    top sign-off, run 11
-Each partition copy           24.62 mW, estimate    partition sign-off, run 11
+Block, workload run, TT       121.7 mW, estimate    top sign-off, run 15, FILL-IN
+Each partition copy           24.61 mW, estimate    partition sign-off, run 17
 SRAMs, whole block            51 mW, assumed        Cranefly-PTW Specification
 ============================  ====================  ==============================
 
@@ -594,15 +598,14 @@ SRAMs, whole block            51 mW, assumed        Cranefly-PTW Specification
 =============================
 
 The following figures and properties are estimated, or were not measured in
-runs 11 and 12.
+run 17.
 
 - Every timing and power figure that rests on the SRAMs' typical view, as
   Section 10 gives. This includes the worst slack inside each level and the
   drop figures of Section 4.3.
 - Dynamic drop, electromigration and the package, none of which was analysed.
-- The top's checks of clocks, electrical limits and power, and the function
-  and logic groups, on the layout of run 14. Their figures here are those of
-  run 11, on the same netlist without the corridor.
+- FILL-IN: the top's whole sign-off of run 17, whose figures here still
+  name run 15 or run 11 where they are marked FILL-IN.
 - The timing of mode shift through the Liberty views, which are written in
   mode func only. Shift is timed on the netlist with its SPEF and the SDC of
   mode shift.
