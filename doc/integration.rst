@@ -19,28 +19,30 @@ that measured it.
 ==============================  ==============================  ==========================
 Figure                          Value                           Source
 ==============================  ==============================  ==========================
-Outline                         275.184 um by 550.368 um        LEF view, run 11
-Signal pins                     1,377                           LEF view, run 11
-Supply nets                     VDD and VSS, pins on M9         LEF view, run 11
-Routing layers used             M2 to M7 signals, M8 and M9     layout, run 11
+Outline                         275.184 um by 550.368 um        LEF view, run 17
+Signal pins                     1,377                           LEF view, run 17
+Supply nets                     VDD and VSS, pins on M9         LEF view, run 17
+Routing layers used             M2 to M7 signals, M8 and M9     layout, run 17
                                 supply
 core_clk, mode func             1.111 ns (900 MHz)              specification
 fabric_clk, mode func           1.333 ns (750 MHz)              specification
-Logic cells, top level's own    46,334                          sign-off, run 15
-Worst slack, all modes          setup +67.6 ps (slow), hold     sign-off, run 15
+Logic cells, top level's own    46,334                          sign-off, run 15, FILL-IN
+Worst slack, all modes          setup +67.6 ps (slow), hold     sign-off, run 15, FILL-IN
                                 +12.1 ps (fast)
-Power, workload run, TT         121.7 mW, estimate              sign-off, run 15
+Power, workload run, TT         121.7 mW, estimate              sign-off, run 15, FILL-IN
 ==============================  ==============================  ==========================
 
-Run 15 is the release run of release 1.1, a whole sign-off run of both levels
-from a clean checkout, with the corridor of Section 3 and the chains of
-Section 9. Both levels pass every check of their sign-off there. The
-partition's worst slack is +74.4 ps setup at the slow corner and +12.9 ps hold
-at the fast corner. Figures that name run 11 are release 1.0's: the pins, the
-outline and the partition's pin places did not change, and the views' other
-figures moved by a few ps. The hand-off views' port timing missed its
-allowed band in release 1.1 through faults of its check, and passes on the
-run 16 trial build (Section 12.3).
+Run 17 is the release run of release 1.2, a whole sign-off run of both levels
+from a clean checkout, and every figure in these notes comes from it unless
+its sentence names another run. Its layouts equal those of release 1.1's run
+15 in every figure, with the corridor of Section 3 and the chains of Section
+9, since the flow is deterministic and no input of the layout changed. The
+partition passes every check of its sign-off there, with a worst slack of
++74.4 ps setup at the slow corner and +12.9 ps hold at the fast corner.
+FILL-IN: the top's verdict of run 17. Figures that name run 11 are release
+1.0's and are given for comparison. The hand-off views' port timing, which
+missed its allowed band in release 1.1 through faults of its check, is within
+it at both levels (Section 12.3).
 
 2 Pins
 ======
@@ -52,7 +54,7 @@ Every signal pin stands on the edge that the pin plan of Cranefly-PTW
 Specification, Section 8.5 gives it. Pins on the west edge are on the
 horizontal layers M4 and M6, and pins on the north and south edges on the
 vertical layers M5 and M7. The pins of each edge are given in the following
-table (LEF view, run 11).
+table (LEF view, run 17).
 
 =====  =====================================================  =====  ========
 Edge   Groups                                                 Pins   Layers
@@ -71,44 +73,44 @@ The east edge abuts the partition column and holds no pin.
 The pins of one group are interleaved with those of its neighbours within the
 span that the following table gives, measured from the die's lower-left corner
 along the edge (x on the north and south edges, y on the west edge). The exact
-place and layer of every pin is in the LEF view (run 11).
+place and layer of every pin is in the LEF view (run 17).
 
 ============  ============================  =====  ========  ==================
 Edge          Group                         Pins   Layers    Span, um
 ============  ============================  =====  ========  ==================
-south         req0_data                     96     M5, M7    2.19 to 104.46
-south         req1_data                     96     M5, M7    3.98 to 100.24
-south         req2_data                     96     M5, M7    5.78 to 140.82
-south         req3_data                     96     M5, M7    80.56 to 145.55
-south         req{k}_valid, req{k}_ready    8      M5, M7    80.08 to 103.40
-south         rsp0_data, valid, ready       82     M5, M7    113.10 to 138.77
-south         rsp1_data, valid, ready       82     M5, M7    117.23 to 145.07
-south         rsp2_data, valid, ready       82     M5, M7    118.28 to 141.58
-south         rsp3_data, valid, ready       82     M5, M7    118.54 to 143.44
-north         inv_data                      96     M5, M7    3.47 to 144.78
-north         inv_valid                     1      M5        69.80
-north         ack_valid                     36     M5, M7    54.67 to 70.80
+south         req0_data                     96     M5, M7    2.19 to 107.92
+south         req1_data                     96     M5, M7    3.98 to 109.33
+south         req2_data                     96     M5, M7    5.78 to 142.96
+south         req3_data                     96     M5, M7    89.10 to 145.55
+south         req{k}_valid, req{k}_ready    8      M5, M7    92.94 to 102.54
+south         rsp0_data, valid, ready       82     M5, M7    115.98 to 140.30
+south         rsp1_data, valid, ready       82     M5, M7    110.99 to 142.48
+south         rsp2_data, valid, ready       82     M5, M7    112.04 to 138.44
+south         rsp3_data, valid, ready       82     M5, M7    110.35 to 144.78
+north         inv_data                      96     M5, M7    77.96 to 144.78
+north         inv_valid                     1      M7        63.38
+north         ack_valid                     36     M5, M7    55.40 to 68.75
 west          scan_in, scan_out             48     M4, M6    0.78 to 549.52
-west          scan_en                       1      M6        172.56
+west          scan_en                       1      M4        171.76
 west          core_clk                      1      M4        275.20
-west          fabric_clk                    1      M6        307.86
-west          core_rst_n, fabric_rst_n      2      M4        283.50, 283.79
-west          scan_mode                     1      M6        283.79
-west          cfg_in and cfg_out            134    M4, M6    284.82 to 308.65
-west          axi_r channel                 267    M4, M6    183.47 to 312.97
-west          axi_ar channel                69     M4, M6    278.70 to 327.31
+west          fabric_clk                    1      M4        310.48
+west          core_rst_n, fabric_rst_n      2      M6, M4    307.60, 308.75
+west          scan_mode                     1      M4        307.88
+west          cfg_in and cfg_out            134    M4, M6    280.34 to 305.68
+west          axi_r channel                 267    M4, M6    183.47 to 314.03
+west          axi_ar channel                69     M4, M6    289.55 to 332.05
 ============  ============================  =====  ========  ==================
 
 All pins of the north and south edges stand within the spine, west of x =
 145.58 um. The partition's own pins, 355 of them, are all on its west edge on
-M4, where they abut the spine (``ptw_slice`` LEF view, run 11).
+M4, where they abut the spine (``ptw_slice`` LEF view, run 17).
 
 2.3 Known deviation
 -------------------
 
 The plan put the partition's clock pin core_clk at the middle of its west
 edge. The built partition has it at y = 101.00 um of its 122.256 um height, on
-M4, 39.9 um north of the middle (``ptw_slice`` LEF view, run 11). Cranefly-PTW
+M4, 39.9 um north of the middle (``ptw_slice`` LEF view, run 17). Cranefly-PTW
 Specification, Section 9, and Cranefly-PTW Interface, Section 2, give the
 built position. The pin
 placer places core_clk with the other partition pins after the first global
@@ -235,7 +237,7 @@ no signals.
 
 A partition's grid has rails on M1 and M2 and straps on M5 and M6. Its supply
 pins are 22 straps of each net on M6, across its full width (``ptw_slice`` LEF
-view, run 11). The block joins them from M7.
+view, run 17). The block joins them from M7.
 
 4.3 Static drop
 ---------------
@@ -274,19 +276,19 @@ grid above the block comes on top and belongs to the chip's budget.
 ----------------
 
 The block takes the two clocks of the following table, at the pins that the
-LEF view of run 11 places. They are asynchronous to each other, and the chip
+LEF view of run 17 places. They are asynchronous to each other, and the chip
 needs no phase relation between them.
 
 ==========  ================================  ============  ==========
 Clock       Pin                               Mode func     Mode shift
 ==========  ================================  ============  ==========
 core_clk    west edge, y = 275.20 um, M4      900 MHz       100 MHz
-fabric_clk  west edge, y = 307.86 um, M6      750 MHz       100 MHz
+fabric_clk  west edge, y = 310.48 um, M4      750 MHz       100 MHz
 ==========  ================================  ============  ==========
 
 core_clk reaches each partition copy at its clock pin, which stands on the
 partition's west edge at y = 101.00 um of its 122.256 um, on M4 (``ptw_slice``
-LEF view, run 11, and Section 2.3). fabric_clk serves only the AXI4 read
+LEF view, run 17, and Section 2.3). fabric_clk serves only the AXI4 read
 master.
 
 5.2 Insertion delay and skew
@@ -296,8 +298,8 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The chip therefore clocks its own port logic that much after the
 block's clock pin. The mean arrival and the spread of the port registers about
 it are given in the following table, from the top's sign-off at each corner
-(run 15). The spread is the largest distance of a port register's arrival from
-the mean.
+(run 15, FILL-IN with run 17). The spread is the largest distance of a port
+register's arrival from the mean.
 
 ==========  ======  ================  ====================  ===========
 Clock       Corner  Mean arrival      Port registers' skew  Limit
@@ -316,38 +318,40 @@ its root to the core tree's mean arrival, so that the two trees meet in mode
 shift.
 
 The skew of the top's clock trees over all its own registers is 29.4 ps (top
-sign-off, run 11).
+sign-off, run 11, FILL-IN with run 17).
 
 The block's Liberty views give the insertion delay from each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The partition's views give
 its internal insertion, to which the block's tree is balanced. Both are given
 in the following table in ps, for a rising clock at zero slew (views of run
-11).
+17).
 
 =============  ==========  ===============  ===============  ===============
 View           Clock       Slow             Typical          Fast
 =============  ==========  ===============  ===============  ===============
-cranefly_ptw   core_clk    353.4 to 410.5   261.2 to 305.2   209.7 to 246.0
-cranefly_ptw   fabric_clk  165.8 to 200.0   122.5 to 147.9   97.6 to 118.1
-ptw_slice      core_clk    146.3 to 175.2   107.8 to 127.5   85.8 to 100.6
+cranefly_ptw   core_clk    341.1 to 398.0   255.5 to 297.2   206.1 to 239.5
+cranefly_ptw   fabric_clk  339.1 to 366.6   250.4 to 270.6   197.3 to 214.7
+ptw_slice      core_clk    145.9 to 175.4   107.4 to 127.7   85.4 to 100.8
 =============  ==========  ===============  ===============  ===============
 
-These are the views of release 1.0. In the views of release 1.1 (``make
-handoff`` on run 15) fabric_clk's insertion is larger by the delay of the
-tree cells at its root, about 190 ps at the slow corner.
+fabric_clk's insertion is about 170 ps larger at the slow corner than in
+the views of release 1.0 (165.8 to 200.0 ps in run 11), by the delay of the
+tree cells at its root.
 
 A timing tool that reads the views with ideal clocks puts the block's clock
 pin at this insertion, negated, taking the early time from the minimum and the
 late time from the maximum. The check of Section 12.3 found the early time
-taken at the clock's transition and the late time at zero transition. The
-port registers' mean arrival of the first table lies inside that range at
-every corner. Section 12.3 shows how the check moves the pin to that
-arrival.
+taken at the clock's transition and the late time at zero transition. For
+core_clk the port registers' mean arrival of the first table lies inside
+that range at every corner. For fabric_clk it lies above the maximum at zero
+slew, by 17.9, 9.7 and 4.5 ps at the slow, typical and fast corners with the
+arrivals of run 15 (FILL-IN with run 17). Section 12.3 shows how the check
+moves the pin to that arrival.
 
 The partition's own sign-off reads a mean arrival at its port registers of
-182.3 ps at the slow corner, 132.5 ps at the typical and 104.3 ps at the fast
-corner. These lie 7.1, 5.0 and 3.7 ps above the maximum of its view at zero
-slew.
+184.0 ps at the slow corner, 133.5 ps at the typical and 105.0 ps at the fast
+corner (run 17). These lie 8.6, 5.8 and 4.2 ps above the maximum of its view
+at zero slew.
 
 6 Port budgets
 ==============
@@ -360,32 +364,32 @@ external delay is 0. The budgets of mode func, the register that each port
 meets inside the block, and the worst slack of each group on the routed
 database with its extracted parasitics are given in the following table. Setup
 slack is at the slow corner and hold slack at the fast corner, measured by
-``make handoff-model`` on the databases of run 11. No port path passes
+``make handoff-model`` on the databases of run 17. No port path passes
 through an SRAM.
 
 =============================  =======  =======  ============================================  =======  ======
 Group                          In, ps   Out, ps  Register behind the pin                       Setup    Hold
 =============================  =======  =======  ============================================  =======  ======
-req{k}_valid                   600               ``gen_req_port[k].u_req_port.arrive_q``       168.1    28.9
-req{k}_data                    600               ``gen_req_port[k].u_req_port.port_data_q``    64.1     12.8
-req{k}_ready                            580      ``ready_q`` and ``u_core_ready_reset``        100.2    89.0
-rsp{k}_valid                            580      ``gen_rsp_port[k].u_rsp_port.rsp_valid``      139.1    91.5
-rsp{k}_data                             580      ``gen_rsp_port[k].u_rsp_port.rsp_data``       147.1    33.8
-rsp{k}_ready                   600               ``u_rsp_xbar`` and ``u_sd_tracker``, logic    94.6     25.9
-inv_valid                               610      ``u_sd_tracker.inv_valid_q``                  192.5    98.0
-inv_data                                610      ``u_sd_tracker.inv_entry_q``                  90.7     28.4
-ack_valid                      600               ``u_ack_count.pulse_q``                       136.0    28.7
-cfg_in_valid, cfg_in_last      450               ``u_cfg.ready_q``, ``u_cfg.in_last_q``        316.4    37.5
-cfg_in_data                    450               ``u_cfg.in_data_q``                           305.9    30.6
-cfg_in_ready                            450      ``u_core_ready_reset.stage2_n``               267.7    100.9
-cfg_out_valid, last, data               450      ``u_cfg.cfg_out_*``                           285.0    75.7
-cfg_out_ready                  450               ``u_sd_tracker.awaiting_q``, logic first      119.6    44.6
-axi_arvalid, axi_rready                 530      ``u_fabric_reset.stage2_n``                   278.9    100.7
-axi_araddr, axi_arid                    530      ``u_axi_rd.axi_araddr``, ``axi_arid``         354.1    79.5
-axi_arready                    500               ``u_axi_rd.u_address_gate``, clock gate       398.2    32.3
-axi_rvalid                     500               ``u_axi_rd.rready_q``                         487.1    34.5
-axi_rid, axi_rdata, axi_rresp  500               ``u_axi_rd.capture_word_q``, ``_error_q``     181.5    11.1
-scan_in, scan_out              555      555      first and last flop of each chain             77.7     22.6
+req{k}_valid                   600               ``gen_req_port[k].u_req_port.arrive_q``       125.8    31.9
+req{k}_data                    600               ``gen_req_port[k].u_req_port.port_data_q``    71.0     23.1
+req{k}_ready                            580      ``ready_q`` and ``u_core_ready_reset``        78.6     88.9
+rsp{k}_valid                            580      ``gen_rsp_port[k].u_rsp_port.rsp_valid``      119.1    82.7
+rsp{k}_data                             580      ``gen_rsp_port[k].u_rsp_port.rsp_data``       106.4    22.8
+rsp{k}_ready                   600               ``u_rsp_xbar`` and ``u_sd_tracker``, logic    88.3     28.2
+inv_valid                               610      ``u_sd_tracker.inv_valid_q``                  178.3    81.8
+inv_data                                610      ``u_sd_tracker.inv_entry_q``                  95.7     18.0
+ack_valid                      600               ``u_ack_count.pulse_q``                       126.6    38.2
+cfg_in_valid, cfg_in_last      450               ``u_cfg.ready_q``, ``u_cfg.in_last_q``        303.5    41.9
+cfg_in_data                    450               ``u_cfg.in_data_q``                           290.8    31.4
+cfg_in_ready                            450      ``u_core_ready_reset.stage2_n``               158.1    67.6
+cfg_out_valid, last, data               450      ``u_cfg.cfg_out_*``                           219.9    26.4
+cfg_out_ready                  450               ``u_sd_tracker.awaiting_q``, logic first      92.4     48.5
+axi_arvalid, axi_rready                 530      ``u_fabric_reset.stage2_n``                   300.0    78.2
+axi_araddr, axi_arid                    530      ``u_axi_rd.axi_araddr``, ``axi_arid``         310.9    62.6
+axi_arready                    500               ``u_axi_rd.u_address_gate``, clock gate       318.7    30.3
+axi_rvalid                     500               ``u_axi_rd.rready_q``                         442.9    29.7
+axi_rid, axi_rdata, axi_rresp  500               ``u_axi_rd.capture_word_q``, ``_error_q``     192.9    16.1
+scan_in, scan_out              555      555      first and last flop of each chain             60.5     26.9
 =============================  =======  =======  ============================================  =======  ======
 
 The ready outputs req{k}_ready, cfg_in_ready and axi_rready, and axi_arvalid,
@@ -404,9 +408,9 @@ synchronizers are held to one core_clk period.
 
 Every partition port is registered inside the partition, and its budget is
 667 ps in both directions, 60% of the core_clk period taken by the top. On the
-partition's routed database the worst boundary slack is 133.2 ps setup at the
-slow corner and 12.1 ps hold at the fast corner (``make handoff-model``, run
-11).
+partition's routed database the worst boundary slack is 92.2 ps setup at the
+slow corner and 12.8 ps hold at the fast corner (``make handoff-model``, run
+17).
 
 7 Resets
 ========
@@ -547,7 +551,7 @@ starts at the scan_in bit of the same index. A chain of bits [15:0] enters
 partition copy k at its own scan input, runs through that partition's chain
 and leaves it on the top's own core_clk flops before it reaches its scan
 output. The chains are given in the following table (``make scan-shift``,
-release 1.1).
+release 1.1, FILL-IN with run 17).
 
 ===========  ==========  ============================================  ====================
 Bits         Clock       Chains                                        Flops a chain
@@ -585,8 +589,8 @@ table.
 ============================  ====================  ==============================
 Figure                        Value                 Source
 ============================  ====================  ==============================
-Block, workload run, TT       121.5 mW, estimate    top sign-off, run 11
-Each partition copy           24.62 mW, estimate    partition sign-off, run 11
+Block, workload run, TT       121.7 mW, estimate    top sign-off, run 15, FILL-IN
+Each partition copy           24.61 mW, estimate    partition sign-off, run 17
 SRAMs, whole block            51 mW, assumed        Cranefly-PTW Specification
 ============================  ====================  ==============================
 
@@ -594,22 +598,22 @@ SRAMs, whole block            51 mW, assumed        Cranefly-PTW Specification
 =============================
 
 The following figures and properties are estimated, or were not measured in
-runs 11 and 12.
+run 17.
 
 - Every timing and power figure that rests on the SRAMs' typical view, as
   Section 10 gives. This includes the worst slack inside each level and the
   drop figures of Section 4.3.
 - Dynamic drop, electromigration and the package, none of which was analysed.
-- The top's checks of clocks, electrical limits and power, and the function
-  and logic groups, on the layout of run 14. Their figures here are those of
-  run 11, on the same netlist without the corridor.
+- FILL-IN: the top's whole sign-off of run 17, whose figures here still
+  name run 15 or run 11 where they are marked FILL-IN.
 - The timing of mode shift through the Liberty views, which are written in
   mode func only. Shift is timed on the netlist with its SPEF and the SDC of
   mode shift.
-- The hand-off views of a whole sign-off run since the check's fix. The
-  check of Section 12.3 passes on the run 16 trial build, a build of release
-  1.1's commit 7fd8d48 with its layouts unchanged, and its netlist check was
-  not run there, since that build has no sign-off run.
+- The netlist check of the hand-off views on run 17 (Section 12.2).
+  FILL-IN: remove this item once ``make handoff-netlist`` passes at both
+  levels.
+- The port slack comparison of Section 12.3 with its routed side timed as
+  sign-off times it.
 - The views leave out path exceptions given with -to or -through, which the
   crossings between core_clk and fabric_clk use. The partition has no
   crossing.
@@ -681,7 +685,7 @@ handoff-checks-bad`` shows each of them failing on a bad input from
 whole sign-off run, which the sign-off command leaves in
 ``build/signoff/LEVEL/``. Where the views come from another folder, that
 folder's ``signoff/LEVEL/`` is read, or the folder that
-``HANDOFF_SIGNOFF_DIR`` names. Their results on the databases of run 11 are
+``HANDOFF_SIGNOFF_DIR`` names. Their results on the databases of run 17 are
 given in the following table.
 
 .. list-table::
@@ -690,7 +694,7 @@ given in the following table.
 
    * - Target
      - What it compares
-     - Result, run 11
+     - Result, run 17
    * - ``handoff-pins``
      - Every LEF pin against the netlist's ports by name and direction, and
        its edge and layer against Section 2.1, and the partition's pins
@@ -701,17 +705,14 @@ given in the following table.
        typical and fast corners, from the Liberty view in a wrapper against
        the routed database with its SPEF, both with the committed SDC. The
        view may read at most 10 ps more optimistic and 30 ps more pessimistic
-     - fail in two places: the partition's slow view reads hold at all 14
-       input groups 11.4 ps optimistic, and the top's typical view reads hold
-       at req{k}_ready 32.7 ps pessimistic. Every other group and corner is
-       within the band. On the run 16 trial build both levels pass
-       (Section 12.3)
+     - pass at both levels and all three corners, with every group within
+       the band (Section 12.3)
    * - ``handoff-netlist``
      - The sign-off run passed equiv and rtl on the DEF and synthesized
        netlist that stand in the build, by their SHA-256, and the hand-off
        netlist's statements equal those of the run's export of that DEF. The
        GDS and the partition's views are the files that the runs read
-     - pass at both levels
+     - FILL-IN: result of ``make handoff-netlist`` on run 17 at both levels
    * - ``handoff-sdc``
      - Each mode's written SDC against the committed one on the routed
        database with its SPEF at the slow corner: worst and total negative
@@ -728,23 +729,15 @@ table over the transition at that pin.
 12.3 Port slack of the views
 ----------------------------
 
-In the wrapper session the clocks stay ideal. Each clock gets the transition
-that the routed block's clock port has from the SDC's driving cell, and the
-block's clock pin is moved to the early and late arrival of the register that
-the SDC takes as the mean of the port registers, less the arrival of the
-clock port's first load. The routed database is timed without credit for
-clock reconvergence pessimism, because the reference register stands in for
-a register outside the block, which shares no clock buffer with the port
-registers. The driving cell's early and late delays then differ on the two
-sides of every port path, and the reference arrivals keep that difference.
-
-Release 1.1 missed the band at both levels, and the comparison had three
-faults. The following table gives their shares of the offset at one port of
-each failing kind at the slow corner, each measured by taking its fix away
-again. The views were written as intended in every respect checked: one
-corner a session, no driving cell, no clock latency or transition set by the
-writer, one set of parasitics, propagated clocks, and the clock trees' root
-cells inside the arcs.
+The port slack of the views missed its band at both levels in release 1.1
+(run 15), because the comparison had three faults. The views were written as
+intended in every respect checked: one corner a session, no driving cell, no
+clock latency or transition set by the writer, one set of parasitics,
+propagated clocks, and the clock trees' root cells inside the arcs. The
+following table gives the shares of the three faults in the offset at one
+port of each failing kind at the slow corner. Each share was measured by
+taking its fix away again, on a build of release 1.1's commit 7fd8d48 with
+run 15's layouts.
 
 ==========================================  ================  ================  ================
 Share of the offset                         ptw_slice         cranefly_ptw      cranefly_ptw
@@ -769,14 +762,24 @@ port register and the reference register on every output path, against
 credit, so a chip that times the block by its view reads the AXI4 outputs up
 to 31 ps tighter in setup and in hold than the block's sign-off does.
 
-The following table gives the widest difference over all groups and the
-three corners, before and after the fix, both on the run 16 trial build, a
-build of release 1.1's commit 7fd8d48 with its layouts unchanged. The first
-column repeats the failing groups of run 15. A positive difference means
-that the view reads more slack than the routed database.
+Since the fix, each clock in the wrapper session stays ideal and gets the
+transition that the routed block's clock port has from the SDC's driving
+cell. The block's clock pin is moved to the early and late arrival of the
+register that the SDC takes as the mean of the port registers, less the
+arrival of the clock port's first load. The routed database is timed
+without credit for clock reconvergence pessimism, because the reference
+register stands in for a register outside the block, which shares no clock
+buffer with the port registers. The driving cell's early and late delays
+then differ on the two sides of every port path, and the reference arrivals
+keep that difference.
+
+The widest difference over all groups and the three corners is given in the
+following table, before the fix in release 1.1 (run 15) and after it in
+release 1.2 (run 17). A positive difference means that the view reads more
+slack than the routed database.
 
 =============  ================================  ================================
-Level          Check of release 1.1              Check of run 16 trial build
+Level          Before the fix, run 15            After the fix, run 17
 =============  ================================  ================================
 ptw_slice      +11.8 ps (in_valid and 13 more    +1.5 ps (fetch_addr, output
                input groups, hold, slow),        hold, slow), -2.2 ps
@@ -793,6 +796,13 @@ at the fast corner, so a hold miss that the views hide is smaller than that
 margin. The pessimistic bound of 30 ps is the tolerance within which the
 layout's stage estimates must predict sign-off (Cranefly-PTW Specification,
 Section 12.5).
+
+The check has one known weakness. It times the routed side with the layout
+tool, which times gate inputs that carry one signal as switching together
+and takes the reference pin's early clock arrival for output budgets, where
+sign-off's timer differs (Run 16: worst paths timed as sign-off times them,
+Section 1). This was found for the worst-path record and was not checked for
+this comparison.
 
 12.4 Reading the views
 ----------------------
@@ -818,8 +828,8 @@ the block's clock pin.
 
 The block's own netlist is timed in OpenSTA (``sta``), which links a netlist
 from Liberty alone, as the following session does at the slow corner. The SDC
-sources no file of its own. On the databases of run 11 it gives a worst slack
-of +63.0 ps setup and +18.8 ps hold at that corner, with the flow's
+sources no file of its own. On the views of run 17 it gives a worst slack
+of +66.4 ps setup and +31.1 ps hold at that corner, with the flow's
 extraction. Both are estimates, since paths to and from the SRAMs are among
 those timed.
 
