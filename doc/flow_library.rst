@@ -430,6 +430,8 @@ Layout                                         Kit values    Fitted values
 =============================================  ============  ======================
 Run 08, the fit's source                       24.8%         20.6%
 Run 11, the release run, not fitted on         not run       21.6%
+Run 15, release 1.1, not fitted on             not run       21.5%
+Run 17, release 1.2, not fitted on             not run       21.5%
 =============================================  ============  ======================
 
 The target of 10% is not met. The attempts are listed in the following
@@ -582,7 +584,8 @@ are stitched again along the tree and the hold repair draws on the hold-fix
 list, and the top's fabric tree is delayed. With the margins unchanged, the
 partition's +53.5 ps after the clock tree predicts 78.5 ps against 74.4 ps
 signed off (+4.1 ps), and the top's +45.1 ps predicts 70.1 ps against 67.6 ps
-(+2.5 ps), both within 30 ps (``make measure-stages``, run 15).
+(+2.5 ps), both within 30 ps (``make measure-stages``, run 15). Release 1.2
+(run 17) changed no layout input and gives the same figures.
 
 After the clock tree, the partition's +68.5 ps predicts 93.5 ps against
 86.9 ps signed off, and the top's +32.6 ps predicts 57.6 ps against 61.4 ps,

@@ -220,10 +220,46 @@ global router's; area is the standard-cell area in um2.
      - \-
      - \-
      - \-
+   * - 16a
+     - ptw_slice
+     - route without timing, flow's own extraction
+     - +36.2
+     - \-
+     - +10.7
+     - 0
+     - 0
+     - \-
+   * - 16d
+     - ptw_slice
+     - route with a layer plan, flow's own extraction
+     - +33.5
+     - \-
+     - +12.6
+     - 1
+     - 0
+     - \-
+   * - 17
+     - ptw_slice
+     - release 1.2, PASS
+     - +74.4
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 2,316
+   * - 17
+     - cranefly_ptw
+     - release 1.2, PASS
+     - +67.6
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 12,029
 
 Area is the sign-off command's cell area figure. ``signoff.csv`` holds the
-figures of run 15 as the sign-off command wrote them with ``--record``.
+figures of run 17 as the sign-off command wrote them with ``--record``.
 The pictures in ``pictures/`` are written by ``make picture-slice``, ``make
 picture-top``, ``make power-map-top``, ``make power-map-workload`` and ``make
 drop-map`` from the layouts and sign-off runs named in the records, and are
-copied here by hand, the partition's with PICTURE_RESOLUTION=0.32. The top's layout picture is that of run 15; the partition's picture, the power map and the drop map are those of run 11.
+copied here by hand, the partition's with PICTURE_RESOLUTION=0.32. The layout pictures of both levels, the workload power map and the drop map are those of run 17; the power map of the placement is that of an earlier run, since the release run does not write it.
