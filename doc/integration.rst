@@ -26,10 +26,10 @@ Routing layers used             M2 to M7 signals, M8 and M9     layout, run 17
                                 supply
 core_clk, mode func             1.111 ns (900 MHz)              specification
 fabric_clk, mode func           1.333 ns (750 MHz)              specification
-Logic cells, top level's own    46,334                          sign-off, run 15, FILL-IN
-Worst slack, all modes          setup +67.6 ps (slow), hold     sign-off, run 15, FILL-IN
+Logic cells, top level's own    46,334                          sign-off, run 17
+Worst slack, all modes          setup +67.6 ps (slow), hold     sign-off, run 17
                                 +12.1 ps (fast)
-Power, workload run, TT         121.7 mW, estimate              sign-off, run 15, FILL-IN
+Power, workload run, TT         121.7 mW, estimate              sign-off, run 17
 ==============================  ==============================  ==========================
 
 Run 17 is the release run of release 1.2, a whole sign-off run of both levels
@@ -38,11 +38,15 @@ its sentence names another run. Its layouts equal those of release 1.1's run
 15 in every figure, with the corridor of Section 3 and the chains of Section
 9, since the flow is deterministic and no input of the layout changed. The
 partition passes every check of its sign-off there, with a worst slack of
-+74.4 ps setup at the slow corner and +12.9 ps hold at the fast corner.
-FILL-IN: the top's verdict of run 17. Figures that name run 11 are release
-1.0's and are given for comparison. The hand-off views' port timing, which
-missed its allowed band in release 1.1 through faults of its check, is within
-it at both levels (Section 12.3).
++74.4 ps setup at the slow corner and +12.9 ps hold at the fast corner. The
+top passes all 29 checks of its sign-off that apply, with a worst slack of
++67.6 ps setup at the slow corner and +12.1 ps hold at the fast corner. Five
+checks do not apply to the top, because the kit has no antenna rules, the
+configuration freezes nothing and lists no rebuilt view and no fault, and the
+run records its figures without comparing them. Figures that name run 11 are
+release 1.0's and are given for comparison. The hand-off views' port timing,
+which missed its allowed band in release 1.1 through faults of its check, is
+within it at both levels (Section 12.3).
 
 2 Pins
 ======
@@ -248,26 +252,30 @@ partition's drop is counted from its own M6 supply pins, as if they were
 ideal, and the top's drop from the bumps to the partition copies' supply pins,
 where the top's analysis draws each copy's current. The drop at a partition's
 cell is therefore the top's drop at that copy plus the partition's own, and
-the sum of the two levels' worst points is an upper bound. In run 14 the top's
+the sum of the two levels' worst points is an upper bound. In run 17 the top's
 worst point on VDD is at x = 209.304 um, y = 330.204 um in u_slice1, and on
 VSS at x = 209.304 um, y = 62.22 um in u_slice3. The partition's worst point
-is by a clock buffer, at x = 33.8 um, y = 72.1 um (VDD) and 72.4 um (VSS) in
-its own coordinates. The measured figures are given in the following table, at a
-supply of 0.7 V. They rest on the SRAMs' stated power and are estimates.
+is by the clock buffer of an SRAM, at x = 75.06 um, y = 85.59 um (VDD) and
+85.86 um (VSS) in its own coordinates. The measured figures are given in the
+following table, at a supply of 0.7 V. They rest on the SRAMs' stated power
+and are estimates.
 
 ======================  ======  ==================  ==================  ===========================
 Drop                    Limit   VDD                 VSS                 Source
 ======================  ======  ==================  ==================  ===========================
-Partition, own          1%      0.184%, 1.29 mV     0.192%, 1.34 mV     partition sign-off, run 14
-Top, worst point        2%      0.814%, 5.70 mV     0.902%, 6.31 mV     top sign-off, ir, run 14
-Both levels, at most    3%      0.998%, 6.99 mV     1.094%, 7.65 mV     sum of the two rows
+Partition, own          1%      0.195%, 1.36 mV     0.218%, 1.53 mV     partition sign-off, run 17
+Top, worst point        2%      0.813%, 5.69 mV     0.902%, 6.31 mV     top sign-off, ir, run 17
+Both levels, at most    3%      1.008%, 7.06 mV     1.119%, 7.84 mV     sum of the two rows
 ======================  ======  ==================  ==================  ===========================
 
-Both levels meet their shares on both rails in run 14, and the sum is under
-1.1% on the worse rail, VSS. The corridor and the site left out for it moved
-the top's drop by 0.002% of the supply or less on both rails against run 11
-(0.812% on VDD and 0.902% on VSS). The drop of the chip's package, bumps and its own
-grid above the block comes on top and belongs to the chip's budget.
+Both levels meet their shares on both rails in run 17, and the sum is 1.12%
+on the worse rail, VSS. The drop map of the run (``make drop-map``) reads the
+same worst points, and outside the partitions its worst node is at the context
+table's SRAM bank 0, with 0.537% on VDD and 0.515% on VSS. With the corridor
+and the site left out for it, the top's drop differs from that of run 11
+(0.812% on VDD and 0.902% on VSS) by 0.001% of the supply or less on both
+rails. The drop of the chip's package, bumps and its own grid above the block
+comes on top and belongs to the chip's budget.
 
 5 Clocks
 ========
@@ -298,8 +306,8 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The chip therefore clocks its own port logic that much after the
 block's clock pin. The mean arrival and the spread of the port registers about
 it are given in the following table, from the top's sign-off at each corner
-(run 15, FILL-IN with run 17). The spread is the largest distance of a port
-register's arrival from the mean.
+(run 17). The spread is the largest distance of a port register's arrival from
+the mean.
 
 ==========  ======  ================  ====================  ===========
 Clock       Corner  Mean arrival      Port registers' skew  Limit
@@ -317,8 +325,8 @@ slow corner in run 11), since the top delays its tree with nine tree cells at
 its root to the core tree's mean arrival, so that the two trees meet in mode
 shift.
 
-The skew of the top's clock trees over all its own registers is 29.4 ps (top
-sign-off, run 11, FILL-IN with run 17).
+The skew of the top's clock trees over all its own registers is 29.8 ps (top
+sign-off, run 17).
 
 The block's Liberty views give the insertion delay from each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The partition's views give
@@ -345,8 +353,8 @@ taken at the clock's transition and the late time at zero transition. For
 core_clk the port registers' mean arrival of the first table lies inside
 that range at every corner. For fabric_clk it lies above the maximum at zero
 slew, by 17.9, 9.7 and 4.5 ps at the slow, typical and fast corners with the
-arrivals of run 15 (FILL-IN with run 17). Section 12.3 shows how the check
-moves the pin to that arrival.
+arrivals of run 17. Section 12.3 shows how the check moves the pin to that
+arrival.
 
 The partition's own sign-off reads a mean arrival at its port registers of
 184.0 ps at the slow corner, 133.5 ps at the typical and 105.0 ps at the fast
@@ -551,7 +559,7 @@ starts at the scan_in bit of the same index. A chain of bits [15:0] enters
 partition copy k at its own scan input, runs through that partition's chain
 and leaves it on the top's own core_clk flops before it reaches its scan
 output. The chains are given in the following table (``make scan-shift``,
-release 1.1, FILL-IN with run 17).
+run 17).
 
 ===========  ==========  ============================================  ====================
 Bits         Clock       Chains                                        Flops a chain
@@ -563,9 +571,10 @@ Bits         Clock       Chains                                        Flops a c
 ===========  ==========  ============================================  ====================
 
 A pattern takes 1,510 shift cycles, set by the longest chain, against 3,252
-in release 1.0. The 22 core_clk chains lie within 0.1% of their mean, and the
-floorplan and scan check holds them within 10%. The two fabric_clk chains
-are shorter, since the fabric domain holds 1,002 scan flops.
+in release 1.0. The longest core_clk chain lies 0.1% above the mean of the 22
+core_clk chains, 1,508.5 flops, and the floorplan and scan check holds it
+within 10% of that mean. The two fabric_clk chains are shorter, since the
+fabric domain holds 1,002 scan flops.
 
 The block holds 20,512 scan flops of its own and 3,419 in each partition copy,
 none outside a chain. The scan flops (SDFHx1) have an inverting output only,
@@ -589,7 +598,7 @@ table.
 ============================  ====================  ==============================
 Figure                        Value                 Source
 ============================  ====================  ==============================
-Block, workload run, TT       121.7 mW, estimate    top sign-off, run 15, FILL-IN
+Block, workload run, TT       121.7 mW, estimate    top sign-off, run 17
 Each partition copy           24.61 mW, estimate    partition sign-off, run 17
 SRAMs, whole block            51 mW, assumed        Cranefly-PTW Specification
 ============================  ====================  ==============================
@@ -604,14 +613,17 @@ run 17.
   Section 10 gives. This includes the worst slack inside each level and the
   drop figures of Section 4.3.
 - Dynamic drop, electromigration and the package, none of which was analysed.
-- FILL-IN: the top's whole sign-off of run 17, whose figures here still
-  name run 15 or run 11 where they are marked FILL-IN.
+- DRC outside the windows that the sign-off command draws, 314 of the die's
+  1,568 at the top and 36 of 169 in the partition in run 17. Within them,
+  DRC does not judge the rules that the kit's own blocks also break, which
+  hold 301,483 markers in 16 rules at the top and 15,832 in 11 rules in the
+  partition.
+- Devices in LVS, since the kit has no LVS deck. The GDS's metal and vias are
+  traced to the cells' pins, and the top traces the partition copies to their
+  pins only.
 - The timing of mode shift through the Liberty views, which are written in
   mode func only. Shift is timed on the netlist with its SPEF and the SDC of
   mode shift.
-- The netlist check of the hand-off views on run 17 (Section 12.2).
-  FILL-IN: remove this item once ``make handoff-netlist`` passes at both
-  levels.
 - The port slack comparison of Section 12.3 with its routed side timed as
   sign-off times it.
 - The views leave out path exceptions given with -to or -through, which the
@@ -712,7 +724,8 @@ given in the following table.
        netlist that stand in the build, by their SHA-256, and the hand-off
        netlist's statements equal those of the run's export of that DEF. The
        GDS and the partition's views are the files that the runs read
-     - FILL-IN: result of ``make handoff-netlist`` on run 17 at both levels
+     - pass at both levels: 26,971 statements in the partition and 129,481 at
+       the top equal the run's export, and every file's SHA-256 matches
    * - ``handoff-sdc``
      - Each mode's written SDC against the committed one on the routed
        database with its SPEF at the slow corner: worst and total negative
