@@ -101,23 +101,24 @@ check was corrected (Cranefly-PTW Integration Notes, Section 12.3).
 ``make measure-paths`` times the worst setup and hold path of each mode and
 corner again and lists them with their limiting cause. Every path, timed
 again, read sign-off's slack to 0.1 ps. The following table is the partition's,
-as the target wrote it.
+as the target wrote it, with the synthesis suffixes of register names left
+out.
 
 ==============  ===============================  =================================================  ========  ===========  ==========  ======================  =============  =======
 Path            Startpoint                       Endpoint                                           Slack ps  Limit        Wire        Cells                   Clock-to-q ps  Skew ps
 ==============  ===============================  =================================================  ========  ===========  ==========  ======================  =============  =======
-func SS setup   u_in.state[1][2]    u_sched.g_walker[7].u_walker.dropped  74.4      logic depth  1%, 6 ps    22, 854 ps              115            -6.5
-func SS hold    scan_in[1]                       u_pipe.hit_pte[3]                          35.9      clock skew   11%, 9 ps   2, 74 ps, 1 hold 38 ps  0              +31.6
-func TT setup   u_sched.fetch_walker[0]  fetch_walker[0]                                    217.0     logic depth  6%, 12 ps   2, 96 ps                84             -1.0
-func TT hold    scan_in[1]                       u_pipe.hit_pte[3]                          21.9      clock skew   15%, 9 ps   2, 49 ps, 1 hold 27 ps  0              +22.4
-func FF setup   u_in.slot_port[0]     slot_port[0]                                       269.6     logic depth  13%, 19 ps  2, 71 ps                51             -0.8
-func FF hold    scan_in[1]                       u_pipe.hit_pte[3]                          12.9      clock skew   20%, 9 ps   2, 34 ps, 1 hold 19 ps  0              +17.1
-shift SS setup  u_in.state[1][2]    u_sched.g_walker[7].u_walker.dropped  8963.4    logic depth  1%, 6 ps    22, 854 ps              115            -6.5
-shift SS hold   scan_in[1]                       u_pipe.hit_pte[3]                          35.9      clock skew   11%, 9 ps   2, 74 ps, 1 hold 38 ps  0              +31.6
-shift TT setup  u_sched.fetch_walker[0]  fetch_walker[0]                                    9106.0    logic depth  6%, 12 ps   2, 96 ps                84             -1.0
-shift TT hold   scan_in[1]                       u_pipe.hit_pte[3]                          21.9      clock skew   15%, 9 ps   2, 49 ps, 1 hold 27 ps  0              +22.4
-shift FF setup  u_in.slot_port[0]     slot_port[0]                                       9158.6    logic depth  13%, 19 ps  2, 71 ps                51             -0.8
-shift FF hold   scan_in[1]                       u_pipe.hit_pte[3]                          12.9      clock skew   20%, 9 ps   2, 34 ps, 1 hold 19 ps  0              +17.1
+func SS setup   u_in.state[1][2]                 u_sched.g_walker[7].u_walker.dropped               74.4      logic depth  1%, 6 ps    22, 854 ps              115            -6.5
+func SS hold    scan_in[1]                       u_pipe.hit_pte[3]                                  35.9      clock skew   11%, 9 ps   2, 74 ps, 1 hold 38 ps  0              +31.6
+func TT setup   u_sched.fetch_walker[0]          fetch_walker[0]                                    217.0     logic depth  6%, 12 ps   2, 96 ps                84             -1.0
+func TT hold    scan_in[1]                       u_pipe.hit_pte[3]                                  21.9      clock skew   15%, 9 ps   2, 49 ps, 1 hold 27 ps  0              +22.4
+func FF setup   u_in.slot_port[0]                slot_port[0]                                       269.6     logic depth  13%, 19 ps  2, 71 ps                51             -0.8
+func FF hold    scan_in[1]                       u_pipe.hit_pte[3]                                  12.9      clock skew   20%, 9 ps   2, 34 ps, 1 hold 19 ps  0              +17.1
+shift SS setup  u_in.state[1][2]                 u_sched.g_walker[7].u_walker.dropped               8963.4    logic depth  1%, 6 ps    22, 854 ps              115            -6.5
+shift SS hold   scan_in[1]                       u_pipe.hit_pte[3]                                  35.9      clock skew   11%, 9 ps   2, 74 ps, 1 hold 38 ps  0              +31.6
+shift TT setup  u_sched.fetch_walker[0]          fetch_walker[0]                                    9106.0    logic depth  6%, 12 ps   2, 96 ps                84             -1.0
+shift TT hold   scan_in[1]                       u_pipe.hit_pte[3]                                  21.9      clock skew   15%, 9 ps   2, 49 ps, 1 hold 27 ps  0              +22.4
+shift FF setup  u_in.slot_port[0]                slot_port[0]                                       9158.6    logic depth  13%, 19 ps  2, 71 ps                51             -0.8
+shift FF hold   scan_in[1]                       u_pipe.hit_pte[3]                                  12.9      clock skew   20%, 9 ps   2, 34 ps, 1 hold 19 ps  0              +17.1
 ==============  ===============================  =================================================  ========  ===========  ==========  ======================  =============  =======
 
 The following table is the top's.
@@ -125,18 +126,18 @@ The following table is the top's.
 ==============  ==============================================================  ==============================================================  ========  ===========  ==========  ==========  =============  =======
 Path            Startpoint                                                      Endpoint                                                        Slack ps  Limit        Wire        Cells       Clock-to-q ps  Skew ps
 ==============  ==============================================================  ==============================================================  ========  ===========  ==========  ==========  =============  =======
-func SS setup   req0_data[29]                                                   gen_req_port[0].u_req_port.arrive_q[1]               67.6      clock skew   4%, 14 ps   9, 300 ps   0              -51.4
-func SS hold    gen_req_port[3].u_req_port.listed_q[2]             gen_req_port[3].u_req_port.head_valid_q[2]         30.7      logic depth  0%, 0 ps    0, 0 ps     47             +0.1
-func TT setup   req1_data[28]                                                   gen_req_port[1].u_req_port.arrive_q[0]               186.7     clock skew   6%, 13 ps   9, 210 ps   0              -41.8
-func TT hold    gen_req_port[3].u_req_port.listed_q[2]             gen_req_port[3].u_req_port.head_valid_q[2]         18.2      logic depth  0%, 0 ps    0, 0 ps     33             +0.2
-func FF setup   req1_data[28]                                                   gen_req_port[1].u_req_port.arrive_q[0]               250.1     clock skew   7%, 13 ps   9, 160 ps   0              -33.9
-func FF hold    gen_req_port[1].u_req_port.gen_entry[43].data_word[59]  gen_req_port[1].u_req_port.gen_entry[21].data_word[59]  12.1      clock skew   0%, 0 ps    0, 0 ps     36             +10.0
+func SS setup   req0_data[29]                                                   gen_req_port[0].u_req_port.arrive_q[1]                          67.6      clock skew   4%, 14 ps   9, 300 ps   0              -51.4
+func SS hold    gen_req_port[3].u_req_port.listed_q[2]                          gen_req_port[3].u_req_port.head_valid_q[2]                      30.7      logic depth  0%, 0 ps    0, 0 ps     47             +0.1
+func TT setup   req1_data[28]                                                   gen_req_port[1].u_req_port.arrive_q[0]                          186.7     clock skew   6%, 13 ps   9, 210 ps   0              -41.8
+func TT hold    gen_req_port[3].u_req_port.listed_q[2]                          gen_req_port[3].u_req_port.head_valid_q[2]                      18.2      logic depth  0%, 0 ps    0, 0 ps     33             +0.2
+func FF setup   req1_data[28]                                                   gen_req_port[1].u_req_port.arrive_q[0]                          250.1     clock skew   7%, 13 ps   9, 160 ps   0              -33.9
+func FF hold    gen_req_port[1].u_req_port.gen_entry[43].data_word[59]          gen_req_port[1].u_req_port.gen_entry[21].data_word[59]          12.1      clock skew   0%, 0 ps    0, 0 ps     36             +10.0
 shift SS setup  core_rst_n                                                      cfg_in_ready                                                    1277.6    logic depth  6%, 40 ps   15, 642 ps  0              +0.0
-shift SS hold   gen_req_port[3].u_req_port.listed_q[2]             gen_req_port[3].u_req_port.head_valid_q[2]         30.7      logic depth  0%, 0 ps    0, 0 ps     47             +0.1
+shift SS hold   gen_req_port[3].u_req_port.listed_q[2]                          gen_req_port[3].u_req_port.head_valid_q[2]                      30.7      logic depth  0%, 0 ps    0, 0 ps     47             +0.1
 shift TT setup  core_rst_n                                                      cfg_in_ready                                                    1497.9    logic depth  9%, 40 ps   15, 424 ps  0              -0.0
-shift TT hold   gen_req_port[3].u_req_port.listed_q[2]             gen_req_port[3].u_req_port.head_valid_q[2]         18.2      logic depth  0%, 0 ps    0, 0 ps     33             +0.2
+shift TT hold   gen_req_port[3].u_req_port.listed_q[2]                          gen_req_port[3].u_req_port.head_valid_q[2]                      18.2      logic depth  0%, 0 ps    0, 0 ps     33             +0.2
 shift FF setup  core_rst_n                                                      cfg_in_ready                                                    1624.1    logic depth  12%, 40 ps  15, 299 ps  0              -0.0
-shift FF hold   gen_req_port[1].u_req_port.gen_entry[43].data_word[59]  gen_req_port[1].u_req_port.gen_entry[21].data_word[59]  12.1      clock skew   0%, 0 ps    0, 0 ps     36             +10.0
+shift FF hold   gen_req_port[1].u_req_port.gen_entry[43].data_word[59]          gen_req_port[1].u_req_port.gen_entry[21].data_word[59]          12.1      clock skew   0%, 0 ps    0, 0 ps     36             +10.0
 ==============  ==============================================================  ==============================================================  ========  ===========  ==========  ==========  =============  =======
 
 Mode shift runs at 100 MHz, so its setup slack is large, and its hold paths
