@@ -18,6 +18,7 @@ all: test
 -include scripts/power.mk
 -include scripts/measure.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*

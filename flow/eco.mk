@@ -1,0 +1,120 @@
+# ============================================================================
+# eco.mk : ECO 1 on the released top, from patch to routed database
+# ============================================================================
+
+ECO1_DIR    := $(BUILD)/eco1
+ECO1_PATCH  := eco/eco1_ack_pending/eco1.patch
+ECO1_SRC    := $(ECO1_DIR)/src
+ECO1_DESIGN := designs/cranefly_ptw_eco1.json
+ECO1_RTL     = $(call design_files,$(ECO1_DESIGN))
+ECO1_SYNTH  := $(ECO1_DIR)/synth
+ECO1_LAYOUT := $(ECO1_DIR)/layout/cranefly_ptw
+ECO1_PREFIX := eco1_
+
+.PHONY: eco1-src synth-eco1 eco1-cone eco1 gds-eco1 picture-eco1
+
+# ----------------------------------------------------------------------------
+# Patched copy of the RTL and testbench
+# ----------------------------------------------------------------------------
+$(ECO1_SRC)/applied: $(ECO1_PATCH) $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv)
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -a rtl tb $(ECO1_SRC)/
+	cd $(ECO1_SRC) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/$(ECO1_PATCH)
+	touch $@
+
+eco1-src: $(ECO1_SRC)/applied
+
+# ----------------------------------------------------------------------------
+# Resynthesis of the patched top, with the released script and constraints
+# ----------------------------------------------------------------------------
+$(ECO1_SYNTH)/netlist.v: $(ECO1_SRC)/applied constraints/cranefly_ptw.sdc tools/synth.tcl $(TECH_DIR)/tech.mk $(SLICE_LIB) $(SLICE_LEF)
+	$(call synthesize,cranefly_ptw,$(ECO1_RTL),constraints/cranefly_ptw.sdc,core_rst_n fabric_rst_n,ptw_slice,$(SLICE_LIB),$(SLICE_LEF),$(@D))
+
+synth-eco1: $(ECO1_SYNTH)/netlist.v
+
+# ----------------------------------------------------------------------------
+# Cones of the changed registers
+# ----------------------------------------------------------------------------
+ECO1_CHANGED := eco/eco1_ack_pending/changed.txt
+
+$(ECO1_DIR)/cone.tcl: $(ECO1_SYNTH)/netlist.v $(ECO1_CHANGED) scripts/eco_cone.py
+	python3 scripts/eco_cone.py --netlist $< --lef $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(SLICE_VIEW_LEF) \
+	  --changed $(ECO1_CHANGED) --prefix $(ECO1_PREFIX) --tcl $@ --summary $(ECO1_DIR)/cone.json
+
+eco1-cone: $(ECO1_DIR)/cone.tcl
+
+# ----------------------------------------------------------------------------
+# ECO stage on the released top's routed database
+# ----------------------------------------------------------------------------
+ECO1_THREADS ?= $(LAYOUT_THREADS)
+
+$(ECO1_LAYOUT)/6_final.def: $(TOP_DIR)/6_final.def $(ECO1_DIR)/cone.tcl flow/cranefly_ptw/eco.tcl $(TOP_SETUP)
+	mkdir -p $(ECO1_LAYOUT)
+	@echo "cranefly_ptw eco1: log in $(ECO1_LAYOUT)/eco.log"
+	$(TOP_LATE_ENV) RESULTS_DIR=$(ECO1_LAYOUT) THREADS=$(ECO1_THREADS) ECO_START=$(TOP_DIR)/6_final.odb \
+	  ECO_CONE=$(ECO1_DIR)/cone.tcl ECO_PREFIX=$(ECO1_PREFIX) \
+	  $(PNR) flow/cranefly_ptw/eco.tcl > $(ECO1_LAYOUT)/eco.log 2>&1 || { grep "^eco:\|rror" $(ECO1_LAYOUT)/eco.log | tail -20; exit 1; }
+	grep "^eco:\|^slack " $(ECO1_LAYOUT)/eco.log
+
+eco1: $(ECO1_LAYOUT)/6_final.def
+
+$(ECO1_LAYOUT)/6_final.gds: $(ECO1_LAYOUT)/6_final.def $(SLICE_DIR)/6_final.gds flow/common/gds.py
+	$(KLAYOUT_PYTHON) flow/common/gds.py --def $< --layer-map $(KIT_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(SLICE_VIEW_LEF) \
+	  --cell-gds $(KIT_CELL_GDS) $(SLICE_DIR)/6_final.gds --blocks ptw_slice \
+	  --allow-empty 'fakeram.*' --out $@
+
+gds-eco1: $(ECO1_LAYOUT)/6_final.gds
+
+picture-eco1: $(ECO1_LAYOUT)/6_final.def
+	$(TOP_ENV) RESULTS_DIR=$(ECO1_LAYOUT) PICTURE_STAGE=6_final PICTURE_NAME=cranefly_ptw_eco1 PICTURE_RESOLUTION=0.5 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl > $(ECO1_LAYOUT)/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Start cells that the ECO removed, as the sign-off configuration lists them
+# ----------------------------------------------------------------------------
+ECO1_REMOVED := signoff/cranefly_ptw_eco1.removed.toml
+
+# Writes the committed list from this build's ECO stage; a difference from the
+# committed file shows in git and in the frozen check.
+eco1-removed: $(ECO1_LAYOUT)/6_final.def
+	python3 scripts/eco_removed.py --record $(ECO1_LAYOUT)/eco_changes.tcl --out $(ECO1_REMOVED)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO's netlist with the patched RTL
+# ----------------------------------------------------------------------------
+ECO1_LOGIC := $(ECO1_DIR)/equiv/netlist.v
+ECO1_PHYSICAL := '^ (FILLER|FILLERxp5|TAPCELL|DECAP)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$'
+
+$(ECO1_LOGIC): $(ECO1_LAYOUT)/6_final.def
+	mkdir -p $(@D)
+	grep -v -E $(ECO1_PHYSICAL) $(ECO1_LAYOUT)/6_final.v > $@.tmp && mv $@.tmp $@
+
+equiv-eco1: $(ECO1_LOGIC) $(ECO1_SYNTH)/netlist.v
+	$(call equivalence,cranefly_ptw,$(ECO1_RTL),$(ECO1_LOGIC),$(ECO1_SYNTH)/stages,ptw_slice,core_clk fabric_clk,scan_out,$(ECO1_DIR)/equiv/work)
+
+# ----------------------------------------------------------------------------
+# Own checks on the ECO's top
+# ----------------------------------------------------------------------------
+.PHONY: eco1-removed equiv-eco1 scan-shift-eco1 reset-x-eco1 measure-flat-timing-eco1 measure-level-eco1
+
+# The scan check reads the ECO's top beside the released partition.
+ECO1_SCAN_LAYOUT := $(ECO1_DIR)/scan_layout
+
+scan-shift-eco1: $(ECO1_LAYOUT)/6_final.def
+	@mkdir -p $(ECO1_SCAN_LAYOUT)
+	@ln -sfn $(CURDIR)/$(ECO1_LAYOUT) $(ECO1_SCAN_LAYOUT)/cranefly_ptw
+	@ln -sfn $(CURDIR)/$(SLICE_DIR) $(ECO1_SCAN_LAYOUT)/ptw_slice
+	@$(MAKE) -s scan-shift-top LAYOUT_DIR=$(ECO1_SCAN_LAYOUT) CHECK_DIR=$(ECO1_DIR)/checks
+
+reset-x-eco1: $(ECO1_SRC)/applied
+	@mkdir -p $(ECO1_DIR)/checks/reset_x
+	@$(call sim_reset_x,$(ECO1_DIR)/checks/reset_x,RESET_X_TOP,$(CHECK_MODELS) $(ECO1_RTL) scripts/reset_x_tb.sv) \
+	  > $(ECO1_DIR)/checks/reset_x/cranefly_ptw.log 2>&1; $(call reset_x_judge,$(ECO1_DIR)/checks/reset_x/cranefly_ptw.log)
+
+measure-flat-timing-eco1: $(ECO1_LAYOUT)/6_final.def
+	@$(MAKE) -s measure-flat-timing MEASURE_TOP=$(ECO1_LAYOUT) MEASURE_DIR=$(ECO1_DIR)/measure
+
+measure-level-eco1: $(ECO1_LAYOUT)/6_final.def
+	@$(MAKE) -s measure-level-top MEASURE_TOP=$(ECO1_LAYOUT) MEASURE_DIR=$(ECO1_DIR)/measure
