@@ -17,7 +17,12 @@ HANDOFF_FROM     := $(LAYOUT_DIR)/.
 HANDOFF_SLICE    := $(HANDOFF_DIR)/ptw_slice
 HANDOFF_TOP      := $(HANDOFF_DIR)/cranefly_ptw
 FROM_SLICE       := $(HANDOFF_FROM)/ptw_slice
-FROM_TOP         := $(HANDOFF_FROM)/cranefly_ptw
+
+# From release 1.3 the top's views come from the database of ECO 1, which
+# starts from the released top's layout.
+HANDOFF_TOP_FROM := $(BUILD)/eco1/layout/.
+FROM_TOP         := $(HANDOFF_TOP_FROM)/cranefly_ptw
+handoff_from      = $(if $(filter cranefly_ptw,$(1)),$(FROM_TOP),$(FROM_SLICE))
 
 # The kit's Liberty files of a corner, from the technology set-up. A session
 # without them would write a view with no cell timing, so the hand-off stops.
@@ -43,15 +48,15 @@ handoff-top: $(call handoff_files,cranefly_ptw)
 # ----------------------------------------------------------------------------
 .SECONDEXPANSION:
 
-$(HANDOFF_DIR)/%.gds: $(HANDOFF_FROM)/$$(notdir $$*)/6_final.gds
+$(HANDOFF_DIR)/%.gds: $$(call handoff_from,$$(notdir $$*))/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.spef: $(HANDOFF_FROM)/$$(notdir $$*)/6_final.spef
+$(HANDOFF_DIR)/%.spef: $$(call handoff_from,$$(notdir $$*))/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.v: $(HANDOFF_FROM)/$$(notdir $$*)/6_final.v
+$(HANDOFF_DIR)/%.v: $$(call handoff_from,$$(notdir $$*))/6_final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -229,13 +234,13 @@ handoff_netlist = $(HANDOFF_PYTHON) scripts/handoff_netlist.py --design $(1) --c
   --build $(BUILD) --signoff-dir $(HANDOFF_SIGNOFF_DIR)/$(1) --netlist $(2) --report $(3) $(4)
 
 HANDOFF_SAME_SLICE = --same build/layout/ptw_slice/6_final.gds:$(HANDOFF_SLICE)/ptw_slice.gds
-HANDOFF_SAME_TOP   = --same build/layout/cranefly_ptw/6_final.gds:$(HANDOFF_TOP)/cranefly_ptw.gds \
+HANDOFF_SAME_TOP   = --same build/eco1/layout/cranefly_ptw/6_final.gds:$(HANDOFF_TOP)/cranefly_ptw.gds \
   --same build/layout/ptw_slice/ptw_slice.lef:$(HANDOFF_SLICE)/ptw_slice.lef \
   $(foreach corner,$(HANDOFF_CORNERS),--same build/layout/ptw_slice/ptw_slice_$(corner).lib:$(HANDOFF_SLICE)/ptw_slice_$(corner).lib)
 
 handoff-netlist: $(call handoff_files,ptw_slice) $(call handoff_files,cranefly_ptw)
 	@$(call handoff_netlist,ptw_slice,$(HANDOFF_SLICE)/ptw_slice_logic.v,$(HANDOFF_SLICE)/netlist_check.txt,$(HANDOFF_SAME_SLICE))
-	@$(call handoff_netlist,cranefly_ptw,$(HANDOFF_TOP)/cranefly_ptw_logic.v,$(HANDOFF_TOP)/netlist_check.txt,$(HANDOFF_SAME_TOP))
+	@$(call handoff_netlist,cranefly_ptw_eco1,$(HANDOFF_TOP)/cranefly_ptw_logic.v,$(HANDOFF_TOP)/netlist_check.txt,$(HANDOFF_SAME_TOP))
 
 # The partition's netlist with one buffer resized: the check must reject it.
 handoff-netlist-bad: $(HANDOFF_SLICE)/ptw_slice_logic.v

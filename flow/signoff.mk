@@ -6,13 +6,17 @@ SIGNOFF_DIR := $(BUILD)/signoff
 
 # Own checks that follow the sign-off command, each a make target
 OWN_CHECKS ?= scan-shift reset-x measure-flat-timing measure-level-slice measure-level-top \
-              measure-wire-rc measure-stages
+              measure-wire-rc measure-stages \
+              scan-shift-eco1 reset-x-eco1 measure-flat-timing-eco1 measure-level-eco1 equiv-eco1
 
 # Records that the run's notes take, each a make target; they judge nothing
 # but fail on a missing or unreadable report
 RUN_RECORDS ?= measure-paths power-map-workload drop-map
 
-.PHONY: signoff signoff-slice signoff-top signoff-scripts signoff-records
+# Configurations, one verdict line each
+SIGNOFF_CONFIGS := ptw_slice cranefly_ptw cranefly_ptw_eco1
+
+.PHONY: signoff signoff-slice signoff-top signoff-eco1 signoff-tops signoff-scripts signoff-records
 
 # ----------------------------------------------------------------------------
 # Levels
@@ -34,6 +38,17 @@ signoff-slice: $(SLICE_DIR)/6_final.gds $(SLICE_VIEW_LIBS)
 
 signoff-top: $(TOP_DIR)/6_final.gds
 	@$(call signoff_level,cranefly_ptw)
+
+signoff-eco1: $(ECO1_LAYOUT)/6_final.gds $(ECO1_SYNTH)/netlist.v
+	@$(call signoff_level,cranefly_ptw_eco1)
+
+# The released top and the ECO's top are judged side by side, each in a
+# folder of its own, once the partition's run has passed: both tops' levels
+# check reads it. Their layouts are built first, in one make, since the ECO
+# starts from the released top's database.
+signoff-tops:
+	$(MAKE) $(TOP_DIR)/6_final.gds $(ECO1_LAYOUT)/6_final.gds $(ECO1_SYNTH)/netlist.v
+	$(MAKE) -j 2 signoff-top signoff-eco1
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -65,14 +80,14 @@ signoff-records:
 # Whole run
 # ----------------------------------------------------------------------------
 
-# Passes only when both levels say SIGNOFF PASS and every own check passes.
+# Passes only when every configuration says SIGNOFF PASS and every own check
+# passes.
 signoff:
 	$(MAKE) signoff-slice
-	$(MAKE) signoff-top
+	$(MAKE) signoff-tops
 	-$(MAKE) signoff-scripts
 	-$(MAKE) signoff-records
-	@cat $(SIGNOFF_DIR)/ptw_slice.verdict $(SIGNOFF_DIR)/cranefly_ptw.verdict $(SIGNOFF_DIR)/signoff_scripts.txt \
+	@cat $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_DIR)/$(config).verdict) $(SIGNOFF_DIR)/signoff_scripts.txt \
 	  $(SIGNOFF_DIR)/signoff_records.txt
-	@grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/ptw_slice.verdict
-	@grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/cranefly_ptw.verdict
+	@$(foreach config,$(SIGNOFF_CONFIGS),grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/$(config).verdict;)
 	@! grep -q "^FAIL" $(SIGNOFF_DIR)/signoff_scripts.txt

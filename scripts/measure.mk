@@ -235,7 +235,7 @@ measure-stages-bad:
 # ----------------------------------------------------------------------------
 # Worst paths of a sign-off run
 # ----------------------------------------------------------------------------
-PATHS_LEVELS  ?= ptw_slice cranefly_ptw
+PATHS_LEVELS  ?= ptw_slice cranefly_ptw cranefly_ptw_eco1
 PATHS_MODES   ?= func shift
 PATHS_CORNERS ?= SS:slow TT:typical FF:fast
 PATHS_DIR      = $(MEASURE_DIR)/worst_paths
@@ -247,9 +247,12 @@ PATHS_LIST     = --modes $(PATHS_MODES) --corners $(foreach corner,$(PATHS_CORNE
 .PHONY: measure-paths measure-paths-bad $(PATHS_TARGETS)
 
 # The top reads each partition by its abstract and the timing view of the corner.
+# An ECO's level is timed as its design.
 # $(call paths_env,LEVEL,MODE,CORNER,LIBRARY SET)
-paths_env = $(call measure_env,$(4)) DESIGN=$(1) MODE=$(2) CORNER=$(3) SDC=constraints/$(1).sdc \
-  $(if $(filter cranefly_ptw,$(1)),MACRO_LEFS="$(TECH_MACRO_LEFS) $(MEASURE_SLICE)/ptw_slice.lef" \
+paths_design = $(patsubst %_eco1,%,$(1))
+paths_env = $(call measure_env,$(4)) DESIGN=$(call paths_design,$(1)) MODE=$(2) CORNER=$(3) \
+  SDC=constraints/$(call paths_design,$(1)).sdc \
+  $(if $(filter cranefly_ptw,$(call paths_design,$(1))),MACRO_LEFS="$(TECH_MACRO_LEFS) $(MEASURE_SLICE)/ptw_slice.lef" \
   LIB_FILES="$(TECH_$(call upper,$(4))_LIBS) $(TECH_MACRO_LIBS) $(MEASURE_SLICE)/ptw_slice_$(4).lib")
 
 # One timing session a mode and corner, one thread each
