@@ -592,3 +592,102 @@ After the clock tree, the partition's +68.5 ps predicts 93.5 ps against
 both within 30 ps. Synthesis and placement time with ideal clocks and are not
 judged. Their errors on the release run are 53 ps and 63 ps at synthesis and
 42 ps at the partition's placement, which repairs design rules only.
+
+4 ECO
+=====
+
+4.1 Stage
+---------
+
+A functional change after release is made as an ECO on the released top's
+routed database, so that the frozen design's RTL, testbench, constraints and
+layout scripts stay as they are and ``make`` still rebuilds the released
+layouts. An ECO consists of a patch under ``eco/``, a list of the registers
+whose next state it changes, the stage ``flow/cranefly_ptw/eco.tcl`` and a
+sign-off configuration of its own. ``make eco1`` runs the steps of the
+following table, each from the results of the one before.
+
+======================  =========================================================
+Step                    Action
+======================  =========================================================
+Patch                   The patch is applied to a copy of ``rtl/`` and ``tb/``
+                        in the build folder.
+Resynthesis             The patched top is synthesized with the released
+                        synthesis script and constraints.
+Cones                   ``scripts/eco_cone.py`` takes the fan-in cone of each
+                        changed register's D pin from the new netlist. A cone
+                        ends at register and macro outputs, at cells that the
+                        RTL instantiates by name and at input ports, which all
+                        keep their names in the routed database.
+Edit                    The cones' cells and nets are created in the released
+                        top's 6_final database, each changed register's D pin
+                        is moved to its new cone, and the old cone is swept back
+                        to the cells that still drive something.
+Drive                   A new inverter that drives more than 16 pins takes the
+                        x4 drive. A buffer is put in front of the new loads of a
+                        net whose driver's slew on the placement estimate comes
+                        within 20% of the 320 ps limit, and of a new net with
+                        more than 16 loads.
+Placement               Each new cell starts at the mean of the pins that it
+                        connects to. Every filler is lifted, every start cell is
+                        LOCKED while the new cells are legalized, and set PLACED
+                        again. The fillers are put back where no new cell
+                        stands.
+Routing                 The changed nets lose their wires and are routed by the
+                        incremental global route and detailed routing. Detailed
+                        routing must end with no violation.
+Finish                  Fill, supply connection, the database, DEF, netlist and
+                        SPEF are written as in the released finish, and the GDS
+                        is merged with the partition's.
+======================  =========================================================
+
+The scan chains, the clock tree and every start cell keep their places, and
+the frozen check of the ECO's sign-off configuration proves it. The start
+cells that the sweep removes are listed in the configuration's included file
+``signoff/cranefly_ptw_eco1.removed.toml``, which ``scripts/eco_removed.py``
+writes from the stage's record. The frozen check does not count filler cells.
+The global router's reserve on each layer may be used by the new nets where
+the cones sit; the stage then relies on detailed routing ending clean.
+
+4.2 ECO 1 plan
+--------------
+
+ECO 1 adds the register ACK_PENDING and revision 2 of the ID (Cranefly-PTW
+Interface, Section 9). In the RTL, ``ptw_ack_count`` brings out the 36 terms of
+its completion check, gated by a non-zero count of broadcasts awaiting
+completion, and ``ptw_cfg`` reads them at index 0x008. No port, no partition
+logic and no register is added, because the register read is formed from
+existing registers in the cycle in which the reply register is loaded. The
+registers whose next state changes are the reply register's data bits 0 to 35
+(ACK_PENDING, and the ID's bits 32 and 33) and its result bits 16 and 17, since
+index 0x008 is no longer unknown. They are listed in
+``eco/eco1_ack_pending/changed.txt``.
+
+The plan was made on a trial of the stage on the release 1.2 build (run 18a)
+and is given in the following table. The sign-off configuration's goals are
+set from its bounds.
+
+==============================  ==============  ====================================
+Figure                          Plan            Basis
+==============================  ==============  ====================================
+Cone cells                      603             resynthesized netlist, 38 registers,
+                                                329 boundary nets, 603 inner nets
+Cells added                     at most 640     603 cone cells and up to 37 buffers
+                                                (11 in run 18a)
+Cells removed                   209             old cone gates that nothing else
+                                                reads, listed for the frozen check
+Cells resized or moved          0               every start cell is locked
+Nets rerouted                   at most 2,000   1,182 nets changed by the stage and
+                                                the neighbours that detailed routing
+                                                moves (1,789 in all in run 18a)
+Setup of the register read      +200 ps, SS     count_q, enable_q and awaiting_q to
+                                                reply_data_q (+202.0 ps in run 18a)
+Hold of the register read       +40 ps, FF      same class (+43.4 ps in run 18a)
+Worst setup and hold            unchanged       the class is not the worst path
+==============================  ==============  ====================================
+
+The cone is larger than the change itself, because flat resynthesis
+restructures the whole read multiplexer and the cone of a changed register
+copies all of it. A cone that stopped at nets of the old netlist with the same
+function would be smaller, but would need a proof of each such net, which the
+stage does not make.

@@ -721,7 +721,8 @@ to 35.
    * - 0x000
      - ID
      - RO
-     - Reads 0x0000_0001_5054_5743
+     - Reads 0x0000_0002_5054_5743 from release 1.3 (ECO 1), and
+       0x0000_0001_5054_5743 before. The upper word is the revision.
    * - 0x001
      - PORT_ENABLE
      - RW [35:0]
@@ -755,6 +756,13 @@ to 35.
      - RO
      - [3:0] shootdowns held, [4] reset sweeps done, [5] fabric side out of
        reset
+   * - 0x008
+     - ACK_PENDING
+     - RO [35:0]
+     - From release 1.3 (ECO 1). Bit p reads 1 while port p is enabled and
+       has not acknowledged the oldest shootdown that has been broadcast and
+       has not completed. Every bit reads 0 while no broadcast shootdown is
+       outstanding. Before release 1.3 the index is unknown.
 
 In ACK_COUNT0 to ACK_COUNT2 the counter of port p is at bits 4(p mod 16)+3 to
 4(p mod 16). Unused bits read 0 and are ignored on a write. A write to a RO
@@ -785,6 +793,47 @@ reset. Management keeps the following rules.
    is 0.
 3. A port whose link goes down in operation is disabled by writing its bit to
    0. It is enabled again as rule 2 gives.
+
+9.3 Reading ACK_PENDING
+-----------------------
+
+ACK_PENDING exists from release 1.3 (ECO 1). Port p has not acknowledged the
+oldest outstanding shootdown while its counter is at least the number of
+shootdowns that have been broadcast and have not completed, so bit p is
+PORT_ENABLE[p] and that comparison, with every bit at 0 while that number is
+0. A shootdown that is accepted but not yet broadcast does not count. Software
+that finds a completion held back reads ACK_PENDING and disables the ports
+that it names, as rule 3 of Section 9.2 gives, after which the shootdown can
+complete.
+
+A REG_READ samples the registers in the second core_clk cycle after the cycle
+in which the last beat of its packet is taken on cfg_in. Packets are executed
+one at a time, in order. The outcome of a read that meets another event is
+given in the following table, with the read's sampling cycle as the reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Read samples in
+     - Outcome
+   * - The cycle in which inv_valid is high for S
+     - The read does not count S. A read that samples one cycle later or
+       after counts it.
+   * - The cycle in which ack_valid[p] is high, or the next cycle
+     - The read does not count that pulse. A read that samples two cycles
+       after the pulse or later counts it.
+   * - The cycle before SD_DONE for S is first valid on cfg_out
+     - The read still counts S. A read that samples in the first cycle of
+       that SD_DONE on cfg_out or later does not, and shows the next
+       outstanding shootdown, if any.
+   * - A cycle near a PORT_ENABLE write
+     - The two cannot meet, because packets are executed one at a time. A
+       read whose packet follows the write's sees the write, and one whose
+       packet comes before it does not.
+   * - The first cycle of cfg_in_ready after a core reset
+     - The read returns 0, because every port is disabled and no shootdown
+       is outstanding. ID reads as given above.
 
 10 Slice lane contract
 ======================

@@ -472,6 +472,17 @@ management sends no shootdown until every port has been reset or has sent every
 acknowledgment that it owed from before the reset. The procedure is given in
 Cranefly-PTW Interface, Section 9.2.
 
+From release 1.3 (ECO 1), the register ACK_PENDING gives software the ports
+that hold a completion back. Its bit p is the term of the completion check for
+port p: the port is enabled and has not acknowledged the oldest shootdown that
+has been broadcast and has not completed. The bits read 0 while no broadcast
+shootdown is outstanding. The register read takes the 36 terms from the
+acknowledgment counters into the configuration decoder's read multiplexer,
+which adds no register. From the same release the ID register reads revision 2
+in its upper word. Both are specified in Cranefly-PTW Interface, Sections 9.1
+and 9.3. The change is made by ECO on the routed top of release 1.2, as the
+Flow Library's ECO section gives, and the partition is unchanged.
+
 7.3 Order of context writes
 ---------------------------
 
