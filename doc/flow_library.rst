@@ -6,7 +6,11 @@ The flow library takes both levels of Cranefly-PTW from RTL to GDS on the
 installed ASAP7 kit. It consists of a technology set-up that a script generates
 from the kit at build time, and of the setup, floorplan, power grid, placement,
 clock tree, routing, finishing and ECO scripts of each level under ``flow/``,
-driven by make. The figures below come from run 08, whose record is in ``runs/``.
+driven by make. The figures below come from the release run, run 17 (release
+1.2), which built both levels from a clean checkout of the repository at
+commit 348e90b. Its record is in ``runs/``. A figure of an earlier run is kept
+only where a table compares it with run 17 or records how a value was derived,
+and the text names that run.
 
 1 Set-up
 ========
@@ -61,8 +65,8 @@ view is missing, when a clock, hold or tie cell is not in the kit's slow
 libraries or is on the don't-use list, when a level would route signals above
 the kit's highest signal layer, when the kit's track script holds no track, and
 when the kit's wire RC script sets no signal or clock wire. The tables below
-are read from the set-up of run 08, which the generator of that run writes
-again byte for byte from the installed kit.
+are read from the set-up of run 17, which the generator writes again byte for
+byte from the installed kit.
 
 1.2 Routing layers and tracks
 -----------------------------
@@ -128,7 +132,7 @@ Pattern                                    Source   Reason
                                                     only on XOR2 cells
 =========================================  =======  ==================================================
 
-The final layouts of run 08 hold no barred cell apart from the three kinds that
+The final layouts of run 17 hold no barred cell apart from the three kinds that
 the flow places on purpose. Their counts in the final DEF of each level are
 these.
 
@@ -137,7 +141,7 @@ Cells                                ptw_slice  cranefly_ptw
 ===================================  =========  ============
 SDFH scan flops, all sizes           3,419      20,512
 ICGx1 clock gates                    44         440
-Half-site fill (``FILLERxp5``)       5,224      25,861
+Half-site fill (``FILLERxp5``)       4,945      24,028
 ===================================  =========  ============
 
 1.4 Clock-tree, hold-fix and tie cells
@@ -183,21 +187,22 @@ um2, but the kit's don't-use list bars every cell named xp, and the set-up
 only tightens the kit. Every hold repair of both levels bars every other
 buffer for the length of its call, so the repair inserts these two cells
 alone. The setup repair that follows may still resize a hold buffer. The hold
-buffers of the release 1.1 layouts are given in the following table, counted
-by the names that the repair gives them in the final DEF, with release 1.0
-for comparison.
+buffers of the run 17 layouts are given in the following table, counted by the
+names that the repair gives them in the final DEF (``make
+measure-hold-buffers``). Release 1.0 (run 11), which was built before the
+hold-fix list and the chains along the clock tree, is given for comparison.
 
-======================  ===============  ===============  ===============  ===============
-Hold buffer             ptw_slice, 1.0   ptw_slice, 1.1   top, 1.0         top, 1.1
-======================  ===============  ===============  ===============  ===============
-BUFx2_ASAP7_75t_R       1,188            140              8,725            597
-BUFx4_ASAP7_75t_R       235              216              3,171            595
-BUFx2_ASAP7_75t_L       0                0                77               8
-Other buffers           0                0                21               3
-Total                   1,423            356              11,994           1,203
-======================  ===============  ===============  ===============  ===============
+======================  =================  =================  =================  =================
+Hold buffer             ptw_slice, run 11  ptw_slice, run 17  top, run 11        top, run 17
+======================  =================  =================  =================  =================
+BUFx2_ASAP7_75t_R       1,188              140                8,725              597
+BUFx4_ASAP7_75t_R       235                216                3,171              595
+BUFx2_ASAP7_75t_L       0                  0                  77                 8
+Other buffers           0                  0                  21                 3
+Total                   1,423              356                11,994             1,203
+======================  =================  =================  =================  =================
 
-The top's other buffers in release 1.1 are three BUFx3_ASAP7_75t_SL. They and
+The top's other buffers in run 17 are three BUFx3_ASAP7_75t_SL. They and
 the eight BUFx2_ASAP7_75t_L are hold buffers that the later setup repair
 resized.
 
@@ -219,36 +224,35 @@ two points rather than steering each repair:
   ``make signoff``, and ``make measure-level-bad`` must reject a partition
   netlist with most cells in SLVT (``tests/cases/slvt_heavy.v``).
 
-The shares of run 08 are given in the following table.
+The shares of run 17 are given in the following table.
 
 ===========================  ===========  =======  =====  =====  =====
 Netlist                      Stage        Cells    LVT    RVT    SLVT
 ===========================  ===========  =======  =====  =====  =====
-ptw_slice                    synthesis    11,383   12.9%  86.2%  0.9%
-ptw_slice                    final        14,356   6.6%   92.9%  0.5%
-cranefly_ptw, own cells      synthesis    43,621   7.5%   91.1%  1.3%
-cranefly_ptw, own cells      final        73,117   10.0%  86.3%  3.7%
-Block with four copies       final        130,541  8.5%   89.2%  2.3%
+ptw_slice                    synthesis    11,419   16.2%  83.0%  0.8%
+ptw_slice                    final        13,280   6.6%   92.8%  0.6%
+cranefly_ptw, own cells      synthesis    46,382   2.7%   93.2%  4.1%
+cranefly_ptw, own cells      final        64,621   13.6%  81.1%  5.3%
+Block with four copies       final        117,741  10.5%  86.4%  3.1%
 ===========================  ===========  =======  =====  =====  =====
 
 The final figures are those of ``make measure-level-slice`` and ``make
-measure-level-top`` on the layouts of run 08, and the synthesis figures are
-from the same run's ``vt_mix.txt``. Every level is far below the cap. On the
-release layouts of run 11 the final shares are 0.5% in the partition (66 of
-14,359 cells), 4.3% of the top's own cells (3,081 of 72,086) and 2.6% of the
-block with its four copies.
+measure-level-top`` on the layouts of run 17, and the synthesis figures are
+from the same run's ``vt_mix.txt``. Every level is far below the cap. The
+highest share is that of the top's own cells, 3,400 SLVT cells of 64,621.
 
 1.6 Wire estimates
 ------------------
 
 The set-up also writes each level's wire resistance and capacitance for the
-estimates before extraction. In run 08 it took the kit's values of every layer
-up to the level's highest signal layer and of every via. The kit holds M1's
-capacitance at a placeholder near zero, and the set-up raises it to M2's, which
-has the same pitch, so that short pin wires are not free. The signal wire is
-the mean of the level's signal layers, but never below the kit's signal figure,
-and the clock wire keeps the kit's figure. From run 10 on, the partition's
-layer and via values are those fitted to extraction in Section 2.
+estimates before extraction. For the top it takes the kit's values of every
+layer up to the level's highest signal layer and of every via. The kit holds
+M1's capacitance at a placeholder near zero, and the set-up raises it to M2's,
+which has the same pitch, so that short pin wires are not free. The signal
+wire is the mean of the level's signal layers, but never below the kit's
+signal figure, and the clock wire keeps the kit's figure. The partition's
+layer and via values are those fitted to extraction in Section 2, and its M1
+capacitance is raised to the fitted M2 value in the same way.
 
 2 Wire RC correlation
 =====================
@@ -276,67 +280,75 @@ The fit is a data file, ``flow/tech/wire_rc_fit.tcl``, that
 generator reads. It names its source run and net set, and the generator copies
 both into the header of ``wire_rc_ptw_slice.tcl``. Each net's routed length on
 each layer and its via cuts were priced with the set-up's values and compared
-with the net's extracted totals, as the following table shows.
+with the net's extracted totals. The following table gives the result on the
+fit's source, run 08, and on the layout of run 17, which the values were not
+fitted on. The kit's values on run 17 come from ``make measure-wire-rc`` with
+``WIRE_RC_SETUP`` set to the top's set-up file, which holds the kit's values.
 
-====================================  ==================  ==================
-Net totals on the routed wires         Kit values          Fitted values
-====================================  ==================  ==================
-Resistance, mean absolute error       9.1%                0.1%
-Capacitance, mean absolute error      21.2%               15.6%
-====================================  ==================  ==================
+====================================  ============  ============  ============  ============
+Net totals on the routed wires        Kit, run 08   Fitted,       Kit, run 17   Fitted,
+                                                    run 08                      run 17
+====================================  ============  ============  ============  ============
+Resistance, mean absolute error       9.1%          0.1%          9.9%          0.5%
+Capacitance, mean absolute error      21.2%         15.6%         20.5%         15.5%
+====================================  ============  ============  ============  ============
 
 The extracted resistance is linear in layer length and cut count, so the
 fitted values match it. The capacitance of a net still varies by about 16%
 with its neighbours, which no per-layer value can follow. The kit's values and
-the fitted ones are given in the following table.
+the fitted ones are given in the following table, with each layer's share of
+the routed length in run 17 and the capacitance that run 17's extraction
+implies at its routed density.
 
-=====  ============  ==========  =============  =========  ============
-Layer  Routed share  Kit ohm/um  Fitted ohm/um  Kit fF/um  Fitted fF/um
-=====  ============  ==========  =============  =========  ============
-M2     7.6%          46.23       29.73          0.1845     0.2751
-M3     15.1%         36.33       31.29          0.1540     0.1195
-M4     23.4%         20.31       18.05          0.1894     0.1610
-M5     20.0%         19.30       18.99          0.1716     0.1245
-M6     33.9%         11.86       11.88          0.1761     0.1307
-=====  ============  ==========  =============  =========  ============
+=====  ============  ==========  =============  =========  ============  =============
+Layer  Routed share  Kit ohm/um  Fitted ohm/um  Kit fF/um  Fitted fF/um  Run 17 fF/um
+=====  ============  ==========  =============  =========  ============  =============
+M2     9.4%          46.23       29.73          0.1845     0.2751        0.2865
+M3     15.0%         36.33       31.29          0.1540     0.1195        0.1154
+M4     22.8%         20.31       18.05          0.1894     0.1610        0.1659
+M5     17.8%         19.30       18.99          0.1716     0.1245        0.1234
+M6     34.9%         11.86       11.88          0.1761     0.1307        0.1295
+=====  ============  ==========  =============  =========  ============  =============
 
-The via resistances stay within 3% of the kit's. The top's values are the
-kit's, since only the partition was fitted.
+The fitted via resistances lie within 3.3% of the kit's. The top's values are
+the kit's, since only the partition was fitted.
 
 2.3 Route shape
 ---------------
 
-On routes of the detailed router's own shape, the fitted values give a mean
-absolute error of 9.9%. On the global routes they give 20.6% on the fitted
-layout. The rest of the error is the route's shape, which the following table
-splits by cause. Each net falls in the first class that it meets.
+On the fitted layout of run 08, the fitted values gave a mean absolute error
+of 9.9% on routes of the detailed router's own shape and 20.6% on the global
+routes. On run 17 they give 21.5% on the global routes. The rest of the error
+is the route's shape, which the following table splits by cause for run 17.
+Each net falls in the first class that it meets.
 
 =================  =====  =====  ================  ===================================
 Class              Nets   MAE    Share of error    Rule
 =================  =====  =====  ================  ===================================
-Layer assignment   1,057  24.8%  63.7%             over 25% of the length on other
+Layer assignment   1,104  26.5%  67.9%             over 25% of the length on other
                                                    layers than in the global route
-Detour             196    13.3%  6.3%              lengths differ by over 15%
-Pin access         131    20.1%  6.4%              two or more cuts beyond one a sink
-Same shape         616    15.7%  23.6%             none of these
+Detour             227    11.6%  6.1%              lengths differ by over 15%
+Pin access         163    21.9%  8.3%              two or more cuts beyond one a sink
+Same shape         506    15.0%  17.7%             none of these
 =================  =====  =====  ================  ===================================
 
-The detailed router chooses each net's layers itself. It goes higher than the
-global route on 487 of the nets and lower on 570, so no per-layer correction
-follows it, and the mean layers of the two routes correlate by only 0.62. The
-global router uses about 15% of its capacity here, so its layer adjustments
-barely move its choice: fresh global routes with adjustments of 0, 0.10 and
-0.50, with every net or none taken as critical, and with unlimited capacity
-gave 20.7% to 23.4%.
+The detailed router chooses each net's layers itself. On the layout of run 08
+it went higher than the global route on 487 of the 1,057 nets of the class
+and lower on 570, so no per-layer correction follows it, and the mean layers
+of the two routes correlated by only 0.62. The global router used about 15%
+of its capacity there, so its layer adjustments barely move its choice: fresh
+global routes of that layout with adjustments of 0, 0.10 and 0.50, with every
+net or none taken as critical, and with unlimited capacity gave 20.7% to
+23.4%.
 
 The guides that the detailed router reads were compared with its wires on
-the release layout (run 15), for the 1,104 nets of the layer-assignment class
+the layout of run 17, for the 1,104 nets of the layer-assignment class
 there. The guides lie on the layers of the global route's own segments, with
 a stack from M1 to the segment's layer at each pin and one at each change of
 layer. Each routed wire was put in the first of the following groups that
 holds it, with one gcell (0.57 um) of tolerance around the guides. The
 figures from here to the end of the section come from ``make
-measure-wire-rc-guides`` on the run 15 layout, which takes the class from the
+measure-wire-rc-guides`` on the run 17 layout, which takes the class from the
 wire RC report's own rule.
 
 ====================================================  ===============
@@ -423,19 +435,21 @@ direction leaves it no such choice.
 ----------
 
 The figure is measured on a layout that the values were not fitted on. The
-following table gives the mean absolute error of the global-route estimate.
+following table gives the mean absolute error of the global-route estimate on
+run 17, with the fit's source and the earlier releases for comparison.
 
 =============================================  ============  ======================
 Layout                                         Kit values    Fitted values
 =============================================  ============  ======================
 Run 08, the fit's source                       24.8%         20.6%
-Run 11, the release run, not fitted on         not run       21.6%
+Run 11, release 1.0, not fitted on             not run       21.6%
 Run 15, release 1.1, not fitted on             not run       21.5%
-Run 17, release 1.2, not fitted on             not run       21.5%
+Run 17, release 1.2, not fitted on             24.0%         21.5%
 =============================================  ============  ======================
 
 The target of 10% is not met. The attempts are listed in the following
-table, each on the run 08 layout unless the row names another. The trial
+table, each on the run 08 layout unless the row names another, since they
+were made on those layouts and are not repeated on run 17. The trial
 builds of run 16 start from the release layout of run 15 (repository at
 commit 7fd8d48) with its placement and clock tree, which the values were not
 fitted on.
@@ -473,7 +487,10 @@ route's overflow check, with 8 and 3 edges over capacity north of the slot
 between ways 1 and 2. Build 16d lowered the adjustments of M4 and M5 to 0.05
 and still kept one such edge; it was routed past the check for this
 measurement alone. The costs are given in the following table, with the
-slacks of the flow's own extraction after the finish stage.
+slacks of the flow's own extraction after the finish stage. Run 15 is kept
+because the trial builds started from its layout. Run 17 built that layout
+again and gives the same figures, but for a detailed routing time of 3.0 s,
+taken while other jobs shared the machine.
 
 =====================================  ==========  ==========  ==========
 Figure                                 Run 15      Build 16a   Build 16d
@@ -531,13 +548,14 @@ Route          ``slack 6_final slow`` (``finish.log``), the routed design with
 3.2 Derivation
 --------------
 
-The margins were derived from the offsets of runs 07 and 08. The partition's
-stage figures of run 07 equal those of run 08, and run 07's top has no
-signed-off setup figure, so each level gives one offset a stage. The margin is
-the mean of the two levels' offsets, rounded to 5 ps. Run 08's top placement
-read -200.0 ps on a scan input path that no repair reached before the clock
-tree, and its worst path into a D pin, +12.3 ps, stands in for it. The offsets
-in ps are given in the following table.
+The margins were derived from the offsets of runs 07 and 08, which are kept
+here as the margins' source. The partition's stage figures of run 07 equal
+those of run 08, and run 07's top has no signed-off setup figure, so each
+level gives one offset a stage. The margin is the mean of the two levels'
+offsets, rounded to 5 ps. Run 08's top placement read -200.0 ps on a scan
+input path that no repair reached before the clock tree, and its worst path
+into a D pin, +12.3 ps, stands in for it. The offsets in ps are given in the
+following table.
 
 =============  ==================  ==========  =============  ======
 Stage          Repair margin, ps   ptw_slice   cranefly_ptw   Mean
@@ -558,37 +576,39 @@ The written margins stand once, in ``scripts/stage_margins.cfg``, which
 3.3 Prediction
 --------------
 
-The margins were then judged on the release run's layouts, which they were
-not set from. Between the two runs the top's placement came to repair setup
-to 30 ps, its clock-tree stage came to repair mode shift's hold before setup,
-and the partition's global-route repair came to change only failing paths.
-The following table gives the prediction error of each stage in ps.
+The margins are judged on the release layouts, which they were not set from.
+The following table gives the prediction error of each stage in ps on run 17.
+The errors of run 08, the margins' source, and of release 1.0 (run 11) are
+kept for comparison.
 
-====================  ======  =============  ======================
-Stage, level          Margin  Run 08 error   Run 11 error
-====================  ======  =============  ======================
-Synthesis, slice      +155    -30.1          -53.0
-Synthesis, top        +155    +33.9          -62.7
-Placement, slice      +5      +18.9          -42.1
-Placement, top        +5      -234.9         +8.4
-Clock tree, slice     +25     +8.8           +6.6
-Clock tree, top       +25     -10.6          -3.8
-Global route, slice   +15     -12.0          -2.4
-Global route, top     +15     +9.9           +7.8
-Route, slice          +10     +1.5           +0.8
-Route, top            +10     -1.8           +8.1
-====================  ======  =============  ======================
+====================  ======  =============  =============  =============
+Stage, level          Margin  Run 08 error   Run 11 error   Run 17 error
+====================  ======  =============  =============  =============
+Synthesis, slice      +155    -30.1          -53.0          -40.5
+Synthesis, top        +155    +33.9          -62.7          +26.7
+Placement, slice      +5      +18.9          -42.1          -34.7
+Placement, top        +5      -234.9         +8.4           -11.4
+Clock tree, slice     +25     +8.8           +6.6           +4.1
+Clock tree, top       +25     -10.6          -3.8           +2.5
+Global route, slice   +15     -12.0          -2.4           -6.3
+Global route, top     +15     +9.9           +7.8           +6.1
+Route, slice          +10     +1.5           +0.8           -0.9
+Route, top            +10     -1.8           +8.1           +8.0
+====================  ======  =============  =============  =============
 
-Release 1.1 (run 15) changed the clock-tree stage of both levels: the chains
-are stitched again along the tree and the hold repair draws on the hold-fix
-list, and the top's fabric tree is delayed. With the margins unchanged, the
-partition's +53.5 ps after the clock tree predicts 78.5 ps against 74.4 ps
-signed off (+4.1 ps), and the top's +45.1 ps predicts 70.1 ps against 67.6 ps
-(+2.5 ps), both within 30 ps (``make measure-stages``, run 15). Release 1.2
-(run 17) changed no layout input and gives the same figures.
+Between runs 08 and 11 the top's placement came to repair setup to 30 ps, its
+clock-tree stage came to repair mode shift's hold before setup, and the
+partition's global-route repair came to change only failing paths. Release
+1.1 (run 15) changed the clock-tree stage of both levels. The chains are
+stitched again along the tree, the hold repair draws on the hold-fix list,
+and the top's fabric tree is delayed. Release 1.2 changed no layout input, so
+run 17 gives the stage figures of run 15 again.
 
-After the clock tree, the partition's +68.5 ps predicts 93.5 ps against
-86.9 ps signed off, and the top's +32.6 ps predicts 57.6 ps against 61.4 ps,
-both within 30 ps. Synthesis and placement time with ideal clocks and are not
-judged. Their errors on the release run are 53 ps and 63 ps at synthesis and
-42 ps at the partition's placement, which repairs design rules only.
+With the margins unchanged, the clock-tree stage of run 17 predicts sign-off
+within 30 ps at both levels (``make measure-stages``). The partition's
++53.5 ps after the clock tree predicts 78.5 ps against 74.4 ps signed off
+(+4.1 ps), and the top's +45.1 ps predicts 70.1 ps against 67.6 ps (+2.5 ps).
+Synthesis and placement time with ideal clocks and are not judged. Their
+errors in run 17 are 40.5 ps in the partition and 26.7 ps at the top at
+synthesis, and 34.7 ps at the partition's placement, which repairs design
+rules only.
