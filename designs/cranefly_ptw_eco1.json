@@ -76,10 +76,10 @@
       "+test=shootdown +seed=5 +fabric_ns=0.9",
       "+test=sd_cases +seed=6",
       "+test=acks +seed=7 +then=corner",
-      "+test=backpressure +seed=8",
+      "+test=backpressure +seed=8 +then=ack_pending",
       "+test=core_reset +seed=9",
       "+test=fabric_reset +seed=10",
-      "+test=core_reset_ar +seed=11",
+      "+test=core_reset_ar +seed=11 +then=ack_pending",
       "+test=storm +seed=12"
     ]
   },

@@ -507,6 +507,16 @@ operation is disabled by writing its bit to 0, which also releases the
 shootdowns that wait for it, and it is enabled again by steps 4 and 5.
 Requests on the four request ports need no enable.
 
+From release 1.3 (ECO 1), a shootdown whose SD_DONE is late is traced to its
+port by reading ACK_PENDING (index 0x008). It names every enabled port that
+has not acknowledged the oldest broadcast shootdown still outstanding, and
+reads 0 while none is outstanding. Disabling the named ports releases the
+shootdown. Software tells the releases apart by the ID register, whose upper
+word reads 1 in releases up to 1.2 and 2 from release 1.3. A read of index
+0x008 on a block of revision 1 is answered with result 2, as for any unknown
+index. The read's timing against broadcasts, pulses and completions is given
+in Cranefly-PTW Interface, Section 9.3.
+
 7.4 After a fabric reset alone
 ------------------------------
 
@@ -638,7 +648,11 @@ run 17.
 
 Each level's views are written from its signed-off database into
 ``build/handoff/LEVEL/`` by ``make handoff``, which takes about half a minute
-with ``-j3``. It reads the routed layout of each level under ``build/layout``
+with ``-j3``. From release 1.3 the top's views are those of ECO 1, whose
+database ``make eco1`` writes into ``build/eco1/layout/cranefly_ptw`` from the
+released top's routed layout (Cranefly-PTW Flow Library, Section 4). The
+partition's views are unchanged. It reads the routed layout of the partition
+under ``build/layout`` and of the top under ``build/eco1/layout``
 (``6_final.odb``, ``.def``, ``.gds``, ``.spef`` and ``.v``) and the
 partition's abstract and Liberty views beside it, as ``make signoff`` leaves
 them, and the technology set-up that ``make tech`` writes into
