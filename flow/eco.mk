@@ -118,3 +118,26 @@ measure-flat-timing-eco1: $(ECO1_LAYOUT)/6_final.def
 
 measure-level-eco1: $(ECO1_LAYOUT)/6_final.def
 	@$(MAKE) -s measure-level-top MEASURE_TOP=$(ECO1_LAYOUT) MEASURE_DIR=$(ECO1_DIR)/measure
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+.PHONY: eco1-cone-bad equiv-eco1-bad
+
+# A changed register that the netlist lacks: the cone script must stop.
+eco1-cone-bad: $(TOP_NETLIST)
+	@mkdir -p $(ECO1_DIR)/bad
+	-@python3 scripts/eco_cone.py --netlist $(TOP_NETLIST) --lef $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) $(SLICE_VIEW_LEF) \
+	  --changed tests/cases/eco_changed_missing.txt --prefix $(ECO1_PREFIX) --tcl $(ECO1_DIR)/bad/cone.tcl \
+	  --summary $(ECO1_DIR)/bad/cone.json > $(ECO1_DIR)/bad/cone.log 2>&1
+	cat $(ECO1_DIR)/bad/cone.log
+	@grep -q "^eco_cone: pattern .* matches no register" $(ECO1_DIR)/bad/cone.log
+	@test ! -e $(ECO1_DIR)/bad/cone.tcl
+
+# The ECO's netlist with one new NAND turned into an AND: the proof must fail.
+equiv-eco1-bad: $(ECO1_LOGIC) $(ECO1_SYNTH)/netlist.v
+	@mkdir -p $(ECO1_DIR)/bad
+	sed -f tests/cases/eco_equiv_swap.sed $(ECO1_LOGIC) > $(ECO1_DIR)/bad/netlist.v
+	@if cmp -s $(ECO1_LOGIC) $(ECO1_DIR)/bad/netlist.v; then \
+	  echo "equiv-eco1-bad: tests/cases/eco_equiv_swap.sed changed nothing"; exit 1; fi
+	$(call equivalence_refuted,cranefly_ptw,$(ECO1_RTL),$(ECO1_DIR)/bad/netlist.v,$(ECO1_SYNTH)/stages,ptw_slice,core_clk fabric_clk,scan_out,$(ECO1_DIR)/bad/equiv)
