@@ -9,9 +9,9 @@ set corner     $::env(CORNER)
 set partitions $::env(PARTITIONS)
 set path_count $::env(PATH_COUNT)
 
-set_thread_count $::env(THREADS)
+sta::set_thread_count $::env(THREADS)
 
-set inputs [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(SDC)]
+set inputs [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(SDC) $::env(RUN_LIBERTY)]
 if {[llength $partitions]} {
   lappend inputs $::env(PARTITION_NETLIST) $::env(PARTITION_SPEF)
 }
@@ -39,11 +39,14 @@ proc owner {pin} {
 # ----------------------------------------------------------------------------
 # Netlists, one corner
 # ----------------------------------------------------------------------------
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
+# Sign-off keeps edited copies of some kit views in its run folder (the
+# clock gates' CLK to GCLK arc without its condition, which otherwise loses
+# the gated clocks in mode shift). The copy is read where the run has one.
 foreach lib $::env(LIB_FILES) {
+  set copy [file join $::env(RUN_LIBERTY) [string trimleft [file normalize $lib] /]]
+  if {[file exists $copy]} {
+    set lib $copy
+  }
   read_liberty $lib
 }
 
@@ -51,7 +54,7 @@ read_verilog $::env(TOP_NETLIST)
 if {[llength $partitions]} {
   read_verilog $::env(PARTITION_NETLIST)
 }
-link_design -hier $top
+link_design $top
 
 # ----------------------------------------------------------------------------
 # Parasitics, each partition copy at its own path
@@ -83,13 +86,14 @@ report_parasitic_annotation -report_unannotated
 # of the top sees only the top's.
 if {[llength $partitions]} {
   foreach clock [all_clocks] {
-    set sinks [::clock_arrival::sinks [get_name $clock]]
+    lassign [::clock_arrival::measure [get_name $clock]] name sinks means
     if {![dict size $sinks]} {
       continue
     }
     set all {}
     set own {}
-    dict for {pin time} [dict get $sinks [lindex [dict keys $sinks] 0]] {
+    dict for {pin corners} $sinks {
+      set time [sta::time_sta_ui [lindex [dict values $corners] 0]]
       lappend all $time
       if {[owner $pin] eq $top} {
         lappend own $time

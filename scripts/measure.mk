@@ -170,39 +170,68 @@ measure-level-bad:
 # ----------------------------------------------------------------------------
 # Flat timing across the hierarchy
 # ----------------------------------------------------------------------------
-FLAT_SESSIONS   ?= func:slow func:fast shift:slow shift:fast
-FLAT_PATHS      ?= 10
-FLAT_PARTITIONS ?= u_slice0 u_slice1 u_slice2 u_slice3
-FLAT_TYPICAL    ?= fakeram_256x128
+FLAT_SESSIONS      ?= func:slow func:fast shift:slow shift:fast
+FLAT_PATHS         ?= 10
+FLAT_PARTITIONS    ?= u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_TYPICAL       ?= fakeram_256x128
+FLAT_LIBERTY       ?= $(MEASURE_SIGNOFF_DIR)/cranefly_ptw/liberty
+FLAT_SLICE_LIBERTY ?= $(MEASURE_SIGNOFF_DIR)/ptw_slice/liberty
 
-# $(call flat_timing,LEVEL,TOP,PARTITIONS,TOP FOLDER,SDC,WORK FOLDER,REPORT)
-# One session a mode and corner, one after the other.
+# Top layout folder (6_final.v and 6_final.spef) and its constraints. Another
+# top, such as an ECO's, is timed with the four partition copies by naming
+# its own folder and SDC.
+FLAT_TOP_DIR       ?= $(MEASURE_TOP)
+FLAT_TOP_SDC       ?= constraints/cranefly_ptw.sdc
+
+# The flat design is timed on OpenROAD's own timer, because the layout tool
+# times gate inputs on one net as switching together and an output budget
+# from the reference pin's early arrival, where sign-off does neither. It
+# runs as the standalone timer, since OpenROAD's hierarchical link leaves
+# the nets across the partition boundary without parasitics. The four
+# sessions of the top take about 3.5 minutes side by side, with 3.2 GB each.
+FLAT_TIMER         ?= sta -no_splash -exit
+FLAT_THREADS       ?= 2
+
+FLAT_TOP_WORK       = $(MEASURE_DIR)/flat_cranefly_ptw
+FLAT_TOP_REPORT     = $(MEASURE_DIR)/flat_timing_cranefly_ptw.txt
+FLAT_SLICE_WORK     = $(MEASURE_DIR)/flat_ptw_slice
+FLAT_SLICE_REPORT   = $(MEASURE_DIR)/flat_timing_ptw_slice.txt
+FLAT_BAD_WORK       = $(MEASURE_DIR)/flat_bad
+FLAT_BAD_REPORT     = $(MEASURE_DIR)/flat_timing_bad.txt
+
+# One session a mode and corner, all side by side
+# $(call flat_session,LEVEL,TOP,PARTITIONS,TOP FOLDER,SDC,WORK FOLDER,LIBERTY COPIES,MODE:CORNER)
+flat_session = $(call measure_env,$(word 2,$(subst :, ,$(8)))) THREADS=$(FLAT_THREADS) TOP=$(2) PARTITIONS="$(3)" \
+  MODE=$(word 1,$(subst :, ,$(8))) CORNER=$(word 2,$(subst :, ,$(8))) PATH_COUNT=$(FLAT_PATHS) \
+  TYPICAL_ONLY_CELLS="$(if $(3),$(FLAT_TYPICAL))" \
+  TOP_NETLIST=$(4)/6_final.v TOP_SPEF=$(4)/6_final.spef SDC=$(5) \
+  PARTITION_NETLIST=$(MEASURE_SLICE)/6_final.v PARTITION_SPEF=$(MEASURE_SLICE)/6_final.spef \
+  RUN_LIBERTY=$(7) $(FLAT_TIMER) scripts/flat_timing.tcl > $(6)/$(subst :,_,$(8)).log 2>&1
+
+# A session that stops leaves no result line, which the summary reports.
+# $(call flat_timing,LEVEL,TOP,PARTITIONS,TOP FOLDER,SDC,WORK FOLDER,REPORT,LIBERTY COPIES)
 define flat_timing
 	@mkdir -p $(6)
 	@rm -f $(7) $(6)/*.log
-	@$(foreach session,$(FLAT_SESSIONS),\
-	  echo "flat timing $(1) $(session)"; \
-	  $(call measure_env,$(word 2,$(subst :, ,$(session)))) TOP=$(2) PARTITIONS="$(3)" \
-	  MODE=$(word 1,$(subst :, ,$(session))) CORNER=$(word 2,$(subst :, ,$(session))) PATH_COUNT=$(FLAT_PATHS) \
-	  TYPICAL_ONLY_CELLS="$(if $(3),$(FLAT_TYPICAL))" \
-	  TOP_NETLIST=$(4)/6_final.v TOP_SPEF=$(4)/6_final.spef SDC=$(5) \
-	  PARTITION_NETLIST=$(MEASURE_SLICE)/6_final.v PARTITION_SPEF=$(MEASURE_SLICE)/6_final.spef \
-	  $(PNR) scripts/flat_timing.tcl > $(6)/$(subst :,_,$(session)).log 2>&1 || true;)
+	@echo "flat timing $(1): $(FLAT_SESSIONS) side by side, logs in $(6)"
+	@jobs=""; \
+	$(foreach session,$(FLAT_SESSIONS),{ $(call flat_session,$(1),$(2),$(3),$(4),$(5),$(6),$(8),$(session)); } & jobs="$$jobs $$!"; ) \
+	for job in $$jobs; do wait $$job; done
 	@$(MEASURE_PYTHON) scripts/flat_timing_summary.py --level $(1) --report $(7) --paths $(FLAT_PATHS) \
 	  --inputs "$(4)/6_final.v and .spef $(if $(3),with $(MEASURE_SLICE)/6_final.v and .spef at $(3)) and $(5)" \
 	  $(foreach session,$(FLAT_SESSIONS),$(session):$(6)/$(subst :,_,$(session)).log)
 endef
 
 measure-flat-timing:
-	$(call flat_timing,cranefly_ptw,cranefly_ptw,$(FLAT_PARTITIONS),$(MEASURE_TOP),constraints/cranefly_ptw.sdc,$(MEASURE_DIR)/flat_cranefly_ptw,$(MEASURE_DIR)/flat_timing_cranefly_ptw.txt)
+	$(call flat_timing,cranefly_ptw,cranefly_ptw,$(FLAT_PARTITIONS),$(FLAT_TOP_DIR),$(FLAT_TOP_SDC),$(FLAT_TOP_WORK),$(FLAT_TOP_REPORT),$(FLAT_LIBERTY))
 
 measure-flat-timing-slice:
-	$(call flat_timing,ptw_slice,ptw_slice,,$(MEASURE_SLICE),constraints/ptw_slice.sdc,$(MEASURE_DIR)/flat_ptw_slice,$(MEASURE_DIR)/flat_timing_ptw_slice.txt)
+	$(call flat_timing,ptw_slice,ptw_slice,,$(MEASURE_SLICE),constraints/ptw_slice.sdc,$(FLAT_SLICE_WORK),$(FLAT_SLICE_REPORT),$(FLAT_SLICE_LIBERTY))
 
 # The partition against a clock 400 ps short of its period: the check must
 # report negative slack.
 measure-flat-timing-bad:
-	-$(call flat_timing,ptw_slice,ptw_slice,,$(MEASURE_SLICE),tests/cases/flat_timing_short.sdc,$(MEASURE_DIR)/flat_bad,$(MEASURE_DIR)/flat_timing_bad.txt)
+	-$(call flat_timing,ptw_slice,ptw_slice,,$(MEASURE_SLICE),tests/cases/flat_timing_short.sdc,$(FLAT_BAD_WORK),$(FLAT_BAD_REPORT),$(FLAT_SLICE_LIBERTY))
 	@grep -q "^flat_timing ptw_slice: FAIL setup func/slow" $(MEASURE_DIR)/flat_timing_bad.txt
 
 # ----------------------------------------------------------------------------
