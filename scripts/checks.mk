@@ -23,9 +23,13 @@ SCAN_CELLS    := $(SCAN_DIR)/cells.v
 SCAN_STAGES   := 2_scan_chains 3_place 4_cts 5_1_global_route 5_2_route 6_final
 SCAN_PHYSICAL := '^ (FILLER|FILLERxp5|TAPCELL|DECAP)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$'
 
-# The flow's final netlist of a level, else its latest DEF
-scan_def    = $(lastword $(wildcard $(foreach stage,$(SCAN_STAGES),$(LAYOUT_DIR)/$(1)/$(stage).def)))
-scan_source = $(or $(wildcard $(LAYOUT_DIR)/$(1)/6_final.v),$(call scan_def,$(1)))
+# The flow's final netlist of a level, else its latest DEF. Another top's
+# layout folder, such as an ECO's, is named in SCAN_TOP_DIR, with a SCAN_DIR
+# of its own.
+SCAN_TOP_DIR ?= $(LAYOUT_DIR)/cranefly_ptw
+scan_layout  = $(if $(filter cranefly_ptw,$(1)),$(SCAN_TOP_DIR),$(LAYOUT_DIR)/$(1))
+scan_def     = $(lastword $(wildcard $(foreach stage,$(SCAN_STAGES),$(call scan_layout,$(1))/$(stage).def)))
+scan_source  = $(or $(wildcard $(call scan_layout,$(1))/6_final.v),$(call scan_def,$(1)))
 
 scan_view_lefs = $(if $(filter cranefly_ptw,$(1)),$(LAYOUT_DIR)/ptw_slice/ptw_slice.lef)
 
@@ -40,7 +44,7 @@ $(SCAN_DIR)/%/netlist.v: $$(call scan_source,$$*) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	@input="$(call scan_source,$*)"; \
 	case "$$input" in \
-	  "") echo "scan: no layout netlist or DEF of $* in $(LAYOUT_DIR)"; exit 1 ;; \
+	  "") echo "scan: no layout netlist or DEF of $* in $(call scan_layout,$*)"; exit 1 ;; \
 	  *.v) echo "scan: $* from $$input" ;; \
 	  *.def) echo "scan: $* written from $$input"; \
 	    TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(TECH_CELL_LEFS)" \

@@ -137,8 +137,10 @@ LEVEL_SLICE_ENV = $(call measure_env,slow) FAST_LIB_FILES="$(TECH_FAST_LIBS) $(T
   DESIGN=ptw_slice LAYOUT_DIR=$(MEASURE_SLICE) \
   SDC=constraints/ptw_slice.sdc SLVT_MAX_PCT=$(TECH_SLVT_MAX_PCT)
 
-# The top reads each partition by its abstract and slow view.
-LEVEL_TOP_ENV = $(call measure_env,slow) DESIGN=cranefly_ptw LAYOUT_DIR=$(MEASURE_TOP) \
+# The top reads each partition by its abstract and slow view. Another top's
+# layout folder, such as an ECO's, is named in LEVEL_TOP_DIR.
+LEVEL_TOP_DIR ?= $(MEASURE_TOP)
+LEVEL_TOP_ENV  = $(call measure_env,slow) DESIGN=cranefly_ptw LAYOUT_DIR=$(LEVEL_TOP_DIR) \
   MACRO_LEFS="$(TECH_MACRO_LEFS) $(MEASURE_SLICE)/ptw_slice.lef" \
   LIB_FILES="$(TECH_SLOW_LIBS) $(TECH_MACRO_LIBS) $(MEASURE_SLICE)/ptw_slice_slow.lib" \
   FAST_LIB_FILES="$(TECH_FAST_LIBS) $(TECH_MACRO_LIBS) $(MEASURE_SLICE)/ptw_slice_fast.lib" \

@@ -128,7 +128,11 @@ if {![file exists $netlist]} {
 # ----------------------------------------------------------------------------
 # Final database, extracted wires
 # ----------------------------------------------------------------------------
+# A layout folder without the database, such as an ECO's, is read from its DEF.
 set database [file join $layout_dir 6_final.odb]
+if {![file exists $database]} {
+  set database [file join $layout_dir 6_final.def]
+}
 set spef     [file join $layout_dir 6_final.spef]
 set have_layout [expr {[file exists $database] && [file exists $spef]}]
 
@@ -147,14 +151,23 @@ if {!$have_layout} {
   foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
   }
-  read_db $database
+  if {[file extension $database] eq ".def"} {
+    read_def $database
+  } else {
+    read_db $database
+  }
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   read_spef $spef
 
   # Utilization as the flow counts it: cells, taps and macros over the core,
-  # without fill
-  say [format "Utilization            %.1f%% of the core, fill left out" [core_utilization_pct]]
+  # without fill. Read from the final DEF, the fill counts as logic (97.1%
+  # against 51.4% on the release top), so a DEF gives no figure.
+  if {[file extension $database] eq ".def"} {
+    say "Utilization            not measured, no database in $layout_dir"
+  } else {
+    say [format "Utilization            %.1f%% of the core, fill left out" [core_utilization_pct]]
+  }
 }
 
 # ----------------------------------------------------------------------------
