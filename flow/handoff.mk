@@ -169,21 +169,28 @@ HANDOFF_PESSIMISM     ?= 30
 HANDOFF_SKIP_SLICE    = core_clk scan_en
 HANDOFF_SKIP_TOP      = core_clk fabric_clk core_rst_n fabric_rst_n scan_en scan_mode
 
+# Both sides are timed on OpenROAD's timer, as sign-off times them, and the
+# layout is read as DEF. The layout tool times gate inputs on one net as
+# switching together and an output budget from the reference pin's early
+# arrival.
+HANDOFF_TIMER         ?= $(OPENROAD)
+
 # $(call handoff_slack,NAME,SOURCE,CORNER,SDC,SKIP,LIB FILES,WORK FOLDER,EXTRA)
 handoff_slack = $(handoff_env) MODE=func SOURCE=$(2) SDC=$(4) SKIP_PORTS="$(5)" LIB_FILES="$(6)" \
   OUT=$(7)/$(2)_$(3).tsv ARRIVALS=$(7)/arrivals_$(3).txt $(8) \
-  $(PNR) scripts/handoff_port_slack.tcl > $(7)/$(2)_$(3).log 2>&1 || { tail -20 $(7)/$(2)_$(3).log; exit 1; }
+  $(HANDOFF_TIMER) scripts/handoff_port_slack.tcl > $(7)/$(2)_$(3).log 2>&1 || { tail -20 $(7)/$(2)_$(3).log; exit 1; }
 
-# $(call handoff_model_level,NAME,SDC,SKIP,MACRO LEFS,LIB FILES OF CORNER,ODB,SPEF,VIEW OF CORNER,WORK FOLDER,PREFIX)
+# $(call handoff_model_level,NAME,SDC,SKIP,MACRO LEFS,LIB FILES OF CORNER,DEF,SPEF,VIEW OF CORNER,WORK FOLDER,PREFIX)
 define handoff_model_level
 	@mkdir -p $(9)
 	$(HANDOFF_PYTHON) scripts/handoff_wrapper.py --netlist $(HANDOFF_DIR)/$(1)/$(1)_logic.v --module $(1) \
 	  --wrapper $(1)_boundary --out $(9)/wrapper.v
 	@$(foreach corner,$(HANDOFF_MODEL_CORNERS),\
 	  echo "handoff-model $(1) $(corner)"; \
-	  $(call handoff_slack,$(1),routed,$(corner),$(2),$(3),$(call $(strip $(5)),$(corner)),$(9),MACRO_LEFS="$(4)" ODB=$(strip $(6)) SPEF=$(strip $(7))); \
+	  $(call handoff_slack,$(1),routed,$(corner),$(2),$(3),$(call $(strip $(5)),$(corner)),$(9),MACRO_LEFS="$(4)" DEF=$(strip $(6)) SPEF=$(strip $(7))); \
 	  $(call handoff_slack,$(1),model,$(corner),$(2),$(3),$(call corner_libs,$(corner)) $(TECH_MACRO_LIBS),$(9),\
-	    MODEL_LIB=$(call $(strip $(8)),$(corner)) WRAPPER=$(9)/wrapper.v WRAPPER_TOP=$(1)_boundary);)
+	    MODEL_LIB=$(call $(strip $(8)),$(corner)) MODEL_LEF=$(HANDOFF_DIR)/$(1)/$(1).lef \
+	    WRAPPER=$(9)/wrapper.v WRAPPER_TOP=$(1)_boundary);)
 	$(10)@$(HANDOFF_PYTHON) scripts/handoff_model_check.py --design $(1) --optimism $(HANDOFF_OPTIMISM) --pessimism $(HANDOFF_PESSIMISM) \
 	  --report $(9)/model_check.txt $(foreach corner,$(HANDOFF_MODEL_CORNERS),--corner $(corner):$(9)/routed_$(corner).tsv:$(9)/model_$(corner).tsv)
 endef
@@ -197,11 +204,11 @@ handoff-model: handoff-model-slice handoff-model-top
 
 handoff-model-slice: $(call handoff_files,ptw_slice)
 	$(call handoff_model_level,ptw_slice,$(SLICE_SDC),$(HANDOFF_SKIP_SLICE),$(TECH_MACRO_LEFS),slice_corner_libs,\
-	  $(FROM_SLICE)/6_final.odb,$(FROM_SLICE)/6_final.spef,slice_view,$(HANDOFF_SLICE)/model)
+	  $(FROM_SLICE)/6_final.def,$(FROM_SLICE)/6_final.spef,slice_view,$(HANDOFF_SLICE)/model)
 
 handoff-model-top: $(call handoff_files,cranefly_ptw) $(call handoff_files,ptw_slice)
 	$(call handoff_model_level,cranefly_ptw,$(TOP_SDC),$(HANDOFF_SKIP_TOP),$(TECH_MACRO_LEFS) $(HANDOFF_SLICE)/ptw_slice.lef,\
-	  top_corner_libs,$(FROM_TOP)/6_final.odb,$(FROM_TOP)/6_final.spef,top_view,$(HANDOFF_TOP)/model)
+	  top_corner_libs,$(FROM_TOP)/6_final.def,$(FROM_TOP)/6_final.spef,top_view,$(HANDOFF_TOP)/model)
 
 # The partition's slow view handed off as its fast one, as a session with
 # several corners loaded writes it: the check must fail at the fast corner.
@@ -211,7 +218,7 @@ handoff-model-bad: $(call handoff_files,ptw_slice)
 	@mkdir -p $(HANDOFF_BAD)/model
 	sed -f tests/cases/handoff_model_slow_as_fast.sed $(HANDOFF_SLICE)/ptw_slice_slow.lib > $(HANDOFF_BAD)/ptw_slice_fast.lib
 	$(call handoff_model_level,ptw_slice,$(SLICE_SDC),$(HANDOFF_SKIP_SLICE),$(TECH_MACRO_LEFS),slice_corner_libs,\
-	  $(FROM_SLICE)/6_final.odb,$(FROM_SLICE)/6_final.spef,bad_slice_view,$(HANDOFF_BAD)/model,-)
+	  $(FROM_SLICE)/6_final.def,$(FROM_SLICE)/6_final.spef,bad_slice_view,$(HANDOFF_BAD)/model,-)
 	@grep -q "^handoff_model ptw_slice: FAIL .*fast" $(HANDOFF_BAD)/model/model_check.txt
 	@echo "handoff-model-bad: the slow view passed off as the fast one was rejected"
 
