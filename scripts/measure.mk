@@ -242,15 +242,44 @@ measure-flat-timing-bad:
 # Each stage's written margin and the stages held to a limit
 STAGE_MARGINS ?= scripts/stage_margins.cfg
 
+# The clock-tree and route stages are timed again on OpenROAD's timer, from
+# each stage's DEF with the flow's placement estimate or extraction, because
+# the layout tool times gate inputs on one net as switching together (the
+# partition's worst clock-tree path runs through such a gate) and an output
+# budget from the reference pin's early arrival. Placement and global route
+# keep the layout tool's figures: the timer has no global routes to estimate
+# from. The four sessions take about 2 minutes side by side.
+STAGE_TIMER        ?= $(OPENROAD)
+STAGE_THREADS      ?= 2
+STAGE_RETIMED      ?= cranefly_ptw:4_cts cranefly_ptw:6_final ptw_slice:4_cts ptw_slice:6_final
+STAGE_CLOCK_LAYER  ?= M5
+STAGE_DIR           = $(MEASURE_DIR)/stages
+
+# $(call stage_session,LEVEL:STAGE)
+stage_session = $(call measure_env,slow) THREADS=$(STAGE_THREADS) DESIGN=$(word 1,$(subst :, ,$(1))) \
+  STAGE=$(word 2,$(subst :, ,$(1))) RESULTS_DIR=$(MEASURE_LAYOUT_DIR)/$(word 1,$(subst :, ,$(1))) \
+  SDC=constraints/$(word 1,$(subst :, ,$(1))).sdc RC_TCL=$(call layout_rc,$(word 1,$(subst :, ,$(1)))) \
+  CLOCK_LAYER=$(STAGE_CLOCK_LAYER) \
+  SPEF=$(if $(filter %:6_final,$(1)),$(MEASURE_LAYOUT_DIR)/$(word 1,$(subst :, ,$(1)))/6_final.spef) \
+  $(if $(filter cranefly_ptw:%,$(1)),MACRO_LEFS="$(TECH_MACRO_LEFS) $(MEASURE_SLICE)/ptw_slice.lef" \
+  LIB_FILES="$(TECH_SLOW_LIBS) $(TECH_MACRO_LIBS) $(MEASURE_SLICE)/ptw_slice_slow.lib") \
+  $(STAGE_TIMER) scripts/stage_slack.tcl > $(STAGE_DIR)/$(subst :,_,$(1)).log 2>&1
+
+# A session that stops leaves no slack line, which the report takes as not measured.
 measure-stages:
-	@mkdir -p $(MEASURE_DIR)
-	@rm -f $(MEASURE_DIR)/stage_margins.txt
+	@mkdir -p $(STAGE_DIR)
+	@rm -f $(MEASURE_DIR)/stage_margins.txt $(STAGE_DIR)/*.log
+	@jobs=""; \
+	$(foreach session,$(STAGE_RETIMED),{ $(call stage_session,$(session)); } & jobs="$$jobs $$!"; ) \
+	for job in $$jobs; do wait $$job; done
 	@$(MEASURE_PYTHON) scripts/stage_margins.py --layout-dir $(MEASURE_LAYOUT_DIR) --synth-dir $(MEASURE_SYNTH_DIR) \
 	  --signoff-dir $(MEASURE_SIGNOFF_DIR) --margins $(STAGE_MARGINS) --report $(MEASURE_DIR)/stage_margins.txt \
+	  $(foreach session,$(STAGE_RETIMED),--retimed $(STAGE_DIR)/$(subst :,_,$(session)).log) \
 	  ptw_slice cranefly_ptw > /dev/null; status=$$?; tail -1 $(MEASURE_DIR)/stage_margins.txt; exit $$status
 
 # A partition whose clock-tree slack with its margin lies 55 ps under its
-# sign-off slack: the check must report it.
+# sign-off slack, and a re-timing session that stopped: the check must
+# report both.
 STAGE_BAD = tests/cases/stage_margins
 
 measure-stages-bad:
@@ -262,6 +291,11 @@ measure-stages-bad:
 	  ptw_slice > /dev/null
 	grep "^ptw_slice: \|^stage_margins" $(MEASURE_DIR)/stage_margins_bad.txt
 	@grep -q "^stage_margins: FAIL ptw_slice FAIL" $(MEASURE_DIR)/stage_margins_bad.txt
+	-@$(MEASURE_PYTHON) scripts/stage_margins.py --layout-dir $(STAGE_BAD)/layout --synth-dir $(STAGE_BAD)/synth \
+	  --signoff-dir $(STAGE_BAD)/signoff --margins $(STAGE_MARGINS) --retimed $(STAGE_BAD)/retimed_stopped.log \
+	  --report $(MEASURE_DIR)/stage_margins_stopped.txt ptw_slice > /dev/null
+	cat $(MEASURE_DIR)/stage_margins_stopped.txt
+	@grep -q "^stage_margins: NOT MEASURED no stage slack in" $(MEASURE_DIR)/stage_margins_stopped.txt
 
 # ----------------------------------------------------------------------------
 # Worst paths of a sign-off run

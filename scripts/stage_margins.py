@@ -76,7 +76,23 @@ def synthesis_slack(synth_dir, level):
     return float(match[1]), "synthesis estimate"
 
 
-def layout_slack(layout_dir, level, log_name, label):
+def retimed_slacks(paths):
+    """Stage slacks of OpenROAD's timer, by level and stage label."""
+    found = {}
+    for path in paths:
+        text = read_text(path)
+        if text is None:
+            raise SettingsError("no re-timed stage log %s" % path)
+        match = re.search(r"^stage_slack (\S+) (\S+) slow: setup (-?[\d.]+) ps", text, re.M)
+        if not match:
+            raise SettingsError("no stage slack in %s" % path)
+        found[(match[1], match[2])] = float(match[3])
+    return found
+
+
+def layout_slack(layout_dir, level, log_name, label, retimed):
+    if (level, label) in retimed:
+        return retimed[(level, label)], "OpenROAD's timer"
     path = os.path.join(layout_dir, level, log_name)
     text = read_text(path)
     if text is None:
@@ -130,7 +146,7 @@ def signoff_slack(signoff_dir, level, layout_dir):
 def level_table(level, args, margins):
     rows = [("synthesis",) + synthesis_slack(args.synth_dir, level)]
     for stage, log_name, label in STAGES:
-        rows.append((stage,) + layout_slack(args.layout_dir, level, log_name, label))
+        rows.append((stage,) + layout_slack(args.layout_dir, level, log_name, label, args.retimed_slacks))
     signed, signed_note = signoff_slack(args.signoff_dir, level, args.layout_dir)
 
     lines = ["%s" % level, "",
@@ -175,10 +191,12 @@ def main():
     parser.add_argument("--signoff-dir", required=True)
     parser.add_argument("--margins", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--retimed", action="append", default=[], help="log of scripts/stage_slack.tcl")
     parser.add_argument("levels", nargs="+")
     args = parser.parse_args()
 
     try:
+        args.retimed_slacks = retimed_slacks(args.retimed)
         margins = read_margins(args.margins)
     except SettingsError as error:
         margins = None
