@@ -100,24 +100,21 @@ equiv-eco1: $(ECO1_LOGIC) $(ECO1_SYNTH)/netlist.v
 .PHONY: eco1-removed equiv-eco1 scan-shift-eco1 reset-x-eco1 measure-flat-timing-eco1 measure-level-eco1
 
 # The scan check reads the ECO's top beside the released partition.
-ECO1_SCAN_LAYOUT := $(ECO1_DIR)/scan_layout
-
 scan-shift-eco1: $(ECO1_LAYOUT)/6_final.def
-	@mkdir -p $(ECO1_SCAN_LAYOUT)
-	@ln -sfn $(CURDIR)/$(ECO1_LAYOUT) $(ECO1_SCAN_LAYOUT)/cranefly_ptw
-	@ln -sfn $(CURDIR)/$(SLICE_DIR) $(ECO1_SCAN_LAYOUT)/ptw_slice
-	@$(MAKE) -s scan-shift-top LAYOUT_DIR=$(ECO1_SCAN_LAYOUT) CHECK_DIR=$(ECO1_DIR)/checks
+	@$(MAKE) -s scan-shift-top SCAN_TOP_DIR=$(ECO1_LAYOUT) SCAN_DIR=$(ECO1_DIR)/checks/scan
 
 reset-x-eco1: $(ECO1_SRC)/applied
 	@mkdir -p $(ECO1_DIR)/checks/reset_x
 	@$(call sim_reset_x,$(ECO1_DIR)/checks/reset_x,RESET_X_TOP,$(CHECK_MODELS) $(ECO1_RTL) scripts/reset_x_tb.sv) \
 	  > $(ECO1_DIR)/checks/reset_x/cranefly_ptw.log 2>&1; $(call reset_x_judge,$(ECO1_DIR)/checks/reset_x/cranefly_ptw.log)
 
+# Flat timing reads the Liberty copies of the ECO top's own sign-off run.
 measure-flat-timing-eco1: $(ECO1_LAYOUT)/6_final.def
-	@$(MAKE) -s measure-flat-timing MEASURE_TOP=$(ECO1_LAYOUT) MEASURE_DIR=$(ECO1_DIR)/measure
+	@$(MAKE) -s measure-flat-timing FLAT_TOP_DIR=$(ECO1_LAYOUT) MEASURE_DIR=$(ECO1_DIR)/measure \
+	  FLAT_LIBERTY=$(MEASURE_SIGNOFF_DIR)/cranefly_ptw_eco1/liberty
 
 measure-level-eco1: $(ECO1_LAYOUT)/6_final.def
-	@$(MAKE) -s measure-level-top MEASURE_TOP=$(ECO1_LAYOUT) MEASURE_DIR=$(ECO1_DIR)/measure
+	@$(MAKE) -s measure-level-top LEVEL_TOP_DIR=$(ECO1_LAYOUT) MEASURE_DIR=$(ECO1_DIR)/measure
 
 # ----------------------------------------------------------------------------
 # Bad inputs
