@@ -613,6 +613,46 @@ errors in run 17 are 40.5 ps in the partition and 26.7 ps at the top at
 synthesis, and 34.7 ps at the partition's placement, which repairs design
 rules only.
 
+
+3.4 Timer of the own measurements
+---------------------------------
+
+The project's own timing measurements time on OpenROAD's timer, which times
+as sign-off does. Run 16 found two ways in which the layout tool differs from
+it. It times gate inputs on one net as switching together (5.1 ps more on one
+AO221 arc of the partition), and it counts an output budget from the
+reference pin's early arrival (16.1 ps at TT). The flat timing runs in the
+standalone timer, because OpenROAD's hierarchical link leaves the nets across
+the partition boundary without parasitics. Its four sessions run side by side
+in 3.5 minutes and read sign-off's Liberty copies of the clock gates. The
+hand-off views' port slack comparison reads the routed layout as DEF. The
+view's clock pin is set once for the inputs and once for the outputs, since
+the timer takes the reference arrival late on setup paths and early on hold
+paths. The stage margins take the clock-tree and route stages timed again
+from each stage's DEF, with the flow's placement estimate or extraction.
+Placement and global route keep the layout tool's figures and are not judged.
+The figures of run 17 before and after the change are given in the following
+table, in ps.
+
+====================================  =================  =================
+Figure                                Layout tool        OpenROAD
+====================================  =================  =================
+Flat timing, top, func, slow          +63.5 / +31.1      +66.4 / +31.1
+Flat timing, top, func, fast          +253.4 / +12.0     +253.6 / +12.0
+Flat timing, partition, func, slow    +63.5 / +37.2      +69.3 / +37.1
+Flat timing, partition, func, fast    +260.9 / +12.8     +272.5 / +13.0
+Views' port slack, partition          +1.5, -2.2         +4.3, -2.2
+Views' port slack, top                +3.2, -14.7        +6.4, -10.7
+Clock-tree stage error, partition     +4.1               +8.5
+Clock-tree stage error, top           +2.5               -2.4
+====================================  =================  =================
+
+The flat timing rows give setup and hold. The views' rows give the widest
+difference of the view from the routed block, optimistic first, within the
+band of 10 ps optimistic and 30 ps pessimistic. The stage rows give the
+clock-tree stage's slack with its margin of +25 ps against the signed-off
+slack, within 30 ps. Every figure is inside its limit with either timer.
+
 4 ECO
 =====
 

@@ -138,3 +138,25 @@ equiv-eco1-bad: $(ECO1_LOGIC) $(ECO1_SYNTH)/netlist.v
 	@if cmp -s $(ECO1_LOGIC) $(ECO1_DIR)/bad/netlist.v; then \
 	  echo "equiv-eco1-bad: tests/cases/eco_equiv_swap.sed changed nothing"; exit 1; fi
 	$(call equivalence_refuted,cranefly_ptw,$(ECO1_RTL),$(ECO1_DIR)/bad/netlist.v,$(ECO1_SYNTH)/stages,ptw_slice,core_clk fabric_clk,scan_out,$(ECO1_DIR)/bad/equiv)
+
+# ----------------------------------------------------------------------------
+# Register read paths of both tops, for the release record
+# ----------------------------------------------------------------------------
+.PHONY: measure-read-path
+
+READ_PATH_DIR := $(MEASURE_DIR)/read_path
+
+# $(call read_path,LEVEL,CORNER:LIBRARY SET,KIND)
+read_path = $(call measure_env,$(word 2,$(subst :, ,$(2)))) DESIGN=cranefly_ptw CORNER=$(word 1,$(subst :, ,$(2))) KIND=$(3) \
+  MACRO_LEFS="$(TECH_MACRO_LEFS) $(MEASURE_SLICE)/ptw_slice.lef" \
+  LIB_FILES="$(TECH_$(call upper,$(word 2,$(subst :, ,$(2))))_LIBS) $(TECH_MACRO_LIBS) $(MEASURE_SLICE)/ptw_slice_$(word 2,$(subst :, ,$(2))).lib" \
+  NETLIST=$(MEASURE_SIGNOFF_DIR)/$(1)/layout/final.v SPEF=$(MEASURE_SIGNOFF_DIR)/$(1)/parasitics/$(word 1,$(subst :, ,$(2))).spef \
+  RUN_LIBERTY=$(MEASURE_SIGNOFF_DIR)/$(1)/liberty SDC=constraints/cranefly_ptw.sdc \
+  $(OPENROAD) scripts/read_path.tcl > $(READ_PATH_DIR)/$(1)_$(3).log 2>&1
+
+measure-read-path:
+	@mkdir -p $(READ_PATH_DIR)
+	@$(foreach level,cranefly_ptw cranefly_ptw_eco1,\
+	  $(call read_path,$(level),SS:slow,setup) || { tail -5 $(READ_PATH_DIR)/$(level)_setup.log; exit 1; }; \
+	  $(call read_path,$(level),FF:fast,hold) || { tail -5 $(READ_PATH_DIR)/$(level)_hold.log; exit 1; }; \
+	  grep -h "^read_path" $(READ_PATH_DIR)/$(level)_setup.log $(READ_PATH_DIR)/$(level)_hold.log | sed "s/^/$(level)\t/";)
