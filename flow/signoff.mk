@@ -39,7 +39,8 @@ signoff-slice: $(SLICE_DIR)/6_final.gds $(SLICE_VIEW_LIBS)
 signoff-top: $(TOP_DIR)/6_final.gds
 	@$(call signoff_level,cranefly_ptw)
 
-signoff-eco1: $(ECO1_LAYOUT)/6_final.gds $(ECO1_SYNTH)/netlist.v
+# Named in full, since the ECO's folders are set in a later include
+signoff-eco1: $(BUILD)/eco1/layout/cranefly_ptw/6_final.gds $(BUILD)/eco1/synth/netlist.v
 	@$(call signoff_level,cranefly_ptw_eco1)
 
 # The released top and the ECO's top are judged side by side, each in a
