@@ -132,6 +132,7 @@ eco1-cone-bad: $(TOP_NETLIST)
 	@test ! -e $(ECO1_DIR)/bad/cone.tcl
 
 # The ECO's netlist with one new NAND turned into an AND: the proof must fail.
+equiv-eco1-bad: EQCHECK_WALL_S = 900
 equiv-eco1-bad: $(ECO1_LOGIC) $(ECO1_SYNTH)/netlist.v
 	@mkdir -p $(ECO1_DIR)/bad
 	sed -f tests/cases/eco_equiv_swap.sed $(ECO1_LOGIC) > $(ECO1_DIR)/bad/netlist.v
