@@ -43,13 +43,14 @@ signoff-top: $(TOP_DIR)/6_final.gds
 signoff-eco1: $(BUILD)/eco1/layout/cranefly_ptw/6_final.gds $(BUILD)/eco1/synth/netlist.v
 	@$(call signoff_level,cranefly_ptw_eco1)
 
-# The released top and the ECO's top are judged side by side, each in a
-# folder of its own, once the partition's run has passed: both tops' levels
-# check reads it. Their layouts are built first, in one make, since the ECO
-# starts from the released top's database.
+# The released top and the ECO's top are judged after the partition, whose
+# run both tops' levels check reads, each in a folder of its own. They run one
+# after the other: side by side in run 18 the two runs took all 47 GB of the
+# machine, and the system ended the ECO's run.
 signoff-tops:
 	$(MAKE) $(TOP_DIR)/6_final.gds $(ECO1_LAYOUT)/6_final.gds $(ECO1_SYNTH)/netlist.v
-	$(MAKE) -j 2 signoff-top signoff-eco1
+	$(MAKE) signoff-top
+	$(MAKE) signoff-eco1
 
 # ----------------------------------------------------------------------------
 # Own checks
