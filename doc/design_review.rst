@@ -523,3 +523,66 @@ that covers it.
      - Unchanged in this release and still listed in the README's open
        items.
      - Open
+
+8 Review of release 1.2
+=======================
+
+Release 1.2 (run 17) was read against its records, the README, the
+Cranefly-PTW Flow Library, the Cranefly-PTW Integration Notes, Section 12,
+and its pictures, ahead of the first functional change after release. The
+cases are given in the following table, each with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17-1
+     - The Flow Library says that ``flow/`` holds the ECO scripts of each
+       level, but it held none, and no make target ran an ECO.
+     - high
+     - The ECO stage ``flow/cranefly_ptw/eco.tcl`` runs on the released
+       top's routed database from ``make eco1``, with the change as one patch
+       in ``eco/eco1_ack_pending`` applied to a copy, resynthesis with the
+       released script, the changed registers' cones copied by name, the new
+       cells legalized with every start cell locked, and incremental
+       routing. ECO 1 (ACK_PENDING and ID revision 2) is signed off with its
+       own configuration ``signoff/cranefly_ptw_eco1.toml`` and its frozen
+       table (Flow Library, Section 4).
+     - Run 18a (trial) and run 18, open: the ECO top's whole sign-off run
+       was ended for lack of memory
+   * - R17-2
+     - The flat timing, the stage margins and the hand-off views' port slack
+       comparison timed on the layout tool, whose two differences from
+       sign-off's timer (run 16) can each decide the flat hold slack of
+       +12.0 ps.
+     - medium
+     - All three time on OpenROAD's timer: the flat timing in the standalone
+       timer with sign-off's Liberty copies, the port slack comparison on
+       both sides, and the clock-tree and route stages timed again from
+       their DEF. Every figure stays inside its limit. The figures before and
+       after are in the Flow Library, Section 3.4.
+     - Run 17 build (Flow Library, Section 3.4)
+   * - R17-3
+     - The Flow Library's figures were not the release's: it named run 08,
+       its SLVT table was from run 08, and its hold buffers from release 1.1.
+     - low
+     - Every figure that describes the released design is read from the
+       release run, run 17, and earlier runs are kept only where a comparison
+       needs them. Run 18 gave both levels' sign-off figures of run 17 again.
+     - Run 17
+   * - R17-4
+     - The top's sign-off took 97 to 131 minutes alone, and a release with
+       three configurations would not fit in a session run one after another.
+     - medium
+     - Tried in run 18: with the partition first, since both tops' levels
+       check reads its run, and the two tops side by side, each in its own
+       folder, the runs took all 47 GB and the system ended the ECO's run.
+       ``make signoff`` now runs the two tops one after the other, each in
+       its own folder with one verdict line, and a release run takes about
+       four hours.
+     - Run 18, open
