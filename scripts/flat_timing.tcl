@@ -11,7 +11,12 @@ set path_count $::env(PATH_COUNT)
 
 sta::set_thread_count $::env(THREADS)
 
-set inputs [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(SDC) $::env(RUN_LIBERTY)]
+# A run folder of "-" reads the kit's views alone, for a bad input timed
+# without a sign-off run.
+set inputs [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(SDC)]
+if {$::env(RUN_LIBERTY) ne "-"} {
+  lappend inputs $::env(RUN_LIBERTY)
+}
 if {[llength $partitions]} {
   lappend inputs $::env(PARTITION_NETLIST) $::env(PARTITION_SPEF)
 }
@@ -44,7 +49,7 @@ proc owner {pin} {
 # the gated clocks in mode shift). The copy is read where the run has one.
 foreach lib $::env(LIB_FILES) {
   set copy [file join $::env(RUN_LIBERTY) [string trimleft [file normalize $lib] /]]
-  if {[file exists $copy]} {
+  if {$::env(RUN_LIBERTY) ne "-" && [file exists $copy]} {
     set lib $copy
   }
   read_liberty $lib

@@ -232,8 +232,9 @@ measure-flat-timing-slice:
 
 # The partition against a clock 400 ps short of its period: the check must
 # report negative slack.
+# It reads the kit's views alone, since CI has no sign-off run.
 measure-flat-timing-bad:
-	-$(call flat_timing,ptw_slice,ptw_slice,,$(MEASURE_SLICE),tests/cases/flat_timing_short.sdc,$(FLAT_BAD_WORK),$(FLAT_BAD_REPORT),$(FLAT_SLICE_LIBERTY))
+	-$(call flat_timing,ptw_slice,ptw_slice,,$(MEASURE_SLICE),tests/cases/flat_timing_short.sdc,$(FLAT_BAD_WORK),$(FLAT_BAD_REPORT),-)
 	@grep -q "^flat_timing ptw_slice: FAIL setup func/slow" $(MEASURE_DIR)/flat_timing_bad.txt
 
 # ----------------------------------------------------------------------------
