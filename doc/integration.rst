@@ -648,10 +648,12 @@ run 17.
 
 Each level's views are written from its signed-off database into
 ``build/handoff/LEVEL/`` by ``make handoff``, which takes about half a minute
-with ``-j3``. From release 1.3 the top's views are those of ECO 1, whose
-database ``make eco1`` writes into ``build/eco1/layout/cranefly_ptw`` from the
-released top's routed layout (Cranefly-PTW Flow Library, Section 4). The
-partition's views are unchanged. It reads the routed layout of the partition
+with ``-j3``. The top's views are now those of ECO 1, whose database ``make
+eco1`` writes into ``build/eco1/layout/cranefly_ptw`` from the released top's
+routed layout (Cranefly-PTW Flow Library, Section 4). The partition's views
+are unchanged. ECO 1 is not yet released, and the checks of Section 12.2 and
+the figures of Section 12.3 are those of release 1.2's views (run 17): they
+have not been run on the ECO's views. ``make handoff`` reads the routed layout of the partition
 under ``build/layout`` and of the top under ``build/eco1/layout``
 (``6_final.odb``, ``.def``, ``.gds``, ``.spef`` and ``.v``) and the
 partition's abstract and Liberty views beside it, as ``make signoff`` leaves

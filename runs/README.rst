@@ -256,6 +256,33 @@ global router's; area is the standard-cell area in um2.
      - 0
      - 0
      - 12,029
+   * - 18a
+     - cranefly_ptw_eco1
+     - ECO 1 trial, partial sign-off
+     - +67.5
+     - 0
+     - +12.1
+     - \-
+     - 0
+     - \-
+   * - 18
+     - ptw_slice, cranefly_ptw
+     - ECO 1 release run, both PASS
+     - +74.4, +67.6
+     - 0
+     - +12.9, +12.1
+     - 0
+     - 0
+     - 2,316, 12,029
+   * - 18
+     - cranefly_ptw_eco1
+     - ended for lack of memory
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Area is the sign-off command's cell area figure. ``signoff.csv`` holds the
 figures of run 17 as the sign-off command wrote them with ``--record``.
