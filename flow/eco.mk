@@ -11,7 +11,7 @@ ECO1_SYNTH  := $(ECO1_DIR)/synth
 ECO1_LAYOUT := $(ECO1_DIR)/layout/cranefly_ptw
 ECO1_PREFIX := eco1_
 
-.PHONY: eco1-src synth-eco1 eco1-cone eco1 gds-eco1 picture-eco1
+.PHONY: eco1-src synth-eco1 eco1-cone eco1 gds-eco1 picture-eco1 picture-eco1-cells
 
 # ----------------------------------------------------------------------------
 # Patched copy of the RTL and testbench
@@ -70,6 +70,15 @@ gds-eco1: $(ECO1_LAYOUT)/6_final.gds
 picture-eco1: $(ECO1_LAYOUT)/6_final.def
 	$(TOP_ENV) RESULTS_DIR=$(ECO1_LAYOUT) PICTURE_STAGE=6_final PICTURE_NAME=cranefly_ptw_eco1 PICTURE_RESOLUTION=0.5 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl > $(ECO1_LAYOUT)/picture.log 2>&1
+
+# The ECO's new cells highlighted on the routed top. Highlighting needs the
+# GUI's session, which the picture script ends.
+picture-eco1-cells: $(ECO1_LAYOUT)/6_final.def
+	$(TOP_ENV) RESULTS_DIR=$(ECO1_LAYOUT) PICTURE_STAGE=6_final PICTURE_NAME=cranefly_ptw_eco1_cells \
+	  PICTURE_RESOLUTION=0.5 PICTURE_HIGHLIGHT='$(ECO1_PREFIX)[0-9b]*' \
+	  QT_QPA_PLATFORM=offscreen timeout 900 openroad -gui -no_splash flow/common/picture.tcl > $(ECO1_LAYOUT)/picture_cells.log 2>&1
+	grep "^picture:" $(ECO1_LAYOUT)/picture_cells.log
+	test -s $(ECO1_LAYOUT)/cranefly_ptw_eco1_cells.png
 
 # ----------------------------------------------------------------------------
 # Start cells that the ECO removed, as the sign-off configuration lists them
