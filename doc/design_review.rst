@@ -553,8 +553,10 @@ cases are given in the following table, each with the run that covers it.
        routing. ECO 1 (ACK_PENDING and ID revision 2) is signed off with its
        own configuration ``signoff/cranefly_ptw_eco1.toml`` and its frozen
        table (Flow Library, Section 4).
-     - Run 18a (trial) and run 18, open: the ECO top's whole sign-off run
-       was ended for lack of memory
+     - Run 19: SIGNOFF PASS of ``cranefly_ptw_eco1`` with frozen passed,
+       614 cells added (plan at most 640) and 1,789 nets rerouted
+       (plan at most 2,000); eqcheck's own proof of the ECO netlist gave
+       no answer within its budget and stays open in ``signoff/pending``
    * - R17-2
      - The flat timing, the stage margins and the hand-off views' port slack
        comparison timed on the layout tool, whose two differences from
@@ -566,7 +568,10 @@ cases are given in the following table, each with the run that covers it.
        both sides, and the clock-tree and route stages timed again from
        their DEF. Every figure stays inside its limit. The figures before and
        after are in the Flow Library, Section 3.4.
-     - Run 17 build (Flow Library, Section 3.4)
+     - Run 17 build (Flow Library, Section 3.4), and run 19, whose own
+       checks time on OpenROAD: flat timing +66.4 and +12.0 ps on the ECO top, stage margins +8.5 ps (partition) and -2.4 ps (top),
+       views' port slack +4.3 and -2.2 ps (partition) and +6.4 and -11.2 ps
+       (ECO top)
    * - R17-3
      - The Flow Library's figures were not the release's: it named run 08,
        its SLVT table was from run 08, and its hold buffers from release 1.1.
@@ -574,7 +579,9 @@ cases are given in the following table, each with the run that covers it.
      - Every figure that describes the released design is read from the
        release run, run 17, and earlier runs are kept only where a comparison
        needs them. Run 18 gave both levels' sign-off figures of run 17 again.
-     - Run 17
+       From release 1.3 the Flow Library names run 19 where it read a figure
+       there, and its ECO section gives run 19's figures.
+     - Run 17, and run 19 for release 1.3
    * - R17-4
      - The top's sign-off took 97 to 131 minutes alone, and a release with
        three configurations would not fit in a session run one after another.
@@ -584,5 +591,7 @@ cases are given in the following table, each with the run that covers it.
        folder, the runs took all 47 GB and the system ended the ECO's run.
        ``make signoff`` now runs the two tops one after the other, each in
        its own folder with one verdict line, and a release run takes about
-       four hours.
-     - Run 18, open
+       four hours. Run 19 ran the three configurations one after the other
+       in 322 minutes from a clean checkout, with the hand-off views
+       and checks beside the two tops' runs.
+     - Run 19, side by side not adopted (memory)

@@ -6,11 +6,16 @@ The flow library takes both levels of Cranefly-PTW from RTL to GDS on the
 installed ASAP7 kit. It consists of a technology set-up that a script generates
 from the kit at build time, and of the setup, floorplan, power grid, placement,
 clock tree, routing, finishing and ECO scripts of each level under ``flow/``,
-driven by make. The figures below come from the release run, run 17 (release
-1.2), which built both levels from a clean checkout of the repository at
-commit 348e90b. Its record is in ``runs/``. A figure of an earlier run is kept
-only where a table compares it with run 17 or records how a value was derived,
-and the text names that run.
+driven by make. Release 1.3 keeps the partition's and the top's layouts of
+release 1.2 and adds ECO 1 on the top (Section 4). Sections 1 to 3 describe
+the two layouts that ``make`` builds, and their figures come from release
+1.2's release run, run 17, which built both levels from a clean checkout of
+the repository at commit 348e90b. Release 1.3's release run, run 19, built
+them again from commit 7615315 with the same sign-off figures
+(``runs/signoff.csv``), and where the text names run 19, the figure was read
+on that run. Section 4 gives ECO 1's figures from run 19. The records are in
+``runs/``. A figure of an earlier run is kept only where a table compares it
+or records how a value was derived, and the text names that run.
 
 1 Set-up
 ========
@@ -24,32 +29,32 @@ It takes every value from the kit's own files and only narrows them, so a
 changed kit either changes the set-up when it is next generated or stops the
 generator with an error. The kit files read are given in the following table.
 
-=================================  ==============================================
-Kit file                           Taken from it
-=================================  ==============================================
-``config.mk``                      the don't-use list, the hold buffer, the lowest
-                                   signal and clock layers and the highest signal
-                                   layer, the technology LEF, the wire RC script
-                                   and the Liberty name templates of the slow,
-                                   typical and fast corners
-Liberty of the standard cells      every file of the three flavours LVT, RVT and
-                                   SLVT at each corner (15 a corner), and the cell
-                                   names of the slow corner
-``fakeram_256x128``,               Liberty and LEF of the two SRAM macros
+=============================  ===============================================
+Kit file                       Taken from it
+=============================  ===============================================
+``config.mk``                  the don't-use list, the hold buffer, the lowest
+                               signal and clock layers and the highest signal
+                               layer, the technology LEF, the wire RC script
+                               and the Liberty name templates of the slow,
+                               typical and fast corners
+Liberty of the standard cells  every file of the three flavours LVT, RVT and
+                               SLVT at each corner (15 a corner), and the cell
+                               names of the slow corner
+``fakeram_256x128``,           Liberty and LEF of the two SRAM macros
 ``fakeram_256x64``
-``asap7_tech_1x_201209.lef``       each routing layer with its direction, pitch
-                                   and width
-``openRoad/make_tracks.tcl``       the routing tracks
-``setRC.tcl``                      resistance and capacitance of each layer and
-                                   via, and the kit's signal and clock wires
-=================================  ==============================================
+``asap7_tech_1x_201209.lef``   each routing layer with its direction, pitch
+                               and width
+``openRoad/make_tracks.tcl``   the routing tracks
+``setRC.tcl``                  resistance and capacitance of each layer and
+                               via, and the kit's signal and clock wires
+=============================  ===============================================
 
 The generator writes the files of the following table. Each starts with a line
 that names the generator and the kit folder.
 
-============================  =================================================
+============================  ================================================
 File                          Read by
-============================  =================================================
+============================  ================================================
 ``tech.mk``                   the make files of synthesis, layout and the
                               measurements
 ``tech.tcl``                  the synthesis script
@@ -57,7 +62,7 @@ File                          Read by
 ``wire_rc_ptw_slice.tcl``     synthesis, layout and wire RC measurement of the
                               partition
 ``wire_rc_cranefly_ptw.tcl``  synthesis and layout of the top
-============================  =================================================
+============================  ================================================
 
 The generator stops with an error, and ``make tech`` fails, when the kit's
 ``config.mk`` lacks one of the variables above, when a Liberty file or macro
@@ -77,29 +82,29 @@ the floorplan requires (Cranefly-PTW Specification, Section 8.1), so the top
 keeps M7 over the partitions. M8 and M9 are the top's supply layers. The
 following table gives each level's layers.
 
-=============  ==============  =============  =============
-Level          Signal layers   Clock layers   Supply straps
-=============  ==============  =============  =============
-Kit            M2 to M7        M4 to M7       none
-ptw_slice      M2 to M6        M4 to M6       M5, M6
-cranefly_ptw   M2 to M7        M4 to M7       M8, M9
-=============  ==============  =============  =============
+============  =============  ============  =============
+Level         Signal layers  Clock layers  Supply straps
+============  =============  ============  =============
+Kit           M2 to M7       M4 to M7      none
+ptw_slice     M2 to M6       M4 to M6      M5, M6
+cranefly_ptw  M2 to M7       M4 to M7      M8, M9
+============  =============  ============  =============
 
 The routing layers of the technology LEF, as the set-up records them, are these.
 
-=====  ==========  =========  =========
-Layer  Direction   Pitch um   Width um
-=====  ==========  =========  =========
-M1     vertical    0.036      0.018
-M2     horizontal  0.045      0.018
-M3     vertical    0.036      0.018
-M4     horizontal  0.048      0.024
-M5     vertical    0.048      0.024
-M6     horizontal  0.064      0.032
-M7     vertical    0.064      0.032
-M8     horizontal  0.080      0.040
-M9     vertical    0.080      0.040
-=====  ==========  =========  =========
+=====  ==========  ========  ========
+Layer  Direction   Pitch um  Width um
+=====  ==========  ========  ========
+M1     vertical    0.036     0.018
+M2     horizontal  0.045     0.018
+M3     vertical    0.036     0.018
+M4     horizontal  0.048     0.024
+M5     vertical    0.048     0.024
+M6     horizontal  0.064     0.032
+M7     vertical    0.064     0.032
+M8     horizontal  0.080     0.040
+M9     vertical    0.080     0.040
+=====  ==========  ========  ========
 
 The tracks are the kit's own. ``tracks.tcl`` holds the 16 track lines of the
 kit's script unchanged, with M2 on seven offsets in each 0.270 um cell row, so
@@ -112,37 +117,37 @@ The don't-use list is the kit's list followed by the project's additions. It
 applies to synthesis and to every sizing and buffering step of the layout. The
 following table gives each class of cell with its reason.
 
-=========================================  =======  ==================================================
-Pattern                                    Source   Reason
-=========================================  =======  ==================================================
-``*x1p*_ASAP7*``, ``*xp*_ASAP7*``          kit      fractional drive strengths, barred by the kit to
-                                                    ease congestion
-``SDF*``                                   kit      scan flops, which enter only through the scan
-                                                    step's swap of each flop for its SDFH twin
-``ICG*``                                   kit      clock gates, which enter only through the clock
-                                                    gate wrapper (``ptw_clock_gate``)
-``DFFHQx4_ASAP7_75t_*``,                   project  flops without a scan twin of their output
-``DFFLQx4_ASAP7_75t_*``                             polarity, because scan insertion swaps every flop
-                                                    for an SDFH cell
-``DFFHQNV2X*``, ``DFFHQNH2V2X*``,          project  multi-bit flops, which have no layout in the kit
+=================================  =======  =================================================
+Pattern                            Source   Reason
+=================================  =======  =================================================
+``*x1p*_ASAP7*``, ``*xp*_ASAP7*``  kit      fractional drive strengths, barred by the kit to
+                                            ease congestion
+``SDF*``                           kit      scan flops, which enter only through the scan
+                                            step's swap of each flop for its SDFH twin
+``ICG*``                           kit      clock gates, which enter only through the clock
+                                            gate wrapper (``ptw_clock_gate``)
+``DFFHQx4_ASAP7_75t_*``,           project  flops without a scan twin of their output
+``DFFLQx4_ASAP7_75t_*``                     polarity, because scan insertion swaps every flop
+                                            for an SDFH cell
+``DFFHQNV2X*``, ``DFFHQNH2V2X*``,  project  multi-bit flops, which have no layout in the kit
 ``DFFHQNV4X*``
-``FAx1_ASAP7_75t_*``                       project  full adder, whose sum is the slowest XOR of the
-                                                    library (170 ps at the slow corner), while the
-                                                    slice hash on the request inputs met its budget
-                                                    only on XOR2 cells
-=========================================  =======  ==================================================
+``FAx1_ASAP7_75t_*``               project  full adder, whose sum is the slowest XOR of the
+                                            library (170 ps at the slow corner), while the
+                                            slice hash on the request inputs met its budget
+                                            only on XOR2 cells
+=================================  =======  =================================================
 
 The final layouts of run 17 hold no barred cell apart from the three kinds that
 the flow places on purpose. Their counts in the final DEF of each level are
 these.
 
-===================================  =========  ============
-Cells                                ptw_slice  cranefly_ptw
-===================================  =========  ============
-SDFH scan flops, all sizes           3,419      20,512
-ICGx1 clock gates                    44         440
-Half-site fill (``FILLERxp5``)       4,945      24,028
-===================================  =========  ============
+==============================  =========  ============
+Cells                           ptw_slice  cranefly_ptw
+==============================  =========  ============
+SDFH scan flops, all sizes      3,419      20,512
+ICGx1 clock gates               44         440
+Half-site fill (``FILLERxp5``)  4,945      24,028
+==============================  =========  ============
 
 1.4 Clock-tree, hold-fix and tie cells
 --------------------------------------
@@ -150,16 +155,16 @@ Half-site fill (``FILLERxp5``)       4,945      24,028
 The set-up names the cells of the following table. Each is checked against the
 kit's slow libraries and the don't-use list.
 
-===========  ==============================================  ================================
-Role         Cells                                           Origin
-===========  ==============================================  ================================
-Clock root   BUFx12_ASAP7_75t_L                              project, base flavour LVT
-Clock tree   BUFx4_ASAP7_75t_L, BUFx8_ASAP7_75t_L,           project, base flavour LVT
-             BUFx12_ASAP7_75t_L
-Hold fix     BUFx4_ASAP7_75t_R, BUFx2_ASAP7_75t_R            ranked from the kit's fast
-                                                             libraries, delay per area
-Tie          TIELOx1_ASAP7_75t_L, TIEHIx1_ASAP7_75t_L        project
-===========  ==============================================  ================================
+==========  ========================================  ==========================
+Role        Cells                                     Origin
+==========  ========================================  ==========================
+Clock root  BUFx12_ASAP7_75t_L                        project, base flavour LVT
+Clock tree  BUFx4_ASAP7_75t_L, BUFx8_ASAP7_75t_L,     project, base flavour LVT
+            BUFx12_ASAP7_75t_L
+Hold fix    BUFx4_ASAP7_75t_R, BUFx2_ASAP7_75t_R      ranked from the kit's fast
+                                                      libraries, delay per area
+Tie         TIELOx1_ASAP7_75t_L, TIEHIx1_ASAP7_75t_L  project
+==========  ========================================  ==========================
 
 The clock-tree scripts of both levels pass the root and tree cells to the tree
 builder. Synthesis takes the tie cells.
@@ -171,16 +176,16 @@ and 1.44 fF) over their area, and lists those within a tenth of the best,
 the best first. The kit's own hold buffer must be among the candidates, or the
 set-up fails. The ranking is given in the following table.
 
-======================  ==========  ===========  ============
-Buffer                  Area, um2   Delay, ps    ps per um2
-======================  ==========  ===========  ============
-BUFx4_ASAP7_75t_R       0.1021      18.4         180.7
-BUFx2_ASAP7_75t_R       0.0729      13.1         179.9
-BUFx4_ASAP7_75t_L       0.1021      15.8         154.4
-BUFx2_ASAP7_75t_L       0.0729      11.1         152.7
-BUFx4_ASAP7_75t_SL      0.1021      14.3         140.3
-BUFx2_ASAP7_75t_SL      0.0729      10.0         136.5
-======================  ==========  ===========  ============
+==================  =========  =========  ==========
+Buffer              Area, um2  Delay, ps  ps per um2
+==================  =========  =========  ==========
+BUFx4_ASAP7_75t_R   0.1021     18.4       180.7
+BUFx2_ASAP7_75t_R   0.0729     13.1       179.9
+BUFx4_ASAP7_75t_L   0.1021     15.8       154.4
+BUFx2_ASAP7_75t_L   0.0729     11.1       152.7
+BUFx4_ASAP7_75t_SL  0.1021     14.3       140.3
+BUFx2_ASAP7_75t_SL  0.0729     10.0       136.5
+==================  =========  =========  ==========
 
 The kit's delay cells (HB1xp67 to HB4xp67) would give up to about 420 ps per
 um2, but the kit's don't-use list bars every cell named xp, and the set-up
@@ -192,15 +197,15 @@ names that the repair gives them in the final DEF (``make
 measure-hold-buffers``). Release 1.0 (run 11), which was built before the
 hold-fix list and the chains along the clock tree, is given for comparison.
 
-======================  =================  =================  =================  =================
-Hold buffer             ptw_slice, run 11  ptw_slice, run 17  top, run 11        top, run 17
-======================  =================  =================  =================  =================
-BUFx2_ASAP7_75t_R       1,188              140                8,725              597
-BUFx4_ASAP7_75t_R       235                216                3,171              595
-BUFx2_ASAP7_75t_L       0                  0                  77                 8
-Other buffers           0                  0                  21                 3
-Total                   1,423              356                11,994             1,203
-======================  =================  =================  =================  =================
+=================  =================  =================  ===========  ===========
+Hold buffer        ptw_slice, run 11  ptw_slice, run 17  top, run 11  top, run 17
+=================  =================  =================  ===========  ===========
+BUFx2_ASAP7_75t_R  1,188              140                8,725        597
+BUFx4_ASAP7_75t_R  235                216                3,171        595
+BUFx2_ASAP7_75t_L  0                  0                  77           8
+Other buffers      0                  0                  21           3
+Total              1,423              356                11,994       1,203
+=================  =================  =================  ===========  ===========
 
 The top's other buffers in run 17 are three BUFx3_ASAP7_75t_SL. They and
 the eight BUFx2_ASAP7_75t_L are hold buffers that the later setup repair
@@ -226,20 +231,25 @@ two points rather than steering each repair:
 
 The shares of run 17 are given in the following table.
 
-===========================  ===========  =======  =====  =====  =====
-Netlist                      Stage        Cells    LVT    RVT    SLVT
-===========================  ===========  =======  =====  =====  =====
-ptw_slice                    synthesis    11,419   16.2%  83.0%  0.8%
-ptw_slice                    final        13,280   6.6%   92.8%  0.6%
-cranefly_ptw, own cells      synthesis    46,382   2.7%   93.2%  4.1%
-cranefly_ptw, own cells      final        64,621   13.6%  81.1%  5.3%
-Block with four copies       final        117,741  10.5%  86.4%  3.1%
-===========================  ===========  =======  =====  =====  =====
+=======================  ==========  =======  =====  =====  ====
+Netlist                  Stage       Cells    LVT    RVT    SLVT
+=======================  ==========  =======  =====  =====  ====
+ptw_slice                synthesis   11,419   16.2%  83.0%  0.8%
+ptw_slice                final       13,280   6.6%   92.8%  0.6%
+cranefly_ptw, own cells  synthesis   46,382   2.7%   93.2%  4.1%
+cranefly_ptw, own cells  final       64,621   13.6%  81.1%  5.3%
+Block with four copies   final       117,741  10.5%  86.4%  3.1%
+ECO 1 top, own cells     final, ECO  65,026   13.5%  81.2%  5.2%
+Block with ECO 1 top     final, ECO  118,146  10.4%  86.4%  3.1%
+=======================  ==========  =======  =====  =====  ====
 
 The final figures are those of ``make measure-level-slice`` and ``make
 measure-level-top`` on the layouts of run 17, and the synthesis figures are
-from the same run's ``vt_mix.txt``. Every level is far below the cap. The
-highest share is that of the top's own cells, 3,400 SLVT cells of 64,621.
+from the same run's ``vt_mix.txt``. Run 19 gave the same figures. The ECO
+rows are ``make measure-level-eco1`` on the ECO top of run 19: its 614 new
+cells and 209 removed ones raise the SLVT count by three. Every level is far below the cap. The highest
+share is that of the top's own cells, 3,400 SLVT cells of 64,621 before the
+ECO and 3,403 of 65,026 after it.
 
 1.6 Wire estimates
 ------------------
@@ -285,13 +295,13 @@ fit's source, run 08, and on the layout of run 17, which the values were not
 fitted on. The kit's values on run 17 come from ``make measure-wire-rc`` with
 ``WIRE_RC_SETUP`` set to the top's set-up file, which holds the kit's values.
 
-====================================  ============  ============  ============  ============
-Net totals on the routed wires        Kit, run 08   Fitted,       Kit, run 17   Fitted,
-                                                    run 08                      run 17
-====================================  ============  ============  ============  ============
-Resistance, mean absolute error       9.1%          0.1%          9.9%          0.5%
-Capacitance, mean absolute error      21.2%         15.6%         20.5%         15.5%
-====================================  ============  ============  ============  ============
+================================  ===========  =======  ===========  =======
+Net totals on the routed wires    Kit, run 08  Fitted,  Kit, run 17  Fitted,
+                                               run 08                run 17
+================================  ===========  =======  ===========  =======
+Resistance, mean absolute error   9.1%         0.1%     9.9%         0.5%
+Capacitance, mean absolute error  21.2%        15.6%    20.5%        15.5%
+================================  ===========  =======  ===========  =======
 
 The extracted resistance is linear in layer length and cut count, so the
 fitted values match it. The capacitance of a net still varies by about 16%
@@ -300,15 +310,15 @@ the fitted ones are given in the following table, with each layer's share of
 the routed length in run 17 and the capacitance that run 17's extraction
 implies at its routed density.
 
-=====  ============  ==========  =============  =========  ============  =============
+=====  ============  ==========  =============  =========  ============  ============
 Layer  Routed share  Kit ohm/um  Fitted ohm/um  Kit fF/um  Fitted fF/um  Run 17 fF/um
-=====  ============  ==========  =============  =========  ============  =============
+=====  ============  ==========  =============  =========  ============  ============
 M2     9.4%          46.23       29.73          0.1845     0.2751        0.2865
 M3     15.0%         36.33       31.29          0.1540     0.1195        0.1154
 M4     22.8%         20.31       18.05          0.1894     0.1610        0.1659
 M5     17.8%         19.30       18.99          0.1716     0.1245        0.1234
 M6     34.9%         11.86       11.88          0.1761     0.1307        0.1295
-=====  ============  ==========  =============  =========  ============  =============
+=====  ============  ==========  =============  =========  ============  ============
 
 The fitted via resistances lie within 3.3% of the kit's. The top's values are
 the kit's, since only the partition was fitted.
@@ -322,15 +332,15 @@ routes. On run 17 they give 21.5% on the global routes. The rest of the error
 is the route's shape, which the following table splits by cause for run 17.
 Each net falls in the first class that it meets.
 
-=================  =====  =====  ================  ===================================
-Class              Nets   MAE    Share of error    Rule
-=================  =====  =====  ================  ===================================
-Layer assignment   1,104  26.5%  67.9%             over 25% of the length on other
-                                                   layers than in the global route
-Detour             227    11.6%  6.1%              lengths differ by over 15%
-Pin access         163    21.9%  8.3%              two or more cuts beyond one a sink
-Same shape         506    15.0%  17.7%             none of these
-=================  =====  =====  ================  ===================================
+================  =====  =====  ==============  ==================================
+Class             Nets   MAE    Share of error  Rule
+================  =====  =====  ==============  ==================================
+Layer assignment  1,104  26.5%  67.9%           over 25% of the length on other
+                                                layers than in the global route
+Detour            227    11.6%  6.1%            lengths differ by over 15%
+Pin access        163    21.9%  8.3%            two or more cuts beyond one a sink
+Same shape        506    15.0%  17.7%           none of these
+================  =====  =====  ==============  ==================================
 
 The detailed router chooses each net's layers itself. On the layout of run 08
 it went higher than the global route on 487 of the 1,057 nets of the class
@@ -438,14 +448,14 @@ The figure is measured on a layout that the values were not fitted on. The
 following table gives the mean absolute error of the global-route estimate on
 run 17, with the fit's source and the earlier releases for comparison.
 
-=============================================  ============  ======================
-Layout                                         Kit values    Fitted values
-=============================================  ============  ======================
-Run 08, the fit's source                       24.8%         20.6%
-Run 11, release 1.0, not fitted on             not run       21.6%
-Run 15, release 1.1, not fitted on             not run       21.5%
-Run 17, release 1.2, not fitted on             24.0%         21.5%
-=============================================  ============  ======================
+==================================  ==========  =============
+Layout                              Kit values  Fitted values
+==================================  ==========  =============
+Run 08, the fit's source            24.8%       20.6%
+Run 11, release 1.0, not fitted on  not run     21.6%
+Run 15, release 1.1, not fitted on  not run     21.5%
+Run 17, release 1.2, not fitted on  24.0%       21.5%
+==================================  ==========  =============
 
 The target of 10% is not met. The attempts are listed in the following
 table, each on the run 08 layout unless the row names another, since they
@@ -454,24 +464,24 @@ builds of run 16 start from the release layout of run 15 (repository at
 commit 7fd8d48) with its placement and clock tree, which the values were not
 fitted on.
 
-=================================================================  ========
-Attempt                                                            MAE
-=================================================================  ========
-Kit values                                                         24.8%
-Fit of every layer on routed lengths                               20.8%
-Fit with exact resistance and capacitance weighted by relative     20.6%
+==============================================================  =============
+Attempt                                                         MAE
+==============================================================  =============
+Kit values                                                      24.8%
+Fit of every layer on routed lengths                            20.8%
+Fit with exact resistance and capacitance weighted by relative  20.6%
 error (adopted)
-Fit of the totals on global-route lengths                          20.5%
-Fit of the ten layer factors to the delay error itself             20.2%
-One value for every layer, the routed mix                          23.6%
-Global-route adjustments and critical-net settings                 20.7 to 23.4%
-Estimate at gcell centres                                          21.9%
-Release layout of run 15, unchanged                                21.5%
-Detailed routing without timing (build 16a)                        19.9%
-Layer plan, M5-M6 from 40 um and M3-M4 from 10 um (build 16b)      overflow
-Layer plan, M5-M6 from 40 um and M4-M5 from 10 um (build 16c)      overflow
-Plan of 16c, M4 and M5 adjustments 0.05 (build 16d)                21.1%
-=================================================================  ========
+Fit of the totals on global-route lengths                       20.5%
+Fit of the ten layer factors to the delay error itself          20.2%
+One value for every layer, the routed mix                       23.6%
+Global-route adjustments and critical-net settings              20.7 to 23.4%
+Estimate at gcell centres                                       21.9%
+Release layout of run 15, unchanged                             21.5%
+Detailed routing without timing (build 16a)                     19.9%
+Layer plan, M5-M6 from 40 um and M3-M4 from 10 um (build 16b)   overflow
+Layer plan, M5-M6 from 40 um and M4-M5 from 10 um (build 16c)   overflow
+Plan of 16c, M4 and M5 adjustments 0.05 (build 16d)             21.1%
+==============================================================  =============
 
 The fit to the delay error was not adopted, because it moves several layers'
 values 10% to 50% away from the extraction to absorb a route-shape error that
@@ -492,21 +502,21 @@ because the trial builds started from its layout. Run 17 built that layout
 again and gives the same figures, but for a detailed routing time of 3.0 s,
 taken while other jobs shared the machine.
 
-=====================================  ==========  ==========  ==========
-Figure                                 Run 15      Build 16a   Build 16d
-=====================================  ==========  ==========  ==========
-Mean absolute error                    21.5%       19.9%       21.1%
-Nets in the layer-assignment class     1,104       1,081       11
-Setup slack, slow, ps                  63.5        36.2        33.5
-Hold slack, slow, ps                   40.1        38.9        40.2
-Setup slack, fast, ps                  260.1       244.4       254.7
-Hold slack, fast, ps                   12.0        10.7        12.6
-Routed wire length, um                 143,686     143,158     148,203
-Vias                                   169,143     163,358     203,613
-Violations after detailed routing      0           0           0
-Global-route edges over capacity       0           0           1
-Detailed routing at 4 threads, s       2.2         1.8         94.9
-=====================================  ==========  ==========  ==========
+==================================  =======  =========  =========
+Figure                              Run 15   Build 16a  Build 16d
+==================================  =======  =========  =========
+Mean absolute error                 21.5%    19.9%      21.1%
+Nets in the layer-assignment class  1,104    1,081      11
+Setup slack, slow, ps               63.5     36.2       33.5
+Hold slack, slow, ps                40.1     38.9       40.2
+Setup slack, fast, ps               260.1    244.4      254.7
+Hold slack, fast, ps                12.0     10.7       12.6
+Routed wire length, um              143,686  143,158    148,203
+Vias                                169,143  163,358    203,613
+Violations after detailed routing   0        0          0
+Global-route edges over capacity    0        0          1
+Detailed routing at 4 threads, s    2.2      1.8        94.9
+==================================  =======  =========  =========
 
 Build 16d keeps the detailed router on the global route's layers, but the
 error moves to other causes. The class of detours grows to 836 nets and that
@@ -534,16 +544,16 @@ stage's own, both at the slow corner in mode func, so the stage's slack plus
 its margin predicts the signed-off slack. The error is the prediction minus
 sign-off's figure. The stages are read from these lines of the layout logs.
 
-=============  ===============================================================
-Stage          Figure
-=============  ===============================================================
-Synthesis      worst slack of ``build/synth/LEVEL/worst_slack.txt``
-Placement      ``worst slack max`` after the stage is saved (``place.log``)
-Clock tree     ``slack 4_cts slow`` (``cts.log``)
-Global route   ``slack 5_1_global_route slow`` (``global_route.log``)
-Route          ``slack 6_final slow`` (``finish.log``), the routed design with
-               the flow's extraction
-=============  ===============================================================
+============  ===============================================================
+Stage         Figure
+============  ===============================================================
+Synthesis     worst slack of ``build/synth/LEVEL/worst_slack.txt``
+Placement     ``worst slack max`` after the stage is saved (``place.log``)
+Clock tree    ``slack 4_cts slow`` (``cts.log``)
+Global route  ``slack 5_1_global_route slow`` (``global_route.log``)
+Route         ``slack 6_final slow`` (``finish.log``), the routed design with
+              the flow's extraction
+============  ===============================================================
 
 3.2 Derivation
 --------------
@@ -557,15 +567,15 @@ input path that no repair reached before the clock tree, and its worst path
 into a D pin, +12.3 ps, stands in for it. The offsets in ps are given in the
 following table.
 
-=============  ==================  ==========  =============  ======
-Stage          Repair margin, ps   ptw_slice   cranefly_ptw   Mean
-=============  ==================  ==========  =============  ======
-Synthesis      none                +185.1      +121.1         +153.1
-Placement      none, top 30        -13.9       +27.6          +6.9
-Clock tree     20                  +16.2       +35.6          +25.9
-Global route   10                  +27.0       +5.1           +16.1
-Route          none                +8.5        +11.8          +10.2
-=============  ==================  ==========  =============  ======
+============  =================  =========  ============  ======
+Stage         Repair margin, ps  ptw_slice  cranefly_ptw  Mean
+============  =================  =========  ============  ======
+Synthesis     none               +185.1     +121.1        +153.1
+Placement     none, top 30       -13.9      +27.6         +6.9
+Clock tree    20                 +16.2      +35.6         +25.9
+Global route  10                 +27.0      +5.1          +16.1
+Route         none               +8.5       +11.8         +10.2
+============  =================  =========  ============  ======
 
 The written margins stand once, in ``scripts/stage_margins.cfg``, which
 ``make measure-stages`` reads. Only the clock-tree stage is judged, within
@@ -577,42 +587,44 @@ The written margins stand once, in ``scripts/stage_margins.cfg``, which
 --------------
 
 The margins are judged on the release layouts, which they were not set from.
-The following table gives the prediction error of each stage in ps on run 17.
-The errors of run 08, the margins' source, and of release 1.0 (run 11) are
-kept for comparison.
+The following table gives the prediction error of each stage in ps on run 17
+and on run 19, which built the same layouts again and timed the clock-tree
+and route stages on OpenROAD's timer (Section 3.4). The errors of run 08, the
+margins' source, and of release 1.0 (run 11) are kept for comparison.
 
-====================  ======  =============  =============  =============
-Stage, level          Margin  Run 08 error   Run 11 error   Run 17 error
-====================  ======  =============  =============  =============
-Synthesis, slice      +155    -30.1          -53.0          -40.5
-Synthesis, top        +155    +33.9          -62.7          +26.7
-Placement, slice      +5      +18.9          -42.1          -34.7
-Placement, top        +5      -234.9         +8.4           -11.4
-Clock tree, slice     +25     +8.8           +6.6           +4.1
-Clock tree, top       +25     -10.6          -3.8           +2.5
-Global route, slice   +15     -12.0          -2.4           -6.3
-Global route, top     +15     +9.9           +7.8           +6.1
-Route, slice          +10     +1.5           +0.8           -0.9
-Route, top            +10     -1.8           +8.1           +8.0
-====================  ======  =============  =============  =============
+===================  ======  ============  ============  ============  ============
+Stage, level         Margin  Run 08 error  Run 11 error  Run 17 error  Run 19 error
+===================  ======  ============  ============  ============  ============
+Synthesis, slice     +155    -30.1         -53.0         -40.5         -40.5
+Synthesis, top       +155    +33.9         -62.7         +26.7         +26.7
+Placement, slice     +5      +18.9         -42.1         -34.7         -34.7
+Placement, top       +5      -234.9        +8.4          -11.4         -11.4
+Clock tree, slice    +25     +8.8          +6.6          +4.1          +8.5
+Clock tree, top      +25     -10.6         -3.8          +2.5          -2.4
+Global route, slice  +15     -12.0         -2.4          -6.3          -6.3
+Global route, top    +15     +9.9          +7.8          +6.1          +6.1
+Route, slice         +10     +1.5          +0.8          -0.9          +4.9
+Route, top           +10     -1.8          +8.1          +8.0          +8.8
+===================  ======  ============  ============  ============  ============
 
 Between runs 08 and 11 the top's placement came to repair setup to 30 ps, its
 clock-tree stage came to repair mode shift's hold before setup, and the
 partition's global-route repair came to change only failing paths. Release
 1.1 (run 15) changed the clock-tree stage of both levels. The chains are
 stitched again along the tree, the hold repair draws on the hold-fix list,
-and the top's fabric tree is delayed. Release 1.2 changed no layout input, so
-run 17 gives the stage figures of run 15 again.
+and the top's fabric tree is delayed. Releases 1.2 and 1.3 changed no layout
+input of the two levels, so runs 17 and 19 give the stage figures of run 15
+again, and only the clock-tree and route rows of run 19 differ, by the timer.
 
-With the margins unchanged, the clock-tree stage of run 17 predicts sign-off
+With the margins unchanged, the clock-tree stage of run 19 predicts sign-off
 within 30 ps at both levels (``make measure-stages``). The partition's
-+53.5 ps after the clock tree predicts 78.5 ps against 74.4 ps signed off
-(+4.1 ps), and the top's +45.1 ps predicts 70.1 ps against 67.6 ps (+2.5 ps).
-Synthesis and placement time with ideal clocks and are not judged. Their
-errors in run 17 are 40.5 ps in the partition and 26.7 ps at the top at
++57.9 ps after the clock tree on OpenROAD predicts 82.9 ps against 74.4 ps
+signed off (+8.5 ps), and the top's +40.2 ps predicts 65.2 ps against 67.6 ps
+(-2.4 ps). Synthesis and placement time with ideal clocks and are not judged.
+Their errors are 40.5 ps in the partition and 26.7 ps at the top at
 synthesis, and 34.7 ps at the partition's placement, which repairs design
-rules only.
-
+rules only. The ECO top has no stages of its own to predict: its stage starts
+from release 1.2's routed top.
 
 3.4 Timer of the own measurements
 ---------------------------------
@@ -634,18 +646,18 @@ Placement and global route keep the layout tool's figures and are not judged.
 The figures of run 17 before and after the change are given in the following
 table, in ps.
 
-====================================  =================  =================
-Figure                                Layout tool        OpenROAD
-====================================  =================  =================
-Flat timing, top, func, slow          +63.5 / +31.1      +66.4 / +31.1
-Flat timing, top, func, fast          +253.4 / +12.0     +253.6 / +12.0
-Flat timing, partition, func, slow    +63.5 / +37.2      +69.3 / +37.1
-Flat timing, partition, func, fast    +260.9 / +12.8     +272.5 / +13.0
-Views' port slack, partition          +1.5, -2.2         +4.3, -2.2
-Views' port slack, top                +3.2, -14.7        +6.4, -10.7
-Clock-tree stage error, partition     +4.1               +8.5
-Clock-tree stage error, top           +2.5               -2.4
-====================================  =================  =================
+==================================  ==============  ==============
+Figure                              Layout tool     OpenROAD
+==================================  ==============  ==============
+Flat timing, top, func, slow        +63.5 / +31.1   +66.4 / +31.1
+Flat timing, top, func, fast        +253.4 / +12.0  +253.6 / +12.0
+Flat timing, partition, func, slow  +63.5 / +37.2   +69.3 / +37.1
+Flat timing, partition, func, fast  +260.9 / +12.8  +272.5 / +13.0
+Views' port slack, partition        +1.5, -2.2      +4.3, -2.2
+Views' port slack, top              +3.2, -14.7     +6.4, -10.7
+Clock-tree stage error, partition   +4.1            +8.5
+Clock-tree stage error, top         +2.5            -2.4
+==================================  ==============  ==============
 
 The flat timing rows give setup and hold. The views' rows give the widest
 difference of the view from the routed block, optimistic first, within the
@@ -667,39 +679,39 @@ whose next state it changes, the stage ``flow/cranefly_ptw/eco.tcl`` and a
 sign-off configuration of its own. ``make eco1`` runs the steps of the
 following table, each from the results of the one before.
 
-======================  =========================================================
-Step                    Action
-======================  =========================================================
-Patch                   The patch is applied to a copy of ``rtl/`` and ``tb/``
-                        in the build folder.
-Resynthesis             The patched top is synthesized with the released
-                        synthesis script and constraints.
-Cones                   ``scripts/eco_cone.py`` takes the fan-in cone of each
-                        changed register's D pin from the new netlist. A cone
-                        ends at register and macro outputs, at cells that the
-                        RTL instantiates by name and at input ports, which all
-                        keep their names in the routed database.
-Edit                    The cones' cells and nets are created in the released
-                        top's 6_final database, each changed register's D pin
-                        is moved to its new cone, and the old cone is swept back
-                        to the cells that still drive something.
-Drive                   A new inverter that drives more than 16 pins takes the
-                        x4 drive. A buffer is put in front of the new loads of a
-                        net whose driver's slew on the placement estimate comes
-                        within 20% of the 320 ps limit, and of a new net with
-                        more than 16 loads.
-Placement               Each new cell starts at the mean of the pins that it
-                        connects to. Every filler is lifted, every start cell is
-                        LOCKED while the new cells are legalized, and set PLACED
-                        again. The fillers are put back where no new cell
-                        stands.
-Routing                 The changed nets lose their wires and are routed by the
-                        incremental global route and detailed routing. Detailed
-                        routing must end with no violation.
-Finish                  Fill, supply connection, the database, DEF, netlist and
-                        SPEF are written as in the released finish, and the GDS
-                        is merged with the partition's.
-======================  =========================================================
+===========  ========================================================
+Step         Action
+===========  ========================================================
+Patch        The patch is applied to a copy of ``rtl/`` and ``tb/``
+             in the build folder.
+Resynthesis  The patched top is synthesized with the released
+             synthesis script and constraints.
+Cones        ``scripts/eco_cone.py`` takes the fan-in cone of each
+             changed register's D pin from the new netlist. A cone
+             ends at register and macro outputs, at cells that the
+             RTL instantiates by name and at input ports, which all
+             keep their names in the routed database.
+Edit         The cones' cells and nets are created in the released
+             top's 6_final database, each changed register's D pin
+             is moved to its new cone, and the old cone is swept back
+             to the cells that still drive something.
+Drive        A new inverter that drives more than 16 pins takes the
+             x4 drive. A buffer is put in front of the new loads of a
+             net whose driver's slew on the placement estimate comes
+             within 20% of the 320 ps limit, and of a new net with
+             more than 16 loads.
+Placement    Each new cell starts at the mean of the pins that it
+             connects to. Every filler is lifted, every start cell is
+             LOCKED while the new cells are legalized, and set PLACED
+             again. The fillers are put back where no new cell
+             stands.
+Routing      The changed nets lose their wires and are routed by the
+             incremental global route and detailed routing. Detailed
+             routing must end with no violation.
+Finish       Fill, supply connection, the database, DEF, netlist and
+             SPEF are written as in the released finish, and the GDS
+             is merged with the partition's.
+===========  ========================================================
 
 The scan chains, the clock tree and every start cell keep their places, and
 the frozen check of the ECO's sign-off configuration proves it. The start
@@ -727,27 +739,58 @@ The plan was made on a trial of the stage on the release 1.2 build (run 18a)
 and is given in the following table. The sign-off configuration's goals are
 set from its bounds.
 
-==============================  ==============  ====================================
-Figure                          Plan            Basis
-==============================  ==============  ====================================
-Cone cells                      603             resynthesized netlist, 38 registers,
-                                                329 boundary nets, 603 inner nets
-Cells added                     at most 640     603 cone cells and up to 37 buffers
-                                                (11 in run 18a)
-Cells removed                   209             old cone gates that nothing else
-                                                reads, listed for the frozen check
-Cells resized or moved          0               every start cell is locked
-Nets rerouted                   at most 2,000   1,182 nets changed by the stage and
-                                                the neighbours that detailed routing
-                                                moves (1,789 in all in run 18a)
-Setup of the register read      +200 ps, SS     count_q, enable_q and awaiting_q to
-                                                reply_data_q (+202.0 ps in run 18a)
-Hold of the register read       +40 ps, FF      same class (+43.4 ps in run 18a)
-Worst setup and hold            unchanged       the class is not the worst path
-==============================  ==============  ====================================
+==========================  =============  ====================================
+Figure                      Plan           Basis
+==========================  =============  ====================================
+Cone cells                  603            resynthesized netlist, 38 registers,
+                                           329 boundary nets, 603 inner nets
+Cells added                 at most 640    603 cone cells and up to 37 buffers
+                                           (11 in run 18a)
+Cells removed               209            old cone gates that nothing else
+                                           reads, listed for the frozen check
+Cells resized or moved      0              every start cell is locked
+Nets rerouted               at most 2,000  1,182 nets changed by the stage and
+                                           the neighbours that detailed routing
+                                           moves (1,789 in all in run 18a)
+Setup of the register read  +200 ps, SS    count_q, enable_q and awaiting_q to
+                                           reply_data_q (+202.0 ps in run 18a)
+Hold of the register read   +40 ps, FF     same class (+43.4 ps in run 18a)
+Worst setup and hold        unchanged      the class is not the worst path
+==========================  =============  ====================================
 
 The cone is larger than the change itself, because flat resynthesis
 restructures the whole read multiplexer and the cone of a changed register
 copies all of it. A cone that stopped at nets of the old netlist with the same
 function would be smaller, but would need a proof of each such net, which the
 stage does not make.
+
+4.3 ECO 1 result
+----------------
+
+The stage's first routed result, in the trial on release 1.2's build (run
+18a), was judged against the plan before any sign-off, and three findings
+changed the stage: the fillers are lifted and put back as a whole, the new
+inverters and heavily loaded nets get drive, and no design-wide repair runs
+(run 18's record). The release run, run 19, gave the trial's figures again.
+They are given in the following table against the plan.
+
+==========================  =============  ==================================================
+Figure                      Plan           Run 19
+==========================  =============  ==================================================
+Cone cells                  603            603
+Cells added                 at most 640    614 (603 and 11 buffers)
+Cells removed               209            209
+Cells resized or moved      0              0 and 0
+Nets rerouted               at most 2,000  1,789 (1,182 changed by the stage)
+Setup of the register read  +200 ps, SS    +220.9 ps, all paths +148.3 ps (sign-off's netlist
+                                           and parasitics, OpenROAD)
+Hold of the register read   +40 ps, FF     +50.5 ps, all paths +43.2 ps
+Worst setup and hold        unchanged      +67.5 ps and +12.1 ps
+Stage time, four threads    not planned    47 s
+==========================  =============  ==================================================
+
+The counts are the sign-off command's frozen figures, and the slacks are
+those of the ECO top's sign-off. The register read is timed by ``make
+measure-read-path`` on each sign-off run's netlist and parasitics.
+On the ECO top the paths from the acknowledgment counters, the port enables and the shootdown tracker into the reply register read +220.9 ps at SS and +50.5 ps at FF. Over every path into the class's registers the worst setup slack is +148.3 ps, from the request header's register index through the new read multiplexer, which the plan did not give; release 1.2's same registers read +247.6 ps. Neither is the top's worst path.
+

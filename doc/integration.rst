@@ -16,21 +16,34 @@ Cranefly-PTW Specification.
 The block's main figures are given in the following table. Each names the run
 that measured it.
 
-==============================  ==============================  ==========================
-Figure                          Value                           Source
-==============================  ==============================  ==========================
-Outline                         275.184 um by 550.368 um        LEF view, run 17
-Signal pins                     1,377                           LEF view, run 17
-Supply nets                     VDD and VSS, pins on M9         LEF view, run 17
-Routing layers used             M2 to M7 signals, M8 and M9     layout, run 17
-                                supply
-core_clk, mode func             1.111 ns (900 MHz)              specification
-fabric_clk, mode func           1.333 ns (750 MHz)              specification
-Logic cells, top level's own    46,334                          sign-off, run 17
-Worst slack, all modes          setup +67.6 ps (slow), hold     sign-off, run 17
-                                +12.1 ps (fast)
-Power, workload run, TT         121.7 mW, estimate              sign-off, run 17
-==============================  ==============================  ==========================
+============================  ===========================  ==========================
+Figure                        Value                        Source
+============================  ===========================  ==========================
+Outline                       275.184 um by 550.368 um     LEF view, run 17
+Signal pins                   1,377                        LEF view, run 17
+Supply nets                   VDD and VSS, pins on M9      LEF view, run 17
+Routing layers used           M2 to M7 signals, M8 and M9  layout, run 17
+                              supply
+core_clk, mode func           1.111 ns (900 MHz)           specification
+fabric_clk, mode func         1.333 ns (750 MHz)           specification
+Logic cells, top level's own  45,030 in the ECO's netlist  ECO top's sign-off, run 19
+                              (46,334 before the ECO)
+Worst slack, all modes        setup +67.5 ps (slow), hold  ECO top's sign-off, run 19
+                              +12.1 ps (fast)
+Power, workload run, TT       121.7 mW, estimate           ECO top's sign-off, run 19
+ID register                   0x0000_0002_5054_5743        Cranefly-PTW Interface,
+                              (revision 2)                 Section 9.1
+============================  ===========================  ==========================
+
+Release 1.3 hands off the top of ECO 1, which adds the register ACK_PENDING
+and revision 2 of the ID (Sections 7.3 and 12.1), made on release 1.2's
+routed top. The ECO changes no pin, port budget, clock tree, scan chain or
+supply, and no cell of the partition. Its release run is run 19, in which the
+ECO top passes all 30 checks of its own sign-off configuration,
+the frozen check among them, and the figures of the table above that name
+run 19 are the ECO top's. The other figures of these notes are release 1.2's
+(run 17), whose layouts run 19 built again with the same sign-off figures,
+unless a sentence names run 19.
 
 Run 17 is the release run of release 1.2, a whole sign-off run of both levels
 from a clean checkout, and every figure in these notes comes from it unless
@@ -60,14 +73,14 @@ horizontal layers M4 and M6, and pins on the north and south edges on the
 vertical layers M5 and M7. The pins of each edge are given in the following
 table (LEF view, run 17).
 
-=====  =====================================================  =====  ========
-Edge   Groups                                                 Pins   Layers
-=====  =====================================================  =====  ========
-south  request ports 0 to 3, response ports 0 to 3            720    M5, M7
-north  invalidation, acknowledgment                           133    M5, M7
-west   clocks, resets, test, configuration, AXI4 read         524    M4, M6
-east   none                                                   0
-=====  =====================================================  =====  ========
+=====  ==============================================  ====  ======
+Edge   Groups                                          Pins  Layers
+=====  ==============================================  ====  ======
+south  request ports 0 to 3, response ports 0 to 3     720   M5, M7
+north  invalidation, acknowledgment                    133   M5, M7
+west   clocks, resets, test, configuration, AXI4 read  524   M4, M6
+east   none                                            0
+=====  ==============================================  ====  ======
 
 The east edge abuts the partition column and holds no pin.
 
@@ -79,31 +92,31 @@ span that the following table gives, measured from the die's lower-left corner
 along the edge (x on the north and south edges, y on the west edge). The exact
 place and layer of every pin is in the LEF view (run 17).
 
-============  ============================  =====  ========  ==================
-Edge          Group                         Pins   Layers    Span, um
-============  ============================  =====  ========  ==================
-south         req0_data                     96     M5, M7    2.19 to 107.92
-south         req1_data                     96     M5, M7    3.98 to 109.33
-south         req2_data                     96     M5, M7    5.78 to 142.96
-south         req3_data                     96     M5, M7    89.10 to 145.55
-south         req{k}_valid, req{k}_ready    8      M5, M7    92.94 to 102.54
-south         rsp0_data, valid, ready       82     M5, M7    115.98 to 140.30
-south         rsp1_data, valid, ready       82     M5, M7    110.99 to 142.48
-south         rsp2_data, valid, ready       82     M5, M7    112.04 to 138.44
-south         rsp3_data, valid, ready       82     M5, M7    110.35 to 144.78
-north         inv_data                      96     M5, M7    77.96 to 144.78
-north         inv_valid                     1      M7        63.38
-north         ack_valid                     36     M5, M7    55.40 to 68.75
-west          scan_in, scan_out             48     M4, M6    0.78 to 549.52
-west          scan_en                       1      M4        171.76
-west          core_clk                      1      M4        275.20
-west          fabric_clk                    1      M4        310.48
-west          core_rst_n, fabric_rst_n      2      M6, M4    307.60, 308.75
-west          scan_mode                     1      M4        307.88
-west          cfg_in and cfg_out            134    M4, M6    280.34 to 305.68
-west          axi_r channel                 267    M4, M6    183.47 to 314.03
-west          axi_ar channel                69     M4, M6    289.55 to 332.05
-============  ============================  =====  ========  ==================
+=====  ==========================  ====  ======  ================
+Edge   Group                       Pins  Layers  Span, um
+=====  ==========================  ====  ======  ================
+south  req0_data                   96    M5, M7  2.19 to 107.92
+south  req1_data                   96    M5, M7  3.98 to 109.33
+south  req2_data                   96    M5, M7  5.78 to 142.96
+south  req3_data                   96    M5, M7  89.10 to 145.55
+south  req{k}_valid, req{k}_ready  8     M5, M7  92.94 to 102.54
+south  rsp0_data, valid, ready     82    M5, M7  115.98 to 140.30
+south  rsp1_data, valid, ready     82    M5, M7  110.99 to 142.48
+south  rsp2_data, valid, ready     82    M5, M7  112.04 to 138.44
+south  rsp3_data, valid, ready     82    M5, M7  110.35 to 144.78
+north  inv_data                    96    M5, M7  77.96 to 144.78
+north  inv_valid                   1     M7      63.38
+north  ack_valid                   36    M5, M7  55.40 to 68.75
+west   scan_in, scan_out           48    M4, M6  0.78 to 549.52
+west   scan_en                     1     M4      171.76
+west   core_clk                    1     M4      275.20
+west   fabric_clk                  1     M4      310.48
+west   core_rst_n, fabric_rst_n    2     M6, M4  307.60, 308.75
+west   scan_mode                   1     M4      307.88
+west   cfg_in and cfg_out          134   M4, M6  280.34 to 305.68
+west   axi_r channel               267   M4, M6  183.47 to 314.03
+west   axi_ar channel              69    M4, M6  289.55 to 332.05
+=====  ==========================  ====  ======  ================
 
 All pins of the north and south edges stand within the spine, west of x =
 145.58 um. The partition's own pins, 355 of them, are all on its west edge on
@@ -134,13 +147,13 @@ leads from its east edge to the die's east edge, the nearest one, so that the
 switch can bring the monitor's supply and signals in at the block's edge. The
 two boxes are given in the following table (LEF view, run 14).
 
-========  ==================  ==================  ==============================
+========  ==================  ==================  ============================
 Box       x, um               y, um               Size
-========  ==================  ==================  ==============================
+========  ==================  ==================  ============================
 Keep-out  215.136 to 240.136  395.713 to 420.713  25 um by 25 um
 Corridor  240.136 to 275.184  395.713 to 420.713  25 um wide, 35.048 um to the
                                                   east edge
-========  ==================  ==================  ==============================
+========  ==================  ==================  ============================
 
 Together the two boxes form one opening of 60.048 um by 25 um that meets the
 east edge, which holds no signal pin. The opening stands 5.07 um above
@@ -170,25 +183,25 @@ y = 425 um and above in the north. The straps at the corridor are given in
 the following table (layout, run 14). Every cut piece has vias of its own to
 the mesh and ends at its last via, so none floats or leaves a stub.
 
-=====  ===============================  ========================================
-Layer  Straps at the corridor           Feed of the cut pieces
-=====  ===============================  ========================================
-M9     ten cut, five of each net, at    South pieces end at y = 391.46 um (VDD)
-       x = 242.86 to 271.46 um          and 394.46 um (VSS), with 65 and 66
-                                        vias to M8. North pieces start at y =
-                                        425.86 um (VDD) and 422.86 um (VSS),
-                                        with 21 vias to M8 each. The pair at
-                                        x = 266.86 and 269.86 um also carries
-                                        bump pins on both sides
-M8     nine within the corridor's       Fed from the west, up to the keep-out,
-       height end at the keep-out's     as before the corridor
+=====  ==============================  =======================================
+Layer  Straps at the corridor          Feed of the cut pieces
+=====  ==============================  =======================================
+M9     ten cut, five of each net, at   South pieces end at y = 391.46 um (VDD)
+       x = 242.86 to 271.46 um         and 394.46 um (VSS), with 65 and 66
+                                       vias to M8. North pieces start at y =
+                                       425.86 um (VDD) and 422.86 um (VSS),
+                                       with 21 vias to M8 each. The pair at
+                                       x = 266.86 and 269.86 um also carries
+                                       bump pins on both sides
+M8     nine within the corridor's      Fed from the west, up to the keep-out,
+       height end at the keep-out's    as before the corridor
        west edge
-M7     three pairs of the channel's     Each piece has vias to M6 and M8
+M7     three pairs of the channel's    Each piece has vias to M6 and M8
        straps cut
-M5,    left out east of the keep-out,   The channel east of the keep-out holds
-M6     but for one M6 pair along each   no cells
+M5,    left out east of the keep-out,  The channel east of the keep-out holds
+M6     but for one M6 pair along each  no cells
        partition's edge
-=====  ===============================  ========================================
+=====  ==============================  =======================================
 
 The VSS bump site at x = 275 um, y = 425 um is left out, since its pad would
 reach 3.7 um into the corridor and its bump would cover the corridor's Pad
@@ -216,19 +229,19 @@ The grid of run 14 is given in the following table. The pitch of the straps is
 that of one net, with the VDD and VSS straps of each layer alternating. The
 rails alternate with the rows of 0.27 um.
 
-=====  ===========================  ========  ==================================
-Layer  Straps                       Pitch     Use
-=====  ===========================  ========  ==================================
-M9     1.6 um, vertical             6 um      bump pins, mesh
-M8     1.6 um, horizontal           6 um      mesh
-M7     0.544 um, vertical           5.4 um    over each partition, one pair
-                                              astride the middle of its M6
-                                              supply pins
-M7     0.544 um, vertical           10.8 um   spine, and the channels between the
-                                              partitions
-M5     0.120 um, and M6 0.288 um    5.4 um    spine's cells
-M1     rails, and M2 rails          0.27 um   spine's cells
-=====  ===========================  ========  ==================================
+=====  =========================  =======  ===================================
+Layer  Straps                     Pitch    Use
+=====  =========================  =======  ===================================
+M9     1.6 um, vertical           6 um     bump pins, mesh
+M8     1.6 um, horizontal         6 um     mesh
+M7     0.544 um, vertical         5.4 um   over each partition, one pair
+                                           astride the middle of its M6
+                                           supply pins
+M7     0.544 um, vertical         10.8 um  spine, and the channels between the
+                                           partitions
+M5     0.120 um, and M6 0.288 um  5.4 um   spine's cells
+M1     rails, and M2 rails        0.27 um  spine's cells
+=====  =========================  =======  ===================================
 
 Each partition's own M7 straps join its M6 supply pins with V6 and the M8
 mesh with V7. The pair astride the middle stands 0.544 um either side of the
@@ -260,13 +273,13 @@ is by the clock buffer of an SRAM, at x = 75.06 um, y = 85.59 um (VDD) and
 following table, at a supply of 0.7 V. They rest on the SRAMs' stated power
 and are estimates.
 
-======================  ======  ==================  ==================  ===========================
-Drop                    Limit   VDD                 VSS                 Source
-======================  ======  ==================  ==================  ===========================
-Partition, own          1%      0.195%, 1.36 mV     0.218%, 1.53 mV     partition sign-off, run 17
-Top, worst point        2%      0.813%, 5.69 mV     0.902%, 6.31 mV     top sign-off, ir, run 17
-Both levels, at most    3%      1.008%, 7.06 mV     1.119%, 7.84 mV     sum of the two rows
-======================  ======  ==================  ==================  ===========================
+====================  =====  ===============  ===============  ==========================
+Drop                  Limit  VDD              VSS              Source
+====================  =====  ===============  ===============  ==========================
+Partition, own        1%     0.195%, 1.36 mV  0.218%, 1.53 mV  partition sign-off, run 17
+Top, worst point      2%     0.813%, 5.69 mV  0.902%, 6.31 mV  top sign-off, ir, run 17
+Both levels, at most  3%     1.008%, 7.06 mV  1.119%, 7.84 mV  sum of the two rows
+====================  =====  ===============  ===============  ==========================
 
 Both levels meet their shares on both rails in run 17, and the sum is 1.12%
 on the worse rail, VSS. The drop map of the run (``make drop-map``) reads the
@@ -287,12 +300,12 @@ The block takes the two clocks of the following table, at the pins that the
 LEF view of run 17 places. They are asynchronous to each other, and the chip
 needs no phase relation between them.
 
-==========  ================================  ============  ==========
-Clock       Pin                               Mode func     Mode shift
-==========  ================================  ============  ==========
-core_clk    west edge, y = 275.20 um, M4      900 MHz       100 MHz
-fabric_clk  west edge, y = 310.48 um, M4      750 MHz       100 MHz
-==========  ================================  ============  ==========
+==========  ============================  =========  ==========
+Clock       Pin                           Mode func  Mode shift
+==========  ============================  =========  ==========
+core_clk    west edge, y = 275.20 um, M4  900 MHz    100 MHz
+fabric_clk  west edge, y = 310.48 um, M4  750 MHz    100 MHz
+==========  ============================  =========  ==========
 
 core_clk reaches each partition copy at its clock pin, which stands on the
 partition's west edge at y = 101.00 um of its 122.256 um, on M4 (``ptw_slice``
@@ -309,16 +322,16 @@ it are given in the following table, from the top's sign-off at each corner
 (run 17). The spread is the largest distance of a port register's arrival from
 the mean.
 
-==========  ======  ================  ====================  ===========
-Clock       Corner  Mean arrival      Port registers' skew  Limit
-==========  ======  ================  ====================  ===========
-core_clk    SS      391.0 ps          14.5 ps               55.6 ps
-core_clk    TT      291.1 ps          11.3 ps               55.6 ps
-core_clk    FF      234.0 ps          10.1 ps               55.6 ps
-fabric_clk  SS      384.5 ps          9.2 ps                66.7 ps
-fabric_clk  TT      280.3 ps          7.7 ps                66.7 ps
-fabric_clk  FF      219.2 ps          7.1 ps                66.7 ps
-==========  ======  ================  ====================  ===========
+==========  ======  ============  ====================  =======
+Clock       Corner  Mean arrival  Port registers' skew  Limit
+==========  ======  ============  ====================  =======
+core_clk    SS      391.0 ps      14.5 ps               55.6 ps
+core_clk    TT      291.1 ps      11.3 ps               55.6 ps
+core_clk    FF      234.0 ps      10.1 ps               55.6 ps
+fabric_clk  SS      384.5 ps      9.2 ps                66.7 ps
+fabric_clk  TT      280.3 ps      7.7 ps                66.7 ps
+fabric_clk  FF      219.2 ps      7.1 ps                66.7 ps
+==========  ======  ============  ====================  =======
 
 fabric_clk arrives about 190 ps later than in release 1.0 (192.7 ps at the
 slow corner in run 11), since the top delays its tree with nine tree cells at
@@ -334,13 +347,13 @@ its internal insertion, to which the block's tree is balanced. Both are given
 in the following table in ps, for a rising clock at zero slew (views of run
 17).
 
-=============  ==========  ===============  ===============  ===============
-View           Clock       Slow             Typical          Fast
-=============  ==========  ===============  ===============  ===============
-cranefly_ptw   core_clk    341.1 to 398.0   255.5 to 297.2   206.1 to 239.5
-cranefly_ptw   fabric_clk  339.1 to 366.6   250.4 to 270.6   197.3 to 214.7
-ptw_slice      core_clk    145.9 to 175.4   107.4 to 127.7   85.4 to 100.8
-=============  ==========  ===============  ===============  ===============
+============  ==========  ==============  ==============  ==============
+View          Clock       Slow            Typical         Fast
+============  ==========  ==============  ==============  ==============
+cranefly_ptw  core_clk    341.1 to 398.0  255.5 to 297.2  206.1 to 239.5
+cranefly_ptw  fabric_clk  339.1 to 366.6  250.4 to 270.6  197.3 to 214.7
+ptw_slice     core_clk    145.9 to 175.4  107.4 to 127.7  85.4 to 100.8
+============  ==========  ==============  ==============  ==============
 
 fabric_clk's insertion is about 170 ps larger at the slow corner than in
 the views of release 1.0 (165.8 to 200.0 ps in run 11), by the delay of the
@@ -375,30 +388,30 @@ slack is at the slow corner and hold slack at the fast corner, measured by
 ``make handoff-model`` on the databases of run 17. No port path passes
 through an SRAM.
 
-=============================  =======  =======  ============================================  =======  ======
-Group                          In, ps   Out, ps  Register behind the pin                       Setup    Hold
-=============================  =======  =======  ============================================  =======  ======
-req{k}_valid                   600               ``gen_req_port[k].u_req_port.arrive_q``       125.8    31.9
-req{k}_data                    600               ``gen_req_port[k].u_req_port.port_data_q``    71.0     23.1
-req{k}_ready                            580      ``ready_q`` and ``u_core_ready_reset``        78.6     88.9
-rsp{k}_valid                            580      ``gen_rsp_port[k].u_rsp_port.rsp_valid``      119.1    82.7
-rsp{k}_data                             580      ``gen_rsp_port[k].u_rsp_port.rsp_data``       106.4    22.8
-rsp{k}_ready                   600               ``u_rsp_xbar`` and ``u_sd_tracker``, logic    88.3     28.2
-inv_valid                               610      ``u_sd_tracker.inv_valid_q``                  178.3    81.8
-inv_data                                610      ``u_sd_tracker.inv_entry_q``                  95.7     18.0
-ack_valid                      600               ``u_ack_count.pulse_q``                       126.6    38.2
-cfg_in_valid, cfg_in_last      450               ``u_cfg.ready_q``, ``u_cfg.in_last_q``        303.5    41.9
-cfg_in_data                    450               ``u_cfg.in_data_q``                           290.8    31.4
-cfg_in_ready                            450      ``u_core_ready_reset.stage2_n``               158.1    67.6
-cfg_out_valid, last, data               450      ``u_cfg.cfg_out_*``                           219.9    26.4
-cfg_out_ready                  450               ``u_sd_tracker.awaiting_q``, logic first      92.4     48.5
-axi_arvalid, axi_rready                 530      ``u_fabric_reset.stage2_n``                   300.0    78.2
-axi_araddr, axi_arid                    530      ``u_axi_rd.axi_araddr``, ``axi_arid``         310.9    62.6
-axi_arready                    500               ``u_axi_rd.u_address_gate``, clock gate       318.7    30.3
-axi_rvalid                     500               ``u_axi_rd.rready_q``                         442.9    29.7
-axi_rid, axi_rdata, axi_rresp  500               ``u_axi_rd.capture_word_q``, ``_error_q``     192.9    16.1
-scan_in, scan_out              555      555      first and last flop of each chain             60.5     26.9
-=============================  =======  =======  ============================================  =======  ======
+=============================  ======  =======  ==========================================  =====  ====
+Group                          In, ps  Out, ps  Register behind the pin                     Setup  Hold
+=============================  ======  =======  ==========================================  =====  ====
+req{k}_valid                   600              ``gen_req_port[k].u_req_port.arrive_q``     125.8  31.9
+req{k}_data                    600              ``gen_req_port[k].u_req_port.port_data_q``  71.0   23.1
+req{k}_ready                           580      ``ready_q`` and ``u_core_ready_reset``      78.6   88.9
+rsp{k}_valid                           580      ``gen_rsp_port[k].u_rsp_port.rsp_valid``    119.1  82.7
+rsp{k}_data                            580      ``gen_rsp_port[k].u_rsp_port.rsp_data``     106.4  22.8
+rsp{k}_ready                   600              ``u_rsp_xbar`` and ``u_sd_tracker``, logic  88.3   28.2
+inv_valid                              610      ``u_sd_tracker.inv_valid_q``                178.3  81.8
+inv_data                               610      ``u_sd_tracker.inv_entry_q``                95.7   18.0
+ack_valid                      600              ``u_ack_count.pulse_q``                     126.6  38.2
+cfg_in_valid, cfg_in_last      450              ``u_cfg.ready_q``, ``u_cfg.in_last_q``      303.5  41.9
+cfg_in_data                    450              ``u_cfg.in_data_q``                         290.8  31.4
+cfg_in_ready                           450      ``u_core_ready_reset.stage2_n``             158.1  67.6
+cfg_out_valid, last, data              450      ``u_cfg.cfg_out_*``                         219.9  26.4
+cfg_out_ready                  450              ``u_sd_tracker.awaiting_q``, logic first    92.4   48.5
+axi_arvalid, axi_rready                530      ``u_fabric_reset.stage2_n``                 300.0  78.2
+axi_araddr, axi_arid                   530      ``u_axi_rd.axi_araddr``, ``axi_arid``       310.9  62.6
+axi_arready                    500              ``u_axi_rd.u_address_gate``, clock gate     318.7  30.3
+axi_rvalid                     500              ``u_axi_rd.rready_q``                       442.9  29.7
+axi_rid, axi_rdata, axi_rresp  500              ``u_axi_rd.capture_word_q``, ``_error_q``   192.9  16.1
+scan_in, scan_out              555     555      first and last flop of each chain           60.5   26.9
+=============================  ======  =======  ==========================================  =====  ====
 
 The ready outputs req{k}_ready, cfg_in_ready and axi_rready, and axi_arvalid,
 are the AND of their register and the reset synchronizer of their domain, so
@@ -547,13 +560,13 @@ read outstanding when SD_DONE leaves, and the block discards its data.
 The test pins are scan_en, scan_mode, scan_in[23:0] and scan_out[23:0]. They
 take the values of the following table.
 
-==========  =======  =========  ==========================================
+==========  =======  =========  =========================================
 State       scan_en  scan_mode  Clocks
-==========  =======  =========  ==========================================
+==========  =======  =========  =========================================
 functional  0        0          900 MHz and 750 MHz
 shift       1        1          both at 100 MHz from the tester, in phase
 capture     0        1          pulses from the tester
-==========  =======  =========  ==========================================
+==========  =======  =========  =========================================
 
 In functional operation the chip ties scan_en and scan_mode to 0. With
 scan_mode at 1 the reset synchronizers are bypassed, so the tester drives
@@ -571,14 +584,14 @@ and leaves it on the top's own core_clk flops before it reaches its scan
 output. The chains are given in the following table (``make scan-shift``,
 run 17).
 
-===========  ==========  ============================================  ====================
-Bits         Clock       Chains                                        Flops a chain
-===========  ==========  ============================================  ====================
-[4k+3:4k]    core_clk    copy k's four chains, each then top flops     1,508 (855 + 653,
-                                                                       854 + 654)
-[21:16]      core_clk    the top's own                                 1,509 to 1,510
-[23:22]      fabric_clk  the top's own                                 501
-===========  ==========  ============================================  ====================
+=========  ==========  =========================================  =================
+Bits       Clock       Chains                                     Flops a chain
+=========  ==========  =========================================  =================
+[4k+3:4k]  core_clk    copy k's four chains, each then top flops  1,508 (855 + 653,
+                                                                  854 + 654)
+[21:16]    core_clk    the top's own                              1,509 to 1,510
+[23:22]    fabric_clk  the top's own                              501
+=========  ==========  =========================================  =================
 
 A pattern takes 1,510 shift cycles, set by the longest chain, against 3,252
 in release 1.0. The longest core_clk chain lies 0.1% above the mean of the 22
@@ -605,13 +618,13 @@ timing at the slow and fast corners uses the typical view with a derate of
 power is therefore an estimate. The power figures are given in the following
 table.
 
-============================  ====================  ==============================
-Figure                        Value                 Source
-============================  ====================  ==============================
-Block, workload run, TT       121.7 mW, estimate    top sign-off, run 17
-Each partition copy           24.61 mW, estimate    partition sign-off, run 17
-SRAMs, whole block            51 mW, assumed        Cranefly-PTW Specification
-============================  ====================  ==============================
+=======================  ==================  ==========================
+Figure                   Value               Source
+=======================  ==================  ==========================
+Block, workload run, TT  121.7 mW, estimate  top sign-off, run 17
+Each partition copy      24.61 mW, estimate  partition sign-off, run 17
+SRAMs, whole block       51 mW, assumed      Cranefly-PTW Specification
+=======================  ==================  ==========================
 
 11 Estimated and not measured
 =============================
@@ -647,13 +660,14 @@ run 17.
 ----------
 
 Each level's views are written from its signed-off database into
-``build/handoff/LEVEL/`` by ``make handoff``, which takes about half a minute
-with ``-j3``. The top's views are now those of ECO 1, whose database ``make
-eco1`` writes into ``build/eco1/layout/cranefly_ptw`` from the released top's
-routed layout (Cranefly-PTW Flow Library, Section 4). The partition's views
-are unchanged. ECO 1 is not yet released, and the checks of Section 12.2 and
-the figures of Section 12.3 are those of release 1.2's views (run 17): they
-have not been run on the ECO's views. ``make handoff`` reads the routed layout of the partition
+``build/handoff/LEVEL/`` by ``make handoff``. From release 1.3 the top's
+views are those of ECO 1, whose database ``make eco1`` writes into
+``build/eco1/layout/cranefly_ptw`` from release 1.2's routed top
+(Cranefly-PTW Flow Library, Section 4), and which the sign-off configuration
+``cranefly_ptw_eco1`` signs off. The partition's views are unchanged. In run
+19, the release run of release 1.3, the top's three timing views and its
+abstract took 7 minutes at one thread, beside the two tops'
+sign-off runs. ``make handoff`` reads the routed layout of the partition
 under ``build/layout`` and of the top under ``build/eco1/layout``
 (``6_final.odb``, ``.def``, ``.gds``, ``.spef`` and ``.v``) and the
 partition's abstract and Liberty views beside it, as ``make signoff`` leaves
@@ -713,8 +727,9 @@ handoff-checks-bad`` shows each of them failing on a bad input from
 whole sign-off run, which the sign-off command leaves in
 ``build/signoff/LEVEL/``. Where the views come from another folder, that
 folder's ``signoff/LEVEL/`` is read, or the folder that
-``HANDOFF_SIGNOFF_DIR`` names. Their results on the databases of run 17 are
-given in the following table.
+``HANDOFF_SIGNOFF_DIR`` names; for the top, that is the run of
+``cranefly_ptw_eco1``. Their results on the partition's database and the ECO
+top's database of run 19 are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -722,7 +737,7 @@ given in the following table.
 
    * - Target
      - What it compares
-     - Result, run 17
+     - Result, run 19
    * - ``handoff-pins``
      - Every LEF pin against the netlist's ports by name and direction, and
        its edge and layer against Section 2.1, and the partition's pins
@@ -740,8 +755,7 @@ given in the following table.
        netlist that stand in the build, by their SHA-256, and the hand-off
        netlist's statements equal those of the run's export of that DEF. The
        GDS and the partition's views are the files that the runs read
-     - pass at both levels: 26,971 statements in the partition and 129,481 at
-       the top equal the run's export, and every file's SHA-256 matches
+     - pass at both levels: 26,971 statements in the partition and 130,291 at the ECO top equal the runs' export, and every file's SHA-256 matches
    * - ``handoff-sdc``
      - Each mode's written SDC against the committed one on the routed
        database with its SPEF at the slow corner: worst and total negative
@@ -768,16 +782,16 @@ port of each failing kind at the slow corner. Each share was measured by
 taking its fix away again, on a build of release 1.1's commit 7fd8d48 with
 run 15's layouts.
 
-==========================================  ================  ================  ================
-Share of the offset                         ptw_slice         cranefly_ptw      cranefly_ptw
-                                            in_valid, hold    axi_rid, hold     axi_araddr, hold
-==========================================  ================  ================  ================
-View timed at a clock transition of 0 ps    +11.2 ps          +14.1 ps          -12.6 ps
-Reconvergence credit on the routed side     none              none              -31.0 ps
-Driving cell's early and late spread lost   +2.4 ps           +2.6 ps           +2.6 ps
-Remainder, the view's own                   -1.8 ps           -3.6 ps           +2.9 ps
-Offset, view against routed                 +11.8 ps          +13.1 ps          -38.1 ps
-==========================================  ================  ================  ================
+=========================================  ==============  =============  ================
+Share of the offset                        ptw_slice       cranefly_ptw   cranefly_ptw
+                                           in_valid, hold  axi_rid, hold  axi_araddr, hold
+=========================================  ==============  =============  ================
+View timed at a clock transition of 0 ps   +11.2 ps        +14.1 ps       -12.6 ps
+Reconvergence credit on the routed side    none            none           -31.0 ps
+Driving cell's early and late spread lost  +2.4 ps         +2.6 ps        +2.6 ps
+Remainder, the view's own                  -1.8 ps         -3.6 ps        +2.9 ps
+Offset, view against routed                +11.8 ps        +13.1 ps       -38.1 ps
+=========================================  ==============  =============  ================
 
 The transition of the partition's clock port falls with the corner (35, 24
 and 18 ps at slow, typical and fast), which gave the offsets of 11.7, 6.4 and
@@ -803,22 +817,34 @@ then differ on the two sides of every port path, and the reference arrivals
 keep that difference.
 
 The widest difference over all groups and the three corners is given in the
-following table, before the fix in release 1.1 (run 15) and after it in
-release 1.2 (run 17). A positive difference means that the view reads more
-slack than the routed database.
+following table, before the fix in release 1.1 (run 15), after it in release
+1.2 (run 17), and on the views of release 1.3 (run 19), whose top views come
+from ECO 1's database. Runs 15 and 17 timed the routed side on the layout
+tool. Since release 1.3 both sides are timed on OpenROAD's timer, as sign-off
+times them (Cranefly-PTW Flow Library, Section 3.4), which on release 1.2's
+databases read +4.3 and -2.2 ps in the partition and +6.4 and -10.7 ps at the
+top. A positive difference means that the view reads more slack than the
+routed database.
 
-=============  ================================  ================================
-Level          Before the fix, run 15            After the fix, run 17
-=============  ================================  ================================
-ptw_slice      +11.8 ps (in_valid and 13 more    +1.5 ps (fetch_addr, output
-               input groups, hold, slow),        hold, slow), -2.2 ps
-               -13.5 ps (fetch_valid, output     (fetch_walker, output setup,
-               hold, slow), 14 groups fail       typical), pass
-cranefly_ptw   +13.2 ps (axi_rresp, input        +3.2 ps (axi_arvalid, output
-               hold, slow), -38.1 ps             hold, slow), -14.7 ps
-               (axi_arid, output hold, slow),    (cfg_in_valid, input setup,
-               11 groups fail                    slow), pass
-=============  ================================  ================================
+============  ==========================  ========================  ========================
+Level         Before the fix, run 15      After the fix, run 17     Release 1.3, run 19
+============  ==========================  ========================  ========================
+ptw_slice     +11.8 ps (in_valid and 13   +1.5 ps (fetch_addr,      +4.3 ps (sweep_done,
+              more input groups, hold,    output hold, slow),       output hold, slow),
+              slow), -13.5 ps             -2.2 ps (fetch_walker,    -2.2 ps (fetch_credit,
+              (fetch_valid, output hold,  output setup, typical),   input hold, slow), pass
+              slow), 14 groups fail       pass
+cranefly_ptw  +13.2 ps (axi_rresp, input  +3.2 ps (axi_arvalid,     +6.4 ps (axi_rready,
+              hold, slow), -38.1 ps       output hold, slow),       output hold, slow),
+              (axi_arid, output hold,     -14.7 ps (cfg_in_valid,   -11.2 ps (cfg_out_ready,
+              slow), 11 groups fail       input setup, slow), pass  input setup, slow), pass
+============  ==========================  ========================  ========================
+
+On the ECO's views the top's pessimistic end is 0.5 ps wider than on release
+1.2's, at cfg_out_ready, the ready input of the configuration reply, which
+the ECO's new cone of the reply register reads. Which group gave release 1.2's
+-10.7 ps on OpenROAD was not recorded, so the two were not compared group by
+group. The partition's views are unchanged.
 
 The optimistic bound of 10 ps is the hold margin that the top's layout keeps
 at the fast corner, so a hold miss that the views hide is smaller than that
@@ -826,12 +852,11 @@ margin. The pessimistic bound of 30 ps is the tolerance within which the
 layout's stage estimates must predict sign-off (Cranefly-PTW Specification,
 Section 12.5).
 
-The check has one known weakness. It times the routed side with the layout
-tool, which times gate inputs that carry one signal as switching together
-and takes the reference pin's early clock arrival for output budgets, where
-sign-off's timer differs (Run 16: worst paths timed as sign-off times them,
-Section 1). This was found for the worst-path record and was not checked for
-this comparison.
+Until release 1.2 the check timed the routed side with the layout tool, which
+times gate inputs that carry one signal as switching together and takes the
+reference pin's early clock arrival for output budgets, where sign-off's
+timer differs (Run 16: worst paths timed as sign-off times them, Section 1).
+From release 1.3 both sides are timed on OpenROAD's timer.
 
 12.4 Reading the views
 ----------------------

@@ -284,9 +284,29 @@ global router's; area is the standard-cell area in um2.
      - \-
      - \-
 
+   * - 19
+     - ptw_slice, cranefly_ptw
+     - release 1.3 run, both PASS
+     - +74.4, +67.6
+     - 0
+     - +12.9, +12.1
+     - 0
+     - 0
+     - 2,316, 12,029
+   * - 19
+     - cranefly_ptw_eco1
+     - release 1.3 run, ECO top PASS
+     - +67.5
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 12,067
+
 Area is the sign-off command's cell area figure. ``signoff.csv`` holds the
-figures of run 17 as the sign-off command wrote them with ``--record``.
+figures of run 19 as the sign-off command wrote them with ``--record``: those
+of ``ptw_slice`` and ``cranefly_ptw`` equal run 17's.
 The pictures in ``pictures/`` are written by ``make picture-slice``, ``make
 picture-top``, ``make power-map-top``, ``make power-map-workload`` and ``make
 drop-map`` from the layouts and sign-off runs named in the records, and are
-copied here by hand, the partition's with PICTURE_RESOLUTION=0.32. The layout pictures of both levels, the workload power map and the drop map are those of run 17; the power map of the placement is that of an earlier run, since the release run does not write it.
+copied here by hand, the partition's with PICTURE_RESOLUTION=0.32. The layout pictures of both levels, the workload power map and the drop map are those of run 17; the ECO top's layout picture and the picture of its 614 new cells (``make picture-eco1`` and ``make picture-eco1-cells``) are those of run 19; the power map of the placement is that of an earlier run, since the release run does not write it.
