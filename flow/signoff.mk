@@ -61,11 +61,13 @@ signoff-tops:
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
+# Each check is made with -k, so that a check of several cases, such as the
+# wrong ECO netlists, runs every case after one fails.
 signoff-scripts:
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) -s $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then \
+	  if $(MAKE) -s -k $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then \
 	    echo "pass $$check"; \
 	  else \
 	    echo "FAIL $$check ($(SIGNOFF_DIR)/$$check.log)"; status=1; \
