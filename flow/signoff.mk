@@ -4,11 +4,12 @@
 
 SIGNOFF_DIR := $(BUILD)/signoff
 
-# Own checks that follow the sign-off command, each a make target
-OWN_CHECKS ?= scan-shift reset-x measure-flat-timing measure-level-slice measure-level-top \
-              measure-wire-rc measure-stages \
-              scan-shift-eco1 reset-x-eco1 measure-flat-timing-eco1 measure-level-eco1 equiv-eco1 \
-              $(BAD_INPUTS)
+# Own checks, each a make target. Those that read no sign-off run are made
+# beside the two tops' sign-off runs; the rest follow them.
+EARLY_CHECKS ?= scan-shift reset-x measure-level-slice measure-level-top measure-wire-rc \
+                scan-shift-eco1 reset-x-eco1 measure-level-eco1 equiv-eco1 $(BAD_INPUTS)
+LATE_CHECKS  ?= measure-flat-timing measure-stages measure-flat-timing-eco1
+OWN_CHECKS   ?= $(EARLY_CHECKS) $(LATE_CHECKS)
 
 # Every bad input of the own checks, each judged on its own
 BAD_INPUTS ?= check-floorplan-bad gate-bad reset-x-bad scan-shift-bad measure-bad eco1-cone-bad \
@@ -62,7 +63,10 @@ signoff-tops:
 # Own checks
 # ----------------------------------------------------------------------------
 # Each check is made with -k, so that a check of several cases, such as the
-# wrong ECO netlists, runs every case after one fails.
+# wrong ECO netlists, runs every case after one fails. SCRIPTS_LIST names the
+# file of result lines.
+SCRIPTS_LIST ?= signoff_scripts
+
 signoff-scripts:
 	@mkdir -p $(SIGNOFF_DIR)
 	@status=0; \
@@ -72,8 +76,8 @@ signoff-scripts:
 	  else \
 	    echo "FAIL $$check ($(SIGNOFF_DIR)/$$check.log)"; status=1; \
 	  fi; \
-	done | tee $(SIGNOFF_DIR)/signoff_scripts.txt; \
-	! grep -q "^FAIL" $(SIGNOFF_DIR)/signoff_scripts.txt
+	done | tee $(SIGNOFF_DIR)/$(SCRIPTS_LIST).txt; \
+	! grep -q "^FAIL" $(SIGNOFF_DIR)/$(SCRIPTS_LIST).txt
 
 signoff-records:
 	@mkdir -p $(SIGNOFF_DIR)
@@ -91,13 +95,24 @@ signoff-records:
 # ----------------------------------------------------------------------------
 
 # Passes only when every configuration says SIGNOFF PASS and every own check
-# passes.
+# passes. Once both tops are built, the early own checks run beside the tops'
+# sign-off runs, which take most of the time; the result lines of both
+# groups are joined into signoff_scripts.txt.
 signoff:
 	$(MAKE) signoff-slice
-	$(MAKE) signoff-tops
-	-$(MAKE) signoff-scripts
+	$(MAKE) $(TOP_DIR)/6_final.gds $(ECO1_LAYOUT)/6_final.gds $(ECO1_SYNTH)/netlist.v
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_DIR)/signoff_scripts_early.txt $(SIGNOFF_DIR)/signoff_scripts_late.txt
+	@{ $(MAKE) signoff-scripts OWN_CHECKS="$(EARLY_CHECKS)" SCRIPTS_LIST=signoff_scripts_early \
+	  > $(SIGNOFF_DIR)/signoff_scripts_early.log 2>&1; } & early=$$!; \
+	$(MAKE) signoff-tops; tops=$$?; \
+	wait $$early; exit $$tops
+	-$(MAKE) signoff-scripts OWN_CHECKS="$(LATE_CHECKS)" SCRIPTS_LIST=signoff_scripts_late
+	@cat $(SIGNOFF_DIR)/signoff_scripts_early.txt $(SIGNOFF_DIR)/signoff_scripts_late.txt > $(SIGNOFF_DIR)/signoff_scripts.txt \
+	  || echo "FAIL a group of own checks left no result lines" >> $(SIGNOFF_DIR)/signoff_scripts.txt
 	-$(MAKE) signoff-records
 	@cat $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_DIR)/$(config).verdict) $(SIGNOFF_DIR)/signoff_scripts.txt \
 	  $(SIGNOFF_DIR)/signoff_records.txt
 	@$(foreach config,$(SIGNOFF_CONFIGS),grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/$(config).verdict;)
+	@test $$(grep -c "^pass \|^FAIL " $(SIGNOFF_DIR)/signoff_scripts.txt) -eq $(words $(OWN_CHECKS))
 	@! grep -q "^FAIL" $(SIGNOFF_DIR)/signoff_scripts.txt
