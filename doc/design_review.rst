@@ -628,7 +628,9 @@ corner. The cases are given in the following table.
        insertion, against the top's registers and shares its first levels
        between them.
      - Trials A to C (Flow Library, Section 5.4): 1,431 to 1,602 hold
-       buffers against 1,203; release 1.4's release run
+       buffers against 1,203; run 21 with the builder's single tree on the
+       pointer bound's top: 1,351 hold buffers at the ECO top, hold slack
+       +11.3 ps at the base top; the release run of release 1.4 is open
    * - CP-2
      - The trunk is mostly wire and the builder's tree mostly cells, so a
        balance struck at the slow corner drifts at the fast corner, with the
@@ -646,7 +648,9 @@ corner. The cases are given in the following table.
      - The constraints take the reference in each mode and corner's session,
        and the Integration Notes, Section 5.2, give the all-register and the
        port-register means at SS, TT and FF (``make measure-clocks``).
-     - Run 19's build (measure-clocks), and the release run
+     - Run 19's build (measure-clocks), and run 21: port registers' mean
+       360.8, 273.4 and 222.8 ps against the all-register mean of 360.1,
+       271.1 and 219.7 ps at SS, TT and FF
    * - CP-4
      - The crossing bound of one core period also held the Gray pointers
        that core_clk changes, so two pointer bits could arrive 1,085 ps apart
@@ -657,7 +661,9 @@ corner. The cases are given in the following table.
        half a core period, 555 ps, whatever their least delay (Specification,
        Section 9.4). The statement that a synchronized pointer is at most one
        step behind is corrected.
-     - The release run's timing (the exception matches 16 pointer bits)
+     - Run 21: the base top's sign-off exceptions check finds paths for
+       all 9 exceptions, the bound among them, with 1,544 excepted endpoints
+       against run 19's 1,528, the 16 pointer bits more
    * - CP-5
      - Three of the four SRAM slots are narrower than the 14.04 um that the
        specification gave as the least slot (13.82, 13.96 and 13.95 um),
@@ -717,8 +723,10 @@ table, each with the run that covers it.
        declarations to every stage of a level with boxes.
      - ``make equiv-eco1``: EQUIVALENT in 25 s on a copy of run 19's build and
        in 40 s on release 1.4's base top (run 20); ``make equiv-slice`` still
-       4 s. The release run proves it or the row stays in
-       ``signoff/pending``
+       4 s; run 21, release 1.4's first release run: EQUIVALENT in 23 s,
+       and 21 s on a copy with the port buffer repair. The row stays in
+       ``signoff/pending`` until a release run that passes sign-off proves
+       it
    * - R19-2
      - ``make equiv-eco1-bad`` passed on no answer within the budget, so the
        bad input did not show that the proof tells right from wrong.
@@ -732,7 +740,11 @@ table, each with the run that covers it.
        an AND.
      - On a copy of run 19's build the first two are refuted in 116 and
        107 s; the two inside the ECO's cone get no answer within 900 s and
-       fail, and stand in ``signoff/pending`` (equiv_eco1_bad)
+       fail, and stand in ``signoff/pending`` (equiv_eco1_bad); run 21:
+       out_valid_flipped and rready_arvalid_swapped NOT-EQUIVALENT in 110
+       and 107 s, result_inverted INCONCLUSIVE at 900 s and failed; make
+       stopped there, so nand_as_and was not judged, and own checks are
+       made with -k since commit 08d1d2f
    * - R19-3
      - Two of the ECO's tests passed without the change they guard: the write
        to ACK_PENDING also passed on release 1.2, and the first read after a
@@ -749,8 +761,8 @@ table, each with the run that covers it.
        unchanged.
      - ``make eco1-bench-bad`` (both checks fail on both mutants), ``make
        bench-eco1`` and the four-state run (12 of 12 runs pass), the
-       sign-off bench check of the ECO top (16 of 16); a named own check of
-       the release run
+       sign-off bench check of the ECO top (16 of 16); run 21: ``make
+       eco1-bench-bad`` passes as its own check, and on the repaired copy
    * - R19-4
      - ``make power-map-workload`` and ``make drop-map`` read release 1.2's
        top, not the handed-off ECO top.
@@ -758,7 +770,9 @@ table, each with the run that covers it.
      - Both read the ECO top's sign-off folder and layout; the layout is
        matched to the DEF that the configuration names.
      - Run 19's build: power map 121.657 mW equal to sign-off's, drop 0.813%
-       VDD and 0.902% VSS; the release run's records
+       VDD and 0.902% VSS; run 21's records on its ECO top:
+       power map 121.910 mW equal to sign-off's, drop 0.813% VDD and 0.902%
+       VSS
    * - R19-5
      - The README had grown to 405 lines with the histories of releases 1.1
        to 1.3.

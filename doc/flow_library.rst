@@ -16,8 +16,10 @@ them again from commit 7615315 with the same sign-off figures
 on that run. Section 4 gives ECO 1's figures from run 19. The records are in
 ``runs/``. A figure of an earlier run is kept only where a table compares it
 or records how a value was derived, and the text names that run.
-Section 5 gives the clock plan of release 1.4, its derivation and the
-structures tried in run 20.
+Section 4.4 gives the repair of port buffers that release 1.4's first
+release run, run 21, called for. Section 5 gives the clock plan of release
+1.4, its derivation, the structures tried in run 20 and the clock figures
+of run 21.
 
 1 Set-up
 ========
@@ -797,6 +799,28 @@ measure-read-path`` on each sign-off run's netlist and parasitics.
 On the ECO top the paths from the acknowledgment counters, the port enables and the shootdown tracker into the reply register read +220.9 ps at SS and +50.5 ps at FF. Over every path into the class's registers the worst setup slack is +148.3 ps, from the request header's register index through the new read multiplexer, which the plan did not give; release 1.2's same registers read +247.6 ps. Neither is the top's worst path.
 
 
+4.4 Port buffers on the routed top
+----------------------------------
+
+The top's clock-tree stage gives every input port one buffer, and the setup
+repair after it may take a port's buffer out while it buffers the port's
+loads again. In release 1.4's release run (run 21) this left req2_data[40]
+driving the XOR gate of a request pool's arrival logic directly, and the
+sign-off command's electrical check failed both tops on it. The top's finish
+stage therefore repairs it on the routed database before the fill: it finds
+every input port that drives a standard cell other than a buffer, puts those
+loads behind a new buffer of the cell that the other port buffers use,
+placed at the middle of the loads, legalizes with every other cell locked,
+and routes the changed nets incrementally. At the loads the buffer drives a
+short wire and the port's driver keeps the long one; a buffer beside the pin
+drove the long wire and cost the path 82 ps at the slow corner. On run 21's
+routed base top the stage added one buffer, routed two nets with no
+violation and left the layout's final slack unchanged, and the sign-off
+command's electrical and slack checks then passed on both tops, at +55.1 ps
+and +56.9 ps setup and +11.3 ps hold (run 21's record, Section 2). ECO 1
+starts from the repaired base, so its frozen check compares against it.
+
+
 5 Clock structure
 =================
 
@@ -876,25 +900,38 @@ y = 101.0 um.
 -----------
 
 The targets of release 1.4's clock work are given in the following table
-with release 1.3's figures (run 19). The adopted structure is release 1.3's
-(Section 5.4). Release 1.4's figures come from its release run, which has not
-been made; the pointer bound of the Specification, Section 9.4, gives another
-top layout, whose trial figures are in the Cranefly-PTW Runs, run 20.
+with release 1.3's figures (run 19) and those of release 1.4's first release
+run (run 21, from commit b918e99), whose tops failed one sign-off item on a
+port buffer (Section 4.4). The adopted structure is release 1.3's builder
+trees (Section 5.4), on the top that the pointer bound of the Specification,
+Section 9.4, gives; the port buffer repair touches no clock net.
 
-========================================  ====================  ============================
-Figure                                    Release 1.3           Target
-========================================  ====================  ============================
-Partition clock pin                       y = 101.0 um          the plan's place
-core_clk mean arrival, top port           394.1 ps (run 19)     at most 343.8 ps, and
-registers, SS                                                   below 391.0 ps
-Skew of the top's own core_clk            29.7 ps, derated      30 ps or less
-registers, SS                             84.1 ps (run 19)
-fabric_clk delay cells at its root        8 and the root cell   fewer, or the plan's reason
-Setup and hold slack, each level          slice +74.4/+12.9,    not lower
-                                          ECO top +67.5/+12.1
-Hold buffers                              top 1,203, slice 356  not more
-Longest core_clk scan chain               1,510 flops           unchanged
-========================================  ====================  ============================
+=============================================  ======================  ======================  ========================
+Figure                                         Release 1.3, run 19     Target                  Run 21
+=============================================  ======================  ======================  ========================
+Partition clock pin                            y = 101.0 um            the plan's place        y = 101.0 um
+core_clk mean arrival, top port registers, SS  394.1 ps                at most 343.8 ps, and   360.8 ps
+                                                                       below 391.0 ps
+Skew of the top's own core_clk registers, SS   29.7 ps, derated 84.1   30 ps or less           45.5 ps, derated 95.1 ps
+                                               ps
+fabric_clk delay cells at its root             8 and the root cell     fewer, or the plan's    8 and the root cell
+                                                                       reason
+Setup and hold slack, each level               slice +74.4/+12.9, ECO  not lower               slice +74.4/+12.9, ECO
+                                               top +67.5/+12.1                                 top +59.8/+11.3
+Hold buffers                                   top 1,203, slice 356    not more                ECO top 1,351, slice 356
+Longest core_clk scan chain                    1,510 flops             unchanged               1,510 flops
+=============================================  ======================  ======================  ========================
+
+On the pointer bound's top the builder's tree reaches the port registers
+33.3 ps sooner than on release 1.3's at the slow corner, with no change of
+structure, which meets the second half of the arrival target but not the
+first, and spreads the top's registers 15.8 ps wider, which misses the skew
+target. The partition pins are reached 22.2 ps sooner. The slack and hold
+buffer losses are those of the pointer bound's new netlist (Cranefly-PTW
+Runs, run 20, Section 5). The three trunk structures of Section 5.4 are the
+attempts that the release's rule asks for; none met the arrival target
+without a loss elsewhere, so the release keeps the builder's trees, and the
+limit is recorded in Section 5.4.
 
 5.4 Trials
 ----------
