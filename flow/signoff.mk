@@ -5,15 +5,21 @@
 SIGNOFF_DIR := $(BUILD)/signoff
 
 # Own checks, each a make target. Those that read no sign-off run are made
-# beside the two tops' sign-off runs; the rest follow them.
+# beside the two tops' sign-off runs; the rest follow them. The partition's
+# sign-off run comes before both groups, so a check that reads only it may
+# stand in the early group.
 EARLY_CHECKS ?= scan-shift reset-x measure-level-slice measure-level-top measure-wire-rc \
-                scan-shift-eco1 reset-x-eco1 measure-level-eco1 equiv-eco1 $(BAD_INPUTS)
-LATE_CHECKS  ?= measure-flat-timing measure-stages measure-flat-timing-eco1
+                scan-shift-eco1 reset-x-eco1 measure-level-eco1 equiv-eco1 $(EARLY_BAD_INPUTS)
+LATE_CHECKS  ?= measure-flat-timing measure-stages measure-flat-timing-eco1 $(LATE_BAD_INPUTS)
 OWN_CHECKS   ?= $(EARLY_CHECKS) $(LATE_CHECKS)
 
-# Every bad input of the own checks, each judged on its own
-BAD_INPUTS ?= check-floorplan-bad gate-bad reset-x-bad scan-shift-bad measure-bad eco1-cone-bad \
-              power-map-workload-bad drop-map-bad equiv-eco1-bad eco1-bench-bad
+# Every bad input of the own checks, each judged on its own. The power map's
+# and the drop map's read the ECO top's sign-off run (its instance power and
+# its ir folder), so they follow the tops' runs.
+EARLY_BAD_INPUTS ?= check-floorplan-bad gate-bad reset-x-bad scan-shift-bad measure-bad eco1-cone-bad \
+                    equiv-eco1-bad eco1-bench-bad
+LATE_BAD_INPUTS  ?= power-map-workload-bad drop-map-bad
+BAD_INPUTS       ?= $(EARLY_BAD_INPUTS) $(LATE_BAD_INPUTS)
 
 # Records that the run's notes take, each a make target; they judge nothing
 # but fail on a missing or unreadable report
