@@ -97,12 +97,16 @@ if {[dict size $unbuffered] > 0} {
     set pins [get_pins $names]
     set net [$bterm getNet]
     lappend touched [$net getName]
+    # The new names carry no bus brackets: an instance named req2_data[40]_...
+    # is written unescaped into the DEF and escaped into the SPEF, and the
+    # extraction then leaves its two nets without parasitics.
+    regsub -all {[^A-Za-z0-9_]} $port _ stem
     insert_buffer \
       -buffer_cell $port_buffer_cell \
       -load_pins   $pins \
       -location    [list [um $x] [um $y]] \
-      -buffer_name ${port}_port_buffer \
-      -net_name    ${port}_port_buffered
+      -buffer_name ${stem}_port_buffer \
+      -net_name    ${stem}_port_buffered
     puts "finish: $port buffered in front of [join $names {, }]"
   }
 
