@@ -724,9 +724,9 @@ table, each with the run that covers it.
      - ``make equiv-eco1``: EQUIVALENT in 25 s on a copy of run 19's build and
        in 40 s on release 1.4's base top (run 20); ``make equiv-slice`` still
        4 s; run 21, release 1.4's first release run: EQUIVALENT in 23 s,
-       and 21 s on a copy with the port buffer repair. The row stays in
-       ``signoff/pending`` until a release run that passes sign-off proves
-       it
+       and 21 s on a copy with the port buffer repair; run 22, its second:
+       EQUIVALENT in 28 s. The row stays in ``signoff/pending`` until a
+       release run that passes sign-off proves it
    * - R19-2
      - ``make equiv-eco1-bad`` passed on no answer within the budget, so the
        bad input did not show that the proof tells right from wrong.
@@ -744,7 +744,8 @@ table, each with the run that covers it.
        out_valid_flipped and rready_arvalid_swapped NOT-EQUIVALENT in 110
        and 107 s, result_inverted INCONCLUSIVE at 900 s and failed; make
        stopped there, so nand_as_and was not judged, and own checks are
-       made with -k since commit 08d1d2f
+       made with -k since commit 08d1d2f; run 22 judged all four:
+       NOT-EQUIVALENT in 149 and 128 s, INCONCLUSIVE at 821 and 896 s
    * - R19-3
      - Two of the ECO's tests passed without the change they guard: the write
        to ACK_PENDING also passed on release 1.2, and the first read after a
@@ -761,8 +762,8 @@ table, each with the run that covers it.
        unchanged.
      - ``make eco1-bench-bad`` (both checks fail on both mutants), ``make
        bench-eco1`` and the four-state run (12 of 12 runs pass), the
-       sign-off bench check of the ECO top (16 of 16); run 21: ``make
-       eco1-bench-bad`` passes as its own check, and on the repaired copy
+       sign-off bench check of the ECO top (16 of 16); runs 21 and 22:
+       ``make eco1-bench-bad`` passes as an own check of the release run
    * - R19-4
      - ``make power-map-workload`` and ``make drop-map`` read release 1.2's
        top, not the handed-off ECO top.

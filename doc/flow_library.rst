@@ -819,6 +819,18 @@ violation and left the layout's final slack unchanged, and the sign-off
 command's electrical and slack checks then passed on both tops, at +55.1 ps
 and +56.9 ps setup and +11.3 ps hold (run 21's record, Section 2). ECO 1
 starts from the repaired base, so its frozen check compares against it.
+The buffer and its net are named after the port with every character other
+than a letter, digit or underscore made an underscore
+(``req2_data_40__port_buffer``). Named with the port's brackets, as in the
+second release run, run 22, the instance stood unescaped in the DEF and
+escaped in the extracted SPEF, the extraction left the port's two nets
+without parasitics, and the sign-off command's parasitics, power and ir
+checks failed on both tops. On a copy of run 22's build with the plain name, the
+parasitics, power, ir, electrical, slack and lvs checks passed on the base
+top, at +46.2 ps setup and +11.3 ps hold (run 22's record, Section 2): with
+the port's two nets extracted, the port's path reads 8.9 ps less than the
++55.1 ps that run 21's trial and run 22 gave without their parasitics, so
+the buffer costs the path 11.8 ps against the base top of run 21.
 
 
 5 Clock structure

@@ -347,6 +347,33 @@ global router's; area is the standard-cell area in um2.
      - 0
      - \-
      - \-
+   * - 22
+     - ptw_slice, cranefly_ptw
+     - release 1.4 run: PASS, FAIL (parasitics, power, ir: a port buffer's name)
+     - +74.4, +55.1
+     - 0
+     - +12.9, +11.3
+     - 0
+     - 0
+     - 2,316, 11,948
+   * - 22
+     - cranefly_ptw_eco1
+     - release 1.4 run: ECO top FAIL (the same three checks)
+     - +56.9
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 11,983
+   * - 22
+     - cranefly_ptw, cranefly_ptw_eco1
+     - port buffer renamed, sign-off checks with --only: base top parasitics, power, ir, electrical, slack and lvs pass; ECO top frozen, parasitics, power, ir, electrical and slack pass
+     - +46.2, +48.0
+     - 0
+     - +11.3, +11.3
+     - 0
+     - \-
+     - \-
 
 Area is the sign-off command's cell area figure. ``signoff.csv`` holds the
 figures of run 19 as the sign-off command wrote them with ``--record``: those
@@ -354,7 +381,7 @@ of ``ptw_slice`` and ``cranefly_ptw`` equal run 17's.
 The pictures in ``pictures/`` are written by ``make picture-slice``, ``make
 picture-top``, ``make power-map-top``, ``make power-map-workload`` and ``make
 drop-map`` from the layouts and sign-off runs named in the records, and are
-copied here by hand, the partition's with PICTURE_RESOLUTION=0.32. The layout pictures of both levels, the workload power map and the drop map are those of run 17; the ECO top's layout picture and the picture of its 614 new cells (``make picture-eco1`` and ``make picture-eco1-cells``) are those of run 19; the power map of the placement is that of an earlier run, since the release run does not write it. ``run21_cranefly_ptw_eco1_final.png`` is the ECO top of run 21, release 1.4's first release run, whose tops failed sign-off.
+copied here by hand, the partition's with PICTURE_RESOLUTION=0.32. The layout pictures of both levels, the workload power map and the drop map are those of run 17; the ECO top's layout picture and the picture of its 614 new cells (``make picture-eco1`` and ``make picture-eco1-cells``) are those of run 19; the power map of the placement is that of an earlier run, since the release run does not write it. ``run21_cranefly_ptw_eco1_final.png`` is the ECO top of run 21, release 1.4's first release run, whose tops failed sign-off; run 22's layouts differ from it by one buffer.
 
 2 Releases
 ==========
@@ -522,8 +549,8 @@ memory killer, the system ended the second run. ``make signoff`` therefore
 runs the three configurations one after the other, each in its own folder
 with one verdict line. The records are those of runs 18 and 19.
 
-2.6 Release 1.4, first release run
-----------------------------------
+2.6 Release 1.4, first and second release runs
+----------------------------------------------
 
 Release 1.4 is not made yet. Its first release run, run 21 from commit
 b918e99, built the pointer bound's top and ECO 1 on it, and gave SIGNOFF
@@ -531,6 +558,14 @@ PASS for the partition and SIGNOFF FAIL for both tops, on one item: the
 input port req2_data[40] drove logic without a buffer, since the timing
 repair after the top's clock tree had taken its buffer out. The top's finish
 stage now puts such loads behind a buffer on the routed database
-(Cranefly-PTW Flow Library, Section 4.4). The release table above lists only
-releases that were made; ``signoff.csv`` keeps run 19's figures, and run 21's
-own record gives its figures and the clock figures against the targets.
+(Cranefly-PTW Flow Library, Section 4.4). The second release run, run 22
+from commit 47d037f, added that buffer and failed both tops again, on the
+power, ir and parasitics checks: the buffer was named after the port, with
+its brackets, and sign-off's extraction left the port's two nets without
+parasitics. From commit b60c6be the buffer and its net get plain names.
+On a copy of run 22's build with the plain name, the base top's
+parasitics, power, ir, electrical, slack and lvs checks pass in an
+``--only`` run, at +46.2 ps setup: the port's path reads 8.9 ps less with its
+nets extracted. The release table above lists only releases that were made;
+``signoff.csv`` keeps run 19's figures, and the records of runs 21 and 22
+give their figures and the clock figures against the targets.
