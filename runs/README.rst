@@ -374,14 +374,42 @@ global router's; area is the standard-cell area in um2.
      - 0
      - \-
      - \-
+   * - 23
+     - ptw_slice, cranefly_ptw
+     - release 1.4 run: PASS, PASS
+     - +74.4, +46.2
+     - 0
+     - +12.9, +11.3
+     - 0
+     - 0
+     - 2,316, 11,948
+   * - 23
+     - cranefly_ptw_eco1
+     - release 1.4 run: ECO top PASS
+     - +48.0
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 11,983
 
 Area is the sign-off command's cell area figure. ``signoff.csv`` holds the
-figures of run 19 as the sign-off command wrote them with ``--record``: those
-of ``ptw_slice`` and ``cranefly_ptw`` equal run 17's.
+figures of run 23 as the sign-off command wrote them with ``--record``: those
+of ``ptw_slice`` equal runs 17, 19, 21 and 22's, and those of the two tops are
+release 1.4's layouts.
 The pictures in ``pictures/`` are written by ``make picture-slice``, ``make
 picture-top``, ``make power-map-top``, ``make power-map-workload`` and ``make
 drop-map`` from the layouts and sign-off runs named in the records, and are
-copied here by hand, the partition's with PICTURE_RESOLUTION=0.32. The layout pictures of both levels, the workload power map and the drop map are those of run 17; the ECO top's layout picture and the picture of its 614 new cells (``make picture-eco1`` and ``make picture-eco1-cells``) are those of run 19; the power map of the placement is that of an earlier run, since the release run does not write it. ``run21_cranefly_ptw_eco1_final.png`` is the ECO top of run 21, release 1.4's first release run, whose tops failed sign-off; run 22's layouts differ from it by one buffer.
+copied here by hand, the partition's with PICTURE_RESOLUTION=0.32. The
+layout picture of the partition is that of run 17, whose layout runs 19 and
+21 to 23 built again. The top's layout picture, the ECO top's layout picture
+and the picture of its new cells (``make picture-top``, ``make
+picture-eco1`` and ``make picture-eco1-cells``), the workload power map and
+the drop map are those of run 23. The power map of the placement is that of
+an earlier run, since the release run does not write it.
+``run21_cranefly_ptw_eco1_final.png`` is the ECO top of run 21, release
+1.4's first release run, whose tops failed sign-off; run 22's tops differ
+from run 23's only in the port buffer's name.
 
 2 Releases
 ==========
@@ -399,6 +427,8 @@ Release  Commit   Run  Sign-off verdicts, checks passed                Own check
 1.2      348e90b  17   ptw_slice PASS (28), cranefly_ptw PASS (29)     wire RC
 1.3      7615315  19   ptw_slice PASS (28), cranefly_ptw PASS (29),    wire RC, equivalence proof of the
                        cranefly_ptw_eco1 PASS (30)                     ECO netlist
+1.4      a7e5502  23   ptw_slice PASS (28), cranefly_ptw PASS (29),    wire RC, wrong ECO netlists of the
+                       cranefly_ptw_eco1 PASS (30)                     equivalence proof
 =======  =======  ===  ==============================================  ===================================
 
 2.1 RTL freeze
@@ -549,23 +579,52 @@ memory killer, the system ended the second run. ``make signoff`` therefore
 runs the three configurations one after the other, each in its own folder
 with one verdict line. The records are those of runs 18 and 19.
 
-2.6 Release 1.4, first and second release runs
-----------------------------------------------
+2.6 Release 1.4
+---------------
 
-Release 1.4 is not made yet. Its first release run, run 21 from commit
-b918e99, built the pointer bound's top and ECO 1 on it, and gave SIGNOFF
-PASS for the partition and SIGNOFF FAIL for both tops, on one item: the
-input port req2_data[40] drove logic without a buffer, since the timing
-repair after the top's clock tree had taken its buffer out. The top's finish
-stage now puts such loads behind a buffer on the routed database
-(Cranefly-PTW Flow Library, Section 4.4). The second release run, run 22
-from commit 47d037f, added that buffer and failed both tops again, on the
-power, ir and parasitics checks: the buffer was named after the port, with
-its brackets, and sign-off's extraction left the port's two nets without
-parasitics. From commit b60c6be the buffer and its net get plain names.
-On a copy of run 22's build with the plain name, the base top's
-parasitics, power, ir, electrical, slack and lvs checks pass in an
+Release 1.4 is run 23, from commit a7e5502. It keeps the partition of releases
+1.1 to 1.3 and builds a new base top from the netlist that the bound on the
+Gray pointers' crossing paths gives (Cranefly-PTW Specification, Section 9.4),
+with the tree builder's clock trees that the clock plan keeps (Cranefly-PTW
+Flow Library, Section 5). ECO 1 is carried onto it with the same patch and
+stage. The first release run, run 21 from commit b918e99, failed both tops on
+one input port that the timing repair after the top's clock tree had left
+without its buffer (req2_data[40]); the top's finish stage now puts such loads
+behind a buffer on the routed database (Cranefly-PTW Flow Library, Section
+4.4). The second release run, run 22 from commit 47d037f, added that buffer
+and failed both tops again, on the power, ir and parasitics checks: the buffer
+was named after the port, with its brackets, and sign-off's extraction left
+the port's two nets without parasitics. From commit b60c6be the buffer and its
+net get plain names. On a copy of run 22's build with the plain name, the base
+top's parasitics, power, ir, electrical, slack and lvs checks pass in an
 ``--only`` run, at +46.2 ps setup: the port's path reads 8.9 ps less with its
-nets extracted. The release table above lists only releases that were made;
-``signoff.csv`` keeps run 19's figures, and the records of runs 21 and 22
-give their figures and the clock figures against the targets.
+nets extracted. The records of runs 21 and 22 give their figures. A first
+start of run 22 from commit 16ca8d7 was stopped after 18 minutes, since two
+bad inputs of the own checks read the ECO top's sign-off run before it
+existed; commit 47d037f moved them after the tops' runs. The third release
+run, run 23 from commit a7e5502, holds both fixes. All three configurations
+give SIGNOFF PASS, the frozen check among the ECO top's. The equivalence proof
+of the ECO netlist passes (EQUIVALENT in 26 s). Besides the wire RC
+correlation, the two wrong ECO netlists inside the ECO's cone got no answer
+from the equivalence tool and fail. The clock work misses its arrival and skew
+targets and loses slack and hold buffers against release 1.3
+(``signoff/pending``, clock_targets). The following table compares the release
+with release 1.3; run 23's record gives the whole comparison and the clock
+figures against the targets.
+
+========================================  ====================  ====================
+Figure                                    Release 1.3, run 19   Release 1.4, run 23
+========================================  ====================  ====================
+Top setup and hold slack                  +67.5, +12.1 ps       +48.0, +11.3 ps
+Flat timing, setup and hold               +66.4, +12.0 ps       +51.0 ps, +11.6 ps
+core_clk at the port registers, SS        394.1 ps              360.8 ps
+Skew of the top's core_clk registers, SS  29.7 ps               45.5 ps
+Placed cells, top                         65,026                62,933
+Hold buffers, top                         1,203                 1,351
+Wire length, top                          843,868 um            840,848 um
+Vias, top                                 749,278               749,968
+Power in the workload                     121.7 mW              121.9 mW
+ECO cells added, nets rerouted            614, 1,789            586, 1,525
+Views' port slack, top                    +6.4, -11.2 ps        +1.9 ps, -7.7 ps
+Partition                                 unchanged             unchanged
+========================================  ====================  ====================
