@@ -630,7 +630,8 @@ corner. The cases are given in the following table.
      - Trials A to C (Flow Library, Section 5.4): 1,431 to 1,602 hold
        buffers against 1,203; run 21 with the builder's single tree on the
        pointer bound's top: 1,351 hold buffers at the ECO top, hold slack
-       +11.3 ps at the base top; the release run of release 1.4 is open
+       +11.3 ps at the base top; run 23, release 1.4's release run:
+       1,351 hold buffers at the ECO top, hold slack +11.3 ps
    * - CP-2
      - The trunk is mostly wire and the builder's tree mostly cells, so a
        balance struck at the slow corner drifts at the fast corner, with the
@@ -648,9 +649,10 @@ corner. The cases are given in the following table.
      - The constraints take the reference in each mode and corner's session,
        and the Integration Notes, Section 5.2, give the all-register and the
        port-register means at SS, TT and FF (``make measure-clocks``).
-     - Run 19's build (measure-clocks), and run 21: port registers' mean
-       360.8, 273.4 and 222.8 ps against the all-register mean of 360.1,
-       271.1 and 219.7 ps at SS, TT and FF
+     - Run 19's build (measure-clocks), and run 23, release 1.4's release
+       run: port registers' mean 360.8, 273.4 and 222.8 ps
+       against the all-register mean of 360.1, 271.1 and
+       219.7 ps at SS, TT and FF
    * - CP-4
      - The crossing bound of one core period also held the Gray pointers
        that core_clk changes, so two pointer bits could arrive 1,085 ps apart
@@ -661,9 +663,9 @@ corner. The cases are given in the following table.
        half a core period, 555 ps, whatever their least delay (Specification,
        Section 9.4). The statement that a synchronized pointer is at most one
        step behind is corrected.
-     - Run 21: the base top's sign-off exceptions check finds paths for
-       all 9 exceptions, the bound among them, with 1,544 excepted endpoints
-       against run 19's 1,528, the 16 pointer bits more
+     - Runs 21 to 23: the base top's sign-off exceptions check finds paths
+       for all 9 exceptions, the bound among them, with 1,544 excepted
+       endpoints in run 23 against run 19's 1,528, the 16 pointer bits more
    * - CP-5
      - Three of the four SRAM slots are narrower than the 14.04 um that the
        specification gave as the least slot (13.82, 13.96 and 13.95 um),
@@ -725,8 +727,7 @@ table, each with the run that covers it.
        in 40 s on release 1.4's base top (run 20); ``make equiv-slice`` still
        4 s; run 21, release 1.4's first release run: EQUIVALENT in 23 s,
        and 21 s on a copy with the port buffer repair; run 22, its second:
-       EQUIVALENT in 28 s. The row stays in ``signoff/pending`` until a
-       release run that passes sign-off proves it
+       EQUIVALENT in 28 s; run 23, its release run: EQUIVALENT in 26 s, and the row is taken out of ``signoff/pending``
    * - R19-2
      - ``make equiv-eco1-bad`` passed on no answer within the budget, so the
        bad input did not show that the proof tells right from wrong.
@@ -745,7 +746,10 @@ table, each with the run that covers it.
        and 107 s, result_inverted INCONCLUSIVE at 900 s and failed; make
        stopped there, so nand_as_and was not judged, and own checks are
        made with -k since commit 08d1d2f; run 22 judged all four:
-       NOT-EQUIVALENT in 149 and 128 s, INCONCLUSIVE at 821 and 896 s
+       NOT-EQUIVALENT in 149 and 128 s, INCONCLUSIVE at 821 and 896 s; run
+       23: all four judged: out_valid_flipped and rready_arvalid_swapped NOT-
+       EQUIVALENT in 142 and 140 s, result_inverted and nand_as_and
+       INCONCLUSIVE at 828 and 895 s and failed, listed as equiv_eco1_bad
    * - R19-3
      - Two of the ECO's tests passed without the change they guard: the write
        to ACK_PENDING also passed on release 1.2, and the first read after a
@@ -771,9 +775,9 @@ table, each with the run that covers it.
      - Both read the ECO top's sign-off folder and layout; the layout is
        matched to the DEF that the configuration names.
      - Run 19's build: power map 121.657 mW equal to sign-off's, drop 0.813%
-       VDD and 0.902% VSS; run 21's records on its ECO top:
-       power map 121.910 mW equal to sign-off's, drop 0.813% VDD and 0.902%
-       VSS
+       VDD and 0.902% VSS; run 23's records on the handed-off ECO top:
+       power map 121.910 mW equal to sign-off's (+0.000%), drop 0.81% VDD
+       and 0.90% VSS
    * - R19-5
      - The README had grown to 405 lines with the histories of releases 1.1
        to 1.3.
@@ -782,7 +786,7 @@ table, each with the run that covers it.
        configurations, the open items, the commands, the tools and the
        folders; the release history moved to the Cranefly-PTW Runs, Section
        2, with every figure kept.
-     - README at release 1.4
+     - README at release 1.4 (245 lines)
    * - R19-6
      - The top's clock-tree stage on OpenROAD's timer was said to find its
        worst path on a fabric_clk to core_clk crossing at +40.2 ps, with the
@@ -796,4 +800,6 @@ table, each with the run that covers it.
        fabric_clk to core_clk with its hold check lifted, which is half the
        two core periods that the FIFO gives a word (Specification, Section
        9.4), and the Gray pointers' bits now have a bound of their own.
-     - Run 19's stage report (``make measure-stages``)
+     - Run 19's stage report (``make measure-stages``); run 23's exceptions
+       check finds a path for the crossing bound and for the pointers'
+       bound, with 9 exceptions in all

@@ -3,23 +3,26 @@ Cranefly-PTW Flow Library
 =========================
 
 The flow library takes both levels of Cranefly-PTW from RTL to GDS on the
-installed ASAP7 kit. It consists of a technology set-up that a script generates
-from the kit at build time, and of the setup, floorplan, power grid, placement,
-clock tree, routing, finishing and ECO scripts of each level under ``flow/``,
-driven by make. Release 1.3 keeps the partition's and the top's layouts of
-release 1.2 and adds ECO 1 on the top (Section 4). Sections 1 to 3 describe
-the two layouts that ``make`` builds, and their figures come from release
-1.2's release run, run 17, which built both levels from a clean checkout of
-the repository at commit 348e90b. Release 1.3's release run, run 19, built
-them again from commit 7615315 with the same sign-off figures
-(``runs/signoff.csv``), and where the text names run 19, the figure was read
-on that run. Section 4 gives ECO 1's figures from run 19. The records are in
+installed ASAP7 kit. It consists of a technology set-up that a script
+generates from the kit at build time, and of the setup, floorplan, power grid,
+placement, clock tree, routing, finishing and ECO scripts of each level under
+``flow/``, driven by make. Release 1.4 keeps the partition's layout of
+releases 1.1 to 1.3, builds a new top from a netlist that a bound on the Gray
+pointers' crossing paths changed (Section 5), and carries ECO 1 onto it
+(Section 4). Sections 1 to 3 describe the two layouts that ``make`` builds,
+and their figures come from release 1.2's release run, run 17, which built
+both levels from a clean checkout of the repository at commit 348e90b, unless
+the text names another run. Release 1.3's release run, run 19, built them
+again from commit 7615315 with the same sign-off figures. Release 1.4's
+release run, run 23, built them from commit a7e5502: the partition again with
+the same figures, and the top anew, whose figures the text names run 23 where
+it gives them (``runs/signoff.csv``). Section 4 gives ECO 1's figures from
+runs 19 and 23, and Section 4.4 the repair of port buffers that release 1.4's
+first two release runs, runs 21 and 22, called for. The records are in
 ``runs/``. A figure of an earlier run is kept only where a table compares it
-or records how a value was derived, and the text names that run.
-Section 4.4 gives the repair of port buffers that release 1.4's first
-release run, run 21, called for. Section 5 gives the clock plan of release
-1.4, its derivation, the structures tried in run 20 and the clock figures
-of run 21.
+or records how a value was derived, and the text names that run. Section 5
+gives the clock plan of release 1.4, its derivation, the structures tried in
+run 20 and the clock figures of run 23.
 
 1 Set-up
 ========
@@ -249,11 +252,11 @@ Block with ECO 1 top     final, ECO  118,146  10.4%  86.4%  3.1%
 
 The final figures are those of ``make measure-level-slice`` and ``make
 measure-level-top`` on the layouts of run 17, and the synthesis figures are
-from the same run's ``vt_mix.txt``. Run 19 gave the same figures. The ECO
-rows are ``make measure-level-eco1`` on the ECO top of run 19: its 614 new
-cells and 209 removed ones raise the SLVT count by three. Every level is far below the cap. The highest
-share is that of the top's own cells, 3,400 SLVT cells of 64,621 before the
-ECO and 3,403 of 65,026 after it.
+from the same run's ``vt_mix.txt``. Run 19 gave the same figures. The ECO rows
+are ``make measure-level-eco1`` on the ECO top of run 19: its 614 new cells
+and 209 removed ones raise the SLVT count by three. Every level is far below
+the cap. The highest share is that of the top's own cells, 3,400 SLVT cells of
+64,621 before the ECO and 3,403 of 65,026 after it.
 
 1.6 Wire estimates
 ------------------
@@ -793,10 +796,15 @@ Worst setup and hold        unchanged      +67.5 ps and +12.1 ps
 Stage time, four threads    not planned    47 s
 ==========================  =============  ==================================================
 
-The counts are the sign-off command's frozen figures, and the slacks are
-those of the ECO top's sign-off. The register read is timed by ``make
-measure-read-path`` on each sign-off run's netlist and parasitics.
-On the ECO top the paths from the acknowledgment counters, the port enables and the shootdown tracker into the reply register read +220.9 ps at SS and +50.5 ps at FF. Over every path into the class's registers the worst setup slack is +148.3 ps, from the request header's register index through the new read multiplexer, which the plan did not give; release 1.2's same registers read +247.6 ps. Neither is the top's worst path.
+The counts are the sign-off command's frozen figures, and the slacks are those
+of the ECO top's sign-off. The register read is timed by ``make
+measure-read-path`` on each sign-off run's netlist and parasitics. On the ECO
+top the paths from the acknowledgment counters, the port enables and the
+shootdown tracker into the reply register read +220.9 ps at SS and +50.5 ps at
+FF. Over every path into the class's registers the worst setup slack is +148.3
+ps, from the request header's register index through the new read multiplexer,
+which the plan did not give; release 1.2's same registers read +247.6 ps.
+Neither is the top's worst path.
 
 
 4.4 Port buffers on the routed top
@@ -830,7 +838,39 @@ parasitics, power, ir, electrical, slack and lvs checks passed on the base
 top, at +46.2 ps setup and +11.3 ps hold (run 22's record, Section 2): with
 the port's two nets extracted, the port's path reads 8.9 ps less than the
 +55.1 ps that run 21's trial and run 22 gave without their parasitics, so
-the buffer costs the path 11.8 ps against the base top of run 21.
+the buffer costs the path 11.8 ps against the base top of run 21. In
+release 1.4's release run, run 23, the stage again buffered req2_data[40]
+alone, and the whole sign-off of both tops gave SIGNOFF PASS.
+
+4.5 ECO 1 on release 1.4's top
+------------------------------
+
+Release 1.4's base top is a new layout, since synthesis reads the pointer
+bound (Section 5). The same patch and the same stage ran on it unchanged: the
+stage copies the cones of the 38 changed registers from the resynthesized
+netlist, whichever start it is given, so the new base needed no change of
+the stage, and only the list of removed start cells was written again by
+``scripts/eco_removed.py`` from the stage's record. Its figures in the
+release run, run 23, are given in the following table against the plan and
+run 19.
+
+==========================  =============  ==============================  ==============================
+Figure                      Plan           Run 19                          Run 23
+==========================  =============  ==============================  ==============================
+Cone cells                  603            603                             576
+Cells added                 at most 640    614                             586
+Cells removed               209            209                             203
+Cells resized or moved      0              0 and 0                         0 and 0
+Nets rerouted               at most 2,000  1,789                           1,525
+Setup of the register read  +200 ps, SS    +220.9 ps, all paths +148.3 ps  +293.4 ps, all paths +206.2 ps
+Hold of the register read   +40 ps, FF     +50.5 ps, all paths +43.2 ps    +46.1 ps, all paths +28.9 ps
+Worst setup and hold        unchanged      +67.5 ps and +12.1 ps           +48.0 ps and +11.3 ps
+==========================  =============  ==============================  ==============================
+
+The counts are the sign-off command's frozen figures and the slacks those of
+the ECO top's sign-off; the register read is ``make measure-read-path`` on
+the ECO top's sign-off netlist and parasitics. The patched top's synthesis
+also reads the pointer bound, so its cones are smaller than release 1.3's.
 
 
 5 Clock structure
@@ -912,36 +952,42 @@ y = 101.0 um.
 -----------
 
 The targets of release 1.4's clock work are given in the following table
-with release 1.3's figures (run 19) and those of release 1.4's first release
-run (run 21, from commit b918e99), whose tops failed one sign-off item on a
-port buffer (Section 4.4). The adopted structure is release 1.3's builder
-trees (Section 5.4), on the top that the pointer bound of the Specification,
-Section 9.4, gives; the port buffer repair touches no clock net.
+with release 1.3's figures (run 19), those of release 1.4's first release run
+(run 21, from commit b918e99), whose tops failed one sign-off item on a port
+buffer (Section 4.4), and those of its release run (run 23, from commit
+a7e5502). The adopted structure is release 1.3's builder trees (Section
+5.4), on the top that the pointer bound of the Specification, Section 9.4,
+gives; the port buffer repair touches no clock net.
 
-=============================================  ======================  ======================  ========================
-Figure                                         Release 1.3, run 19     Target                  Run 21
-=============================================  ======================  ======================  ========================
-Partition clock pin                            y = 101.0 um            the plan's place        y = 101.0 um
-core_clk mean arrival, top port registers, SS  394.1 ps                at most 343.8 ps, and   360.8 ps
-                                                                       below 391.0 ps
-Skew of the top's own core_clk registers, SS   29.7 ps, derated 84.1   30 ps or less           45.5 ps, derated 95.1 ps
-                                               ps
-fabric_clk delay cells at its root             8 and the root cell     fewer, or the plan's    8 and the root cell
-                                                                       reason
-Setup and hold slack, each level               slice +74.4/+12.9, ECO  not lower               slice +74.4/+12.9, ECO
-                                               top +67.5/+12.1                                 top +59.8/+11.3
-Hold buffers                                   top 1,203, slice 356    not more                ECO top 1,351, slice 356
-Longest core_clk scan chain                    1,510 flops             unchanged               1,510 flops
-=============================================  ======================  ======================  ========================
+=============================================  ================  ================  ================  ================
+Figure                                         Release 1.3, run  Target            Run 21            Run 23
+                                               19
+=============================================  ================  ================  ================  ================
+Partition clock pin                            y = 101.0 um      the plan's place  y = 101.0 um      y = 101.0 um
+core_clk mean arrival, top port registers, SS  394.1 ps          at most 343.8     360.8 ps          360.8 ps
+                                                                 ps, and below
+                                                                 391.0 ps
+Skew of the top's own core_clk registers, SS   29.7 ps, derated  30 ps or less     45.5 ps, derated  45.5 ps, derated
+                                               84.1 ps                             95.1 ps           95.1 ps
+fabric_clk delay cells at its root             8 and the root    fewer, or the     8 and the root    8 and the root
+                                               cell              plan's reason     cell              cell
+Setup and hold slack, each level               slice             not lower         slice             slice
+                                               +74.4/+12.9, ECO                    +74.4/+12.9, ECO  +74.4/+12.9, ECO
+                                               top +67.5/+12.1                     top +59.8/+11.3   top +48.0/+11.3
+Hold buffers                                   top 1,203, slice  not more          ECO top 1,351,    ECO top 1,351,
+                                               356                                 slice 356         slice 356
+Longest core_clk scan chain                    1,510 flops       unchanged         1,510 flops       1,510 flops
+=============================================  ================  ================  ================  ================
 
-On the pointer bound's top the builder's tree reaches the port registers
-33.3 ps sooner than on release 1.3's at the slow corner, with no change of
+On the pointer bound's top the builder's tree reaches the port registers about
+33 ps sooner than on release 1.3's at the slow corner, with no change of
 structure, which meets the second half of the arrival target but not the
-first, and spreads the top's registers 15.8 ps wider, which misses the skew
-target. The partition pins are reached 22.2 ps sooner. The slack and hold
-buffer losses are those of the pointer bound's new netlist (Cranefly-PTW
-Runs, run 20, Section 5). The three trunk structures of Section 5.4 are the
-attempts that the release's rule asks for; none met the arrival target
+first, and spreads the top's registers about 16 ps wider, which misses the
+skew target. The partition pins are reached about 22 ps sooner. The slack and
+hold buffer losses are those of the pointer bound's new netlist (Cranefly-PTW
+Runs, run 20, Section 5) and of the port buffer repair, which costs the port's
+path 11.8 ps of setup (Section 4.4). The three trunk structures of Section 5.4
+are the attempts that the release's rule asks for; none met the arrival target
 without a loss elsewhere, so the release keeps the builder's trees, and the
 limit is recorded in Section 5.4.
 
@@ -978,12 +1024,12 @@ buffers are barred. No scripted structure came near the builder's tree, so
 the partition keeps it.
 
 At the top a trunk of BUFx12f cells was built by script from the clock pin
-east along its row on M6 to 4 um west of the partition column, then north
-and south on M7 to the middle of each pair of partition pins, from where two
-strokes of equal length reach the pins. The builder grew the top's
-registers' tree with the partitions off the net, and delay cells (BUFx4) at
-the start of the early branch balanced the two. Three balances were tried, and their figures
-are given in the following table against release 1.3's build.
+east along its row on M6 to 4 um west of the partition column, then north and
+south on M7 to the middle of each pair of partition pins, from where two
+strokes of equal length reach the pins. The builder grew the top's registers'
+tree with the partitions off the net, and delay cells (BUFx4) at the start of
+the early branch balanced the two. Three balances were tried, and their
+figures are given in the following table against release 1.3's build.
 
 ===============================  ===========  ===========  ===========  ===========
 Figure                           Release 1.3  A            B            C

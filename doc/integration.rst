@@ -26,40 +26,39 @@ Routing layers used           M2 to M7 signals, M8 and M9  layout, run 17
                               supply
 core_clk, mode func           1.111 ns (900 MHz)           specification
 fabric_clk, mode func         1.333 ns (750 MHz)           specification
-Logic cells, top level's own  45,030 in the ECO's netlist  ECO top's sign-off, run 19
-                              (46,334 before the ECO)
-Worst slack, all modes        setup +67.5 ps (slow), hold  ECO top's sign-off, run 19
-                              +12.1 ps (fast)
-Power, workload run, TT       121.7 mW, estimate           ECO top's sign-off, run 19
+Logic cells, top level's own  44,728 in the ECO's netlist  ECO top's sign-off, run 23
+                              (43,507 before the ECO)
+Worst slack, all modes        setup +48.0 ps (slow), hold  ECO top's sign-off, run 23
+                              +11.3 ps (fast)
+Power, workload run, TT       121.9 mW, estimate           ECO top's sign-off, run 23
 ID register                   0x0000_0002_5054_5743        Cranefly-PTW Interface,
                               (revision 2)                 Section 9.1
 ============================  ===========================  ==========================
 
-Release 1.3 hands off the top of ECO 1, which adds the register ACK_PENDING
-and revision 2 of the ID (Sections 7.3 and 12.1), made on release 1.2's
-routed top. The ECO changes no pin, port budget, clock tree, scan chain or
-supply, and no cell of the partition. Its release run is run 19, in which the
-ECO top passes all 30 checks of its own sign-off configuration,
-the frozen check among them, and the figures of the table above that name
-run 19 are the ECO top's. The other figures of these notes are release 1.2's
-(run 17), whose layouts run 19 built again with the same sign-off figures,
-unless a sentence names run 19.
+Release 1.4 hands off the top of ECO 1, which adds the register ACK_PENDING
+and revision 2 of the ID (Sections 7.3 and 12.1), made on release 1.4's
+routed base top. Release 1.4's base top differs from release 1.3's by a
+bound on the Gray pointers' crossing paths (Cranefly-PTW Specification,
+Section 9.4), which synthesis reads, so its netlist and layout are new; the
+floorplan, pins, partition, grid, corridor and clock structure are those of
+release 1.3. The ECO changes no pin, port budget, clock tree, scan chain or
+supply, and no cell of the partition. Its release run is run 23, in which
+the ECO top passes 30 checks of its own sign-off configuration, the
+frozen check among them, with a worst slack of +48.0 ps setup at the slow
+corner and +11.3 ps hold at the fast corner, and the partition passes every
+check of its sign-off with a worst slack of +74.4 ps setup and +12.9 ps hold,
+as in releases 1.1 to 1.3. Five checks do not apply to the base top, because
+the kit has no antenna rules, the configuration freezes nothing and lists no
+rebuilt view and no fault, and the run records its figures without
+comparing them.
 
-Run 17 is the release run of release 1.2, a whole sign-off run of both levels
-from a clean checkout, and every figure in these notes comes from it unless
-its sentence names another run. Its layouts equal those of release 1.1's run
-15 in every figure, with the corridor of Section 3 and the chains of Section
-9, since the flow is deterministic and no input of the layout changed. The
-partition passes every check of its sign-off there, with a worst slack of
-+74.4 ps setup at the slow corner and +12.9 ps hold at the fast corner. The
-top passes all 29 checks of its sign-off that apply, with a worst slack of
-+67.6 ps setup at the slow corner and +12.1 ps hold at the fast corner. Five
-checks do not apply to the top, because the kit has no antenna rules, the
-configuration freezes nothing and lists no rebuilt view and no fault, and the
-run records its figures without comparing them. Figures that name run 11 are
-release 1.0's and are given for comparison. The hand-off views' port timing,
-which missed its allowed band in release 1.1 through faults of its check, is
-within it at both levels (Section 12.3).
+Figures that name run 23 are release 1.4's. Figures that name run 17 are
+release 1.2's, whose partition, floorplan, pins, grid and corridor release
+1.4 keeps; those of the top's own cells, wires and timing in sections that
+name run 17 were not measured again on release 1.4's layout unless a
+sentence names run 23. Figures that name run 11 are release 1.0's and are
+given for comparison. The hand-off views' port timing is within its allowed
+band at both levels (Section 12.3).
 
 2 Pins
 ======
@@ -296,8 +295,8 @@ comes on top and belongs to the chip's budget.
 ----------------
 
 The block takes the two clocks of the following table, at the pins that the
-LEF view of run 17 places. They are asynchronous to each other, and the chip
-needs no phase relation between them.
+LEF view of run 23 places, as in every release since 1.0. They are
+asynchronous to each other, and the chip needs no phase relation between them.
 
 ==========  ============================  =========  ==========
 Clock       Pin                           Mode func  Mode shift
@@ -308,74 +307,70 @@ fabric_clk  west edge, y = 310.48 um, M4  750 MHz    100 MHz
 
 core_clk reaches each partition copy at its clock pin, which stands on the
 partition's west edge at y = 101.00 um of its 122.256 um, on M4 (``ptw_slice``
-LEF view, run 17, and Section 2.3). fabric_clk serves only the AXI4 read
-master.
+LEF view, run 23, unchanged since run 17, and Section 2.3). fabric_clk serves
+only the AXI4 read master.
 
 5.2 Insertion delay and skew
 ----------------------------
+
+The clock plan of Cranefly-PTW Specification, Section 9, keeps the tree
+builder's trees at both levels. The top's tree grows from the clock pin to
+the four partition pins, which carry the partition's insertion, and to the
+top's own registers and clock gates in one build; the two context SRAMs are
+clocked from beside their nearest leaf buffer.
 
 The port budgets count from the mean clock arrival over all of a clock's
 registers at the top, taken in each mode and corner. The chip therefore
 clocks its own port logic that much after the block's clock pin, at each
 corner. The following table gives that mean, the mean over the port
-registers alone, and the spread of the port registers about the all-register
-mean, for the handed-off ECO top (``make measure-clocks`` on run 19's sign-off
-runs). Arrivals are midway between early and late, as the budgets take them.
+registers alone, and the sign-off command's port skew, the largest distance
+of a port register from the all-register mean, for the handed-off ECO top
+(``make measure-clocks`` and the ECO top's sign-off, run 23). Arrivals are
+midway between early and late, as the budgets take them.
 
 ==========  ======  ==============  ================  ====================  =======
 Clock       Corner  All registers   Port registers    Port registers' skew  Limit
 ==========  ======  ==============  ================  ====================  =======
-core_clk    SS      391.1 ps        394.1 ps          14.5 ps               55.6 ps
-core_clk    TT      291.2 ps        293.3 ps          11.3 ps               55.6 ps
-core_clk    FF      234.0 ps        235.9 ps          10.1 ps               55.6 ps
-fabric_clk  SS      384.8 ps        378.1 ps          9.2 ps                66.7 ps
-fabric_clk  TT      280.5 ps        275.7 ps          7.7 ps                66.7 ps
-fabric_clk  FF      219.4 ps        215.5 ps          7.1 ps                66.7 ps
+core_clk    SS      360.1 ps        360.8 ps          27.7 ps               55.6 ps
+core_clk    TT      271.1 ps        273.4 ps          17.8 ps               55.6 ps
+core_clk    FF      219.7 ps        222.8 ps          14.1 ps               55.6 ps
+fabric_clk  SS      376.5 ps        373.3 ps          8.1 ps                66.7 ps
+fabric_clk  TT      277.1 ps        275.6 ps          7.2 ps                66.7 ps
+fabric_clk  FF      218.8 ps        218.2 ps          6.7 ps                66.7 ps
 ==========  ======  ==============  ================  ====================  =======
 
-The port registers' skew is the sign-off command's port skew of release 1.2's
-top (run 17), whose clock trees the ECO top keeps.
-
-fabric_clk arrives about 190 ps later than in release 1.0 (192.7 ps at the
-slow corner in run 11), since the top delays its tree with nine tree cells at
-its root to the core tree's mean arrival, so that the two trees meet in mode
-shift.
-
-The skew of the top's clock trees over all its own registers is 29.8 ps (top
-sign-off, run 17).
+fabric_clk keeps the 8 delay cells at its root that meet the core tree's mean
+arrival in mode shift, the clock plan's reason (Cranefly-PTW Specification,
+Section 9.2). The skew of the top's own core_clk registers is 45.5 ps without
+derates and 95.1 ps with them at the slow corner (``make measure-clocks``, run
+23), against the clock plan's 30 ps (Cranefly-PTW Specification, Section 9).
 
 The block's Liberty views give the insertion delay from each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The partition's views give
 its internal insertion, to which the block's tree is balanced. Both are given
 in the following table in ps, for a rising clock at zero slew (views of run
-17).
+23, written from the ECO top's database, one corner a session).
 
 ============  ==========  ==============  ==============  ==============
 View          Clock       Slow            Typical         Fast
 ============  ==========  ==============  ==============  ==============
-cranefly_ptw  core_clk    341.1 to 398.0  255.5 to 297.2  206.1 to 239.5
-cranefly_ptw  fabric_clk  339.1 to 366.6  250.4 to 270.6  197.3 to 214.7
+cranefly_ptw  core_clk    324.9 to 390.9  246.8 to 290.6  200.2 to 233.3
+cranefly_ptw  fabric_clk  359.6 to 386.4  264.0 to 283.9  207.8 to 224.2
 ptw_slice     core_clk    145.9 to 175.4  107.4 to 127.7  85.4 to 100.8
 ============  ==========  ==============  ==============  ==============
-
-fabric_clk's insertion is about 170 ps larger at the slow corner than in
-the views of release 1.0 (165.8 to 200.0 ps in run 11), by the delay of the
-tree cells at its root.
 
 A timing tool that reads the views with ideal clocks puts the block's clock
 pin at this insertion, negated, taking the early time from the minimum and the
 late time from the maximum. The check of Section 12.3 found the early time
-taken at the clock's transition and the late time at zero transition. For
-core_clk the port registers' mean arrival of the first table lies inside
-that range at every corner. For fabric_clk it lies above the maximum at zero
-slew, by 17.9, 9.7 and 4.5 ps at the slow, typical and fast corners with the
-arrivals of run 17. Section 12.3 shows how the check moves the pin to that
-arrival.
+taken at the clock's transition and the late time at zero transition.
+With the arrivals of run 23, the port registers' mean of the first table lies
+inside that range at every corner for both clocks.
 
 The partition's own sign-off reads a mean arrival at its port registers of
-184.0 ps at the slow corner, 133.5 ps at the typical and 105.0 ps at the fast
-corner (run 17). These lie 8.6, 5.8 and 4.2 ps above the maximum of its view
-at zero slew.
+184.2 ps at the slow corner, 132.7 ps at the typical and 103.6 ps at the fast
+corner (run 23, as in run 19), and a mean over all its registers of 184.0,
+133.5 and 105.0 ps. These lie 8.6, 5.8 and 4.2 ps above the maximum of its
+view at zero slew.
 
 6 Port budgets
 ==============
@@ -665,13 +660,13 @@ run 17.
 Each level's views are written from its signed-off database into
 ``build/handoff/LEVEL/`` by ``make handoff``. From release 1.3 the top's
 views are those of ECO 1, whose database ``make eco1`` writes into
-``build/eco1/layout/cranefly_ptw`` from release 1.2's routed top
+``build/eco1/layout/cranefly_ptw`` from the release's routed base top
 (Cranefly-PTW Flow Library, Section 4), and which the sign-off configuration
-``cranefly_ptw_eco1`` signs off. The partition's views are unchanged. In run
-19, the release run of release 1.3, the top's three timing views and its
-abstract took 7 minutes at one thread, beside the two tops'
-sign-off runs. ``make handoff`` reads the routed layout of the partition
-under ``build/layout`` and of the top under ``build/eco1/layout``
+``cranefly_ptw_eco1`` signs off. The partition's views are unchanged since
+release 1.1. In run 23, the release run of release 1.4, ``make handoff`` took
+83 s beside the base top's sign-off run. ``make handoff`` reads the routed
+layout of the partition under ``build/layout`` and of the top under
+``build/eco1/layout``
 (``6_final.odb``, ``.def``, ``.gds``, ``.spef`` and ``.v``) and the
 partition's abstract and Liberty views beside it, as ``make signoff`` leaves
 them, and the technology set-up that ``make tech`` writes into
@@ -732,7 +727,7 @@ whole sign-off run, which the sign-off command leaves in
 folder's ``signoff/LEVEL/`` is read, or the folder that
 ``HANDOFF_SIGNOFF_DIR`` names; for the top, that is the run of
 ``cranefly_ptw_eco1``. Their results on the partition's database and the ECO
-top's database of run 19 are given in the following table.
+top's database of run 23 are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -740,7 +735,7 @@ top's database of run 19 are given in the following table.
 
    * - Target
      - What it compares
-     - Result, run 19
+     - Result, run 23
    * - ``handoff-pins``
      - Every LEF pin against the netlist's ports by name and direction, and
        its edge and layer against Section 2.1, and the partition's pins
@@ -758,7 +753,7 @@ top's database of run 19 are given in the following table.
        netlist that stand in the build, by their SHA-256, and the hand-off
        netlist's statements equal those of the run's export of that DEF. The
        GDS and the partition's views are the files that the runs read
-     - pass at both levels: 26,971 statements in the partition and 130,291 at the ECO top equal the runs' export, and every file's SHA-256 matches
+     - pass at both levels: 26,971 statements in the partition and 126,105 statements in the ECO top equal the runs' export, and every file's SHA-256 matches
    * - ``handoff-sdc``
      - Each mode's written SDC against the committed one on the routed
        database with its SPEF at the slow corner: worst and total negative
@@ -821,33 +816,33 @@ keep that difference.
 
 The widest difference over all groups and the three corners is given in the
 following table, before the fix in release 1.1 (run 15), after it in release
-1.2 (run 17), and on the views of release 1.3 (run 19), whose top views come
-from ECO 1's database. Runs 15 and 17 timed the routed side on the layout
-tool. Since release 1.3 both sides are timed on OpenROAD's timer, as sign-off
-times them (Cranefly-PTW Flow Library, Section 3.4), which on release 1.2's
-databases read +4.3 and -2.2 ps in the partition and +6.4 and -10.7 ps at the
-top. A positive difference means that the view reads more slack than the
-routed database.
+1.2 (run 17), and on the views of releases 1.3 (run 19) and 1.4 (run 23),
+whose top views come from ECO 1's database. Runs 15 and 17 timed the routed
+side on the layout tool. Since release 1.3 both sides are timed on
+OpenROAD's timer, as sign-off times them (Cranefly-PTW Flow Library, Section
+3.4), which on release 1.2's databases read +4.3 and -2.2 ps in the partition
+and +6.4 and -10.7 ps at the top. A positive difference means that the view
+reads more slack than the routed database.
 
-============  ==========================  ========================  ========================
-Level         Before the fix, run 15      After the fix, run 17     Release 1.3, run 19
-============  ==========================  ========================  ========================
-ptw_slice     +11.8 ps (in_valid and 13   +1.5 ps (fetch_addr,      +4.3 ps (sweep_done,
-              more input groups, hold,    output hold, slow),       output hold, slow),
-              slow), -13.5 ps             -2.2 ps (fetch_walker,    -2.2 ps (fetch_credit,
-              (fetch_valid, output hold,  output setup, typical),   input hold, slow), pass
-              slow), 14 groups fail       pass
-cranefly_ptw  +13.2 ps (axi_rresp, input  +3.2 ps (axi_arvalid,     +6.4 ps (axi_rready,
-              hold, slow), -38.1 ps       output hold, slow),       output hold, slow),
-              (axi_arid, output hold,     -14.7 ps (cfg_in_valid,   -11.2 ps (cfg_out_ready,
-              slow), 11 groups fail       input setup, slow), pass  input setup, slow), pass
-============  ==========================  ========================  ========================
+============  ==========================  ========================  ========================  ========================
+Level         Before the fix, run 15      After the fix, run 17     Release 1.3, run 19       Release 1.4, run 23
+============  ==========================  ========================  ========================  ========================
+ptw_slice     +11.8 ps (in_valid and 13   +1.5 ps (fetch_addr,      +4.3 ps (sweep_done,      +4.3 ps (sweep_done,
+              more input groups, hold,    output hold, slow), -2.2  output hold, slow), -2.2  output hold, slow), -2.2
+              slow), -13.5 ps             ps (fetch_walker, output  ps (fetch_credit, input   ps (fetch_credit, input
+              (fetch_valid, output hold,  setup, typical), pass     hold, slow), pass         hold, slow), pass
+              slow), 14 groups fail
+cranefly_ptw  +13.2 ps (axi_rresp, input  +3.2 ps (axi_arvalid,     +6.4 ps (axi_rready,      +1.9 ps (cfg_out_last,
+              hold, slow), -38.1 ps       output hold, slow),       output hold, slow),       output hold, slow), -7.7
+              (axi_arid, output hold,     -14.7 ps (cfg_in_valid,   -11.2 ps (cfg_out_ready,  ps (rsp*_ready, input
+              slow), 11 groups fail       input setup, slow), pass  input setup, slow), pass  hold, slow), pass
+============  ==========================  ========================  ========================  ========================
 
-On the ECO's views the top's pessimistic end is 0.5 ps wider than on release
-1.2's, at cfg_out_ready, the ready input of the configuration reply, which
-the ECO's new cone of the reply register reads. Which group gave release 1.2's
--10.7 ps on OpenROAD was not recorded, so the two were not compared group by
-group. The partition's views are unchanged.
+On the ECO's views of release 1.3 the top's pessimistic end was 0.5 ps wider
+than on release 1.2's, at cfg_out_ready, the ready input of the
+configuration reply, which the ECO's new cone of the reply register reads.
+Release 1.4's top is a new layout, whose widest differences are
++1.9 ps and -7.7 ps. The partition's views are unchanged.
 
 The optimistic bound of 10 ps is the hold margin that the top's layout keeps
 at the fast corner, so a hold miss that the views hide is smaller than that
