@@ -30,13 +30,21 @@ module ptw_ack_count
   // --------------------------------------------------------------------------
   // Pin register
   // --------------------------------------------------------------------------
+  // A pulse takes effect at the edge after its cycle at the pin, one edge after
+  // a broadcast of the same cycle has been added. broadcast_q and added_q keep
+  // what that edge did: a broadcast, and for each port whether it added one or
+  // found the counter saturated.
   logic [ACK_PORTS-1:0] pulse_q;
+  logic                 broadcast_q;
+  logic [ACK_PORTS-1:0] added_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pulse_q <= '0;
+      pulse_q     <= '0;
+      broadcast_q <= 1'b0;
     end else begin
-      pulse_q <= ack_valid;
+      pulse_q     <= ack_valid;
+      broadcast_q <= broadcast;
     end
   end
 
@@ -61,24 +69,37 @@ module ptw_ack_count
   // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
-  // A pulse is checked against the count before a broadcast of the same cycle
-  // is added, so a pulse on zero is an error even when a broadcast lands.
+  // A pulse is judged against the count before the broadcast of its own cycle
+  // (Cranefly-PTW Interface, Section 13), which the last edge may have added:
+  // a pulse on a count that was zero is an error even when that broadcast
+  // landed, and a pulse taken from a saturated count leaves it saturated,
+  // because the broadcast that the saturation dropped then counts.
   logic [ACK_PORTS-1:0][ACK_COUNT_W-1:0] count_q;
   logic [ACK_PORTS-1:0]                  enable_q;
   logic [ACK_PORTS-1:0]                  error_q;
+  logic [ACK_PORTS-1:0]                  pulse_zero;
+  logic [ACK_PORTS-1:0]                  pulse_taken;
+
+  always_comb begin
+    for (int p = 0; p < ACK_PORTS; p++) begin
+      pulse_zero[p]  = added_q[p] ? (count_q[p] == ACK_COUNT_W'(1)) : zero[p];
+      pulse_taken[p] = pulse_q[p] & ~pulse_zero[p] & ~(broadcast_q & ~added_q[p]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < ACK_PORTS; p++) begin
       logic [ACK_COUNT_W-1:0] base;
-      logic                   taken;
-      taken = pulse_q[p] & ~zero[p];
-      base  = (clear_write & clear_allowed[p]) ? '0 : count_q[p] - ACK_COUNT_W'(taken);
+      base = (clear_write & clear_allowed[p]) ? '0 : count_q[p] - ACK_COUNT_W'(pulse_taken[p]);
       if (!rst_n) begin
         count_q[p] <= '0;
+        added_q[p] <= 1'b0;
       end else if (broadcast & (base != COUNT_MAX)) begin
         count_q[p] <= base + ACK_COUNT_W'(1);
+        added_q[p] <= 1'b1;
       end else begin
         count_q[p] <= base;
+        added_q[p] <= 1'b0;
       end
     end
   end
@@ -92,7 +113,7 @@ module ptw_ack_count
         enable_q <= write_data & ~enable_blocked;
       end
       error_q <= (error_q & ~({ACK_PORTS{error_clear_write}} & write_data))
-               | (pulse_q & zero);
+               | (pulse_q & pulse_zero);
     end
   end
 

@@ -52,6 +52,7 @@ module ptw_slice_in
   // walkers
   input  logic [WALKERS-1:0]     walker_busy,
   input  logic [WALKERS-1:0]     walker_done,
+  input  logic [WALKERS-1:0]     walker_fill_need,
   input  logic [4:0]             free_count,
   output logic [WALKERS-1:0]     walker_waiters,
   output logic                   waiting_any,
@@ -81,9 +82,11 @@ module ptw_slice_in
 
   logic [2**WALKER_IX_W-1:0]  busy_wide;
   logic [2**WALKER_IX_W-1:0]  done_wide;
+  logic [2**WALKER_IX_W-1:0]  filled_wide;
 
-  assign busy_wide = (2**WALKER_IX_W)'(walker_busy);
-  assign done_wide = (2**WALKER_IX_W)'(walker_done);
+  assign busy_wide   = (2**WALKER_IX_W)'(walker_busy);
+  assign done_wide   = (2**WALKER_IX_W)'(walker_done);
+  assign filled_wide = (2**WALKER_IX_W)'(walker_done & ~walker_fill_need);
 
   // --------------------------------------------------------------------------
   // Boundary registers
@@ -129,11 +132,14 @@ module ptw_slice_in
 
   assign ticket_pop = in_slot_q && ticket_count != 3'd0;
 
+  // A walk's waiter asks for its response slot only once the walk's cache fill
+  // is written, or the walk ended without one, so that the fill is in the
+  // cache before the response leaves (Specification, Section 6).
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       need_slot[e] = !in_lane[e]
                   && (state[e] == NEED_LOOKUP
-                  || (state[e] == ON_WALKER && done_wide[walker[e]]));
+                  || (state[e] == ON_WALKER && filled_wide[walker[e]]));
     end
   end
 

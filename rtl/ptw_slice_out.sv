@@ -27,6 +27,7 @@ module ptw_slice_out
 
   // walk results
   input  logic [WALKERS-1:0]     walker_done,
+  input  logic [WALKERS-1:0]     walker_fill_need,
   input  logic [WALKERS*64-1:0]  walker_pte,
   input  logic [WALKERS*2-1:0]   walker_status,
   output logic                   sent,
@@ -59,14 +60,16 @@ module ptw_slice_out
     walk_status = ST_OK;
     for (int w = 0; w < WALKERS; w++) begin
       if (hit_walker == WALKER_IX_W'(w)) begin
-        walk_done   = walker_done[w];
+        walk_done   = walker_done[w] && !walker_fill_need[w];
         walk_pte    = {walker_pte[w*64 + 52 +: 12], walker_pte[w*64 + 12 +: 36]};
         walk_status = walker_status[w*2 +: 2];
       end
     end
   end
 
-  // A walk response goes out only while its walker still holds a result.
+  // A walk response goes out only while its walker still holds a result whose
+  // cache fill is written, so a walk that was dropped and has ended again
+  // since the slot was asked for waits for its new fill.
   assign hit_sent  = (hit_fresh || hit_relook) && hit;
   assign walk_sent = hit_response && walk_done;
   assign sent      = hit_sent || walk_sent;
