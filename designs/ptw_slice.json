@@ -61,7 +61,7 @@
       "+test=workload +seed=1",
       "+test=walks +seed=2 +then=faults",
       "+test=walks +seed=3 +axi_slow=1 +fabric_ns=3.1",
-      "+test=shootdown +seed=4",
+      "+test=shootdown +seed=4 +then=ack_broadcast",
       "+test=shootdown +seed=5 +fabric_ns=0.9",
       "+test=sd_cases +seed=6",
       "+test=acks +seed=7 +then=corner",
@@ -69,7 +69,7 @@
       "+test=core_reset +seed=9",
       "+test=fabric_reset +seed=10",
       "+test=core_reset_ar +seed=11",
-      "+test=storm +seed=12"
+      "+test=storm +seed=12 +then=fill_order"
     ]
   },
   "spec": "doc/spec.rst",

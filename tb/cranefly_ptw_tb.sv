@@ -523,13 +523,14 @@ module cranefly_ptw_tb;
   always @(posedge core_clk) begin
     bit [35:0] pulses;
     if (core_rst_n !== 1'b0) begin
-      if (inv_valid === 1'b1) handle_broadcast(inv_data);
+      // A pulse is counted before a broadcast of its own cycle
       for (int p = 0; p < 36; p++) begin
         if (ack_valid[p]) begin
           if (ack_count[p] == 0) proto_error[p] = 1'b1;
           else ack_count[p]--;
         end
       end
+      if (inv_valid === 1'b1) handle_broadcast(inv_data);
     end
     pulses = '0;
     if (!ack_quiet) begin
@@ -1060,6 +1061,7 @@ module cranefly_ptw_tb;
   `include "ptw_tb_tests.svh"
   `include "ptw_tb_fault_tests.svh"
   `include "ptw_tb_corner_tests.svh"
+  `include "ptw_tb_order_tests.svh"
 
   // A run may name a second sequence, which starts where the test ended
   task automatic run_then();
@@ -1067,9 +1069,11 @@ module cranefly_ptw_tb;
     if (!$value$plusargs("then=%s", then_name)) return;
     bench_log::note($sformatf("then %s", then_name));
     case (then_name)
-      "faults": test_faults();
-      "corner": corner_steps();
-      default:  bench_log::fail($sformatf("unknown sequence %s", then_name));
+      "faults":        test_faults();
+      "corner":        corner_steps();
+      "fill_order":    test_fill_order();
+      "ack_broadcast": test_ack_broadcast();
+      default:         bench_log::fail($sformatf("unknown sequence %s", then_name));
     endcase
   endtask
 
@@ -1093,6 +1097,8 @@ module cranefly_ptw_tb;
       "core_reset_ar": test_core_reset_ar();
       "storm":         test_storm();
       "corner":        test_corner();
+      "fill_order":    test_fill_order();
+      "ack_broadcast": test_ack_broadcast();
       default:         bench_log::fail($sformatf("unknown test %s", test_name));
     endcase
     run_then();

@@ -32,7 +32,7 @@ index db44906..f8c4dad 100644
  
  endmodule
 diff --git a/rtl/ptw_ack_count.sv b/rtl/ptw_ack_count.sv
-index 21a5196..b6ff131 100644
+index ab13fdf..d35fc6a 100644
 --- a/rtl/ptw_ack_count.sv
 +++ b/rtl/ptw_ack_count.sv
 @@ -22,7 +22,8 @@ module ptw_ack_count
@@ -45,7 +45,7 @@ index 21a5196..b6ff131 100644
  );
  
    localparam logic [ACK_COUNT_W-1:0] COUNT_MAX = '1;
-@@ -104,19 +105,26 @@ module ptw_ack_count
+@@ -125,19 +126,26 @@ module ptw_ack_count
    // Oldest shootdown acknowledged
    // --------------------------------------------------------------------------
    // A port has acknowledged the oldest of the awaiting broadcasts once fewer
@@ -117,7 +117,7 @@ index fc99dcc..05494a5 100644
    // --------------------------------------------------------------------------
    // Slice number of a page: vpn[1:0] folded with every higher bit pair
 diff --git a/tb/cranefly_ptw_tb.sv b/tb/cranefly_ptw_tb.sv
-index d286a9a..dac9c70 100644
+index e3effe5..6604b71 100644
 --- a/tb/cranefly_ptw_tb.sv
 +++ b/tb/cranefly_ptw_tb.sv
 @@ -223,6 +223,23 @@ module cranefly_ptw_tb;
@@ -153,14 +153,14 @@ index d286a9a..dac9c70 100644
      for (int p = 0; p < 4; p++) begin
        current[p]     = null;
 @@ -526,6 +544,7 @@ module cranefly_ptw_tb;
-       if (inv_valid === 1'b1) handle_broadcast(inv_data);
+       // A pulse is counted before a broadcast of its own cycle
        for (int p = 0; p < 36; p++) begin
          if (ack_valid[p]) begin
 +          last_pulse[p] = cycle;
            if (ack_count[p] == 0) proto_error[p] = 1'b1;
            else ack_count[p]--;
          end
-@@ -550,6 +569,10 @@ module cranefly_ptw_tb;
+@@ -551,6 +570,10 @@ module cranefly_ptw_tb;
      end
      if (verbose > 2 && pulses != 0) bench_log::note($sformatf("acknowledgment pulses %h", pulses));
      ack_valid <= pulses;
@@ -171,7 +171,7 @@ index d286a9a..dac9c70 100644
    end
  
    // ==========================================================================
-@@ -608,10 +631,44 @@ module cranefly_ptw_tb;
+@@ -609,10 +632,44 @@ module cranefly_ptw_tb;
      endcase
    endfunction
  
@@ -217,7 +217,7 @@ index d286a9a..dac9c70 100644
        REG_PORT_ENABLE: expect_reply(OP_READ_DATA, id, RES_OK, 2, {28'd0, port_enable}, care, "PORT_ENABLE");
        REG_PROTO_ERROR: expect_reply(OP_READ_DATA, id, RES_OK, 2, {28'd0, proto_error}, care, "PROTO_ERROR");
        REG_ACK_COUNT0:  expect_reply(OP_READ_DATA, id, RES_OK, 2, counters_word(0, 16), care, "ACK_COUNT0");
-@@ -638,6 +695,7 @@ module cranefly_ptw_tb;
+@@ -639,6 +696,7 @@ module cranefly_ptw_tb;
      opcode = pkt.beats[0][7:0];
      id     = pkt.beats[0][15:8];
      length = pkt.beats.size();
@@ -225,7 +225,7 @@ index d286a9a..dac9c70 100644
      case (opcode)
        OP_REG_WRITE: begin
          if (length != 2) expect_reply(OP_ACK, id, RES_ERROR, 1, '0, '0, "REG_WRITE of the wrong length");
-@@ -723,6 +781,8 @@ module cranefly_ptw_tb;
+@@ -724,6 +782,8 @@ module cranefly_ptw_tb;
        return;
      end
      e = cfg_wait.pop_front();
@@ -234,7 +234,7 @@ index d286a9a..dac9c70 100644
      if (opcode != e.opcode) bench_log::fail($sformatf("reply to %s: opcode %h, expected %h", e.what, opcode, e.opcode));
      else if (reply_beats[0][15:8] != e.id) bench_log::fail($sformatf("reply to %s: id %h, expected %h", e.what, reply_beats[0][15:8], e.id));
      else if (reply_beats.size() != e.length) bench_log::fail($sformatf("reply to %s: %0d beats, expected %0d", e.what, reply_beats.size(), e.length));
-@@ -746,7 +806,16 @@ module cranefly_ptw_tb;
+@@ -747,7 +807,16 @@ module cranefly_ptw_tb;
            cfg_current = null;
          end
        end
@@ -251,7 +251,7 @@ index d286a9a..dac9c70 100644
          if (reply_waiting && (cfg_out_data !== reply_last || cfg_out_last !== reply_last_flag)) bench_log::fail("cfg_out changed while cfg_out_ready was low");
          if (cfg_out_ready) begin
            reply_beats.push_back(cfg_out_data);
-@@ -764,6 +833,9 @@ module cranefly_ptw_tb;
+@@ -765,6 +834,9 @@ module cranefly_ptw_tb;
          if (reply_waiting) bench_log::fail("cfg_out_valid fell before cfg_out_ready");
          reply_waiting = 1'b0;
        end
@@ -261,26 +261,26 @@ index d286a9a..dac9c70 100644
      end
      if (cfg_current == null && cfg_queue.size() > 0) begin
        cfg_current = cfg_queue.pop_front();
-@@ -1060,6 +1132,7 @@ module cranefly_ptw_tb;
-   `include "ptw_tb_tests.svh"
+@@ -1062,6 +1134,7 @@ module cranefly_ptw_tb;
    `include "ptw_tb_fault_tests.svh"
    `include "ptw_tb_corner_tests.svh"
+   `include "ptw_tb_order_tests.svh"
 +  `include "ptw_tb_ack_pending_tests.svh"
  
    // A run may name a second sequence, which starts where the test ended
    task automatic run_then();
-@@ -1069,6 +1142,7 @@ module cranefly_ptw_tb;
-     case (then_name)
-       "faults": test_faults();
-       "corner": corner_steps();
-+      "ack_pending": ack_pending_steps();
-       default:  bench_log::fail($sformatf("unknown sequence %s", then_name));
+@@ -1073,6 +1146,7 @@ module cranefly_ptw_tb;
+       "corner":        corner_steps();
+       "fill_order":    test_fill_order();
+       "ack_broadcast": test_ack_broadcast();
++      "ack_pending":   ack_pending_steps();
+       default:         bench_log::fail($sformatf("unknown sequence %s", then_name));
      endcase
    endtask
-@@ -1093,6 +1167,7 @@ module cranefly_ptw_tb;
-       "core_reset_ar": test_core_reset_ar();
-       "storm":         test_storm();
+@@ -1099,6 +1173,7 @@ module cranefly_ptw_tb;
        "corner":        test_corner();
+       "fill_order":    test_fill_order();
+       "ack_broadcast": test_ack_broadcast();
 +      "ack_pending":   test_ack_pending();
        default:         bench_log::fail($sformatf("unknown test %s", test_name));
      endcase
@@ -861,7 +861,7 @@ index c3a1f77..7b5f52b 100644
      endfunction
    endclass
 diff --git a/tb/runs.txt b/tb/runs.txt
-index 67a50fb..70257c1 100644
+index 275ae46..cfe3402 100644
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
 @@ -5,8 +5,8 @@
@@ -874,17 +874,17 @@ index 67a50fb..70257c1 100644
  +test=fabric_reset +seed=10
 -+test=core_reset_ar +seed=11
 ++test=core_reset_ar +seed=11 +then=ack_pending
- +test=storm +seed=12
+ +test=storm +seed=12 +then=fill_order
 diff --git a/tb/tb.mk b/tb/tb.mk
-index c3a6c47..536bf21 100644
+index f7d16f8..6f2dbc8 100644
 --- a/tb/tb.mk
 +++ b/tb/tb.mk
 @@ -6,7 +6,7 @@ TB_BUILD   := $(BUILD)/tb
  TB_DESIGN  := designs/cranefly_ptw.json
  TB_RTL      = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TB_DESIGN)'))['files']))")
  TB_SOURCES := tb/ptw_tb_pkg.sv tb/ptw_ref_model.sv tb/ptw_axi_subordinate.sv tb/cranefly_ptw_tb.sv
--TB_HEADERS := tb/ptw_tb_tests.svh tb/ptw_tb_fault_tests.svh tb/ptw_tb_corner_tests.svh
-+TB_HEADERS := tb/ptw_tb_tests.svh tb/ptw_tb_fault_tests.svh tb/ptw_tb_corner_tests.svh tb/ptw_tb_ack_pending_tests.svh
+-TB_HEADERS := tb/ptw_tb_tests.svh tb/ptw_tb_fault_tests.svh tb/ptw_tb_corner_tests.svh tb/ptw_tb_order_tests.svh
++TB_HEADERS := tb/ptw_tb_tests.svh tb/ptw_tb_fault_tests.svh tb/ptw_tb_corner_tests.svh tb/ptw_tb_order_tests.svh tb/ptw_tb_ack_pending_tests.svh
  TB_MODELS  := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv \
                tb/models/INVx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv
  TB_RUNS    := tb/runs.txt
