@@ -471,16 +471,19 @@ Cranefly-PTW Interface, Section 11.
    * - core_rst_n alone
      - req{k}_ready and cfg_in_ready fall at once. rsp{k}_valid, inv_valid
        and cfg_out_valid fall at the first core_clk edge in reset. Requests,
-       responses and held shootdowns are lost without a reply, and pulses on
-       ack_valid during the reset are lost. After the release the sweeps run
-       again, and every acknowledgment port is disabled.
+       responses and held shootdowns are lost without a reply. The replies
+       and acknowledgment pulses that are lost are given in Cranefly-PTW
+       Interface, Section 11.1. After the release the sweeps run again, and
+       every acknowledgment port is disabled.
      - AXI4 keeps running. Reads not yet issued are dropped. An address
-       already on AR stays presented, unchanged, until axi_arready. Every read issued and not returned
-       becomes an orphan, whose R beat is accepted and dropped, and no read
-       with an orphan's ID is issued until it has returned.
+       already on AR stays presented, unchanged, until axi_arready. The reads
+       that become orphans are given in Cranefly-PTW Interface, Section 11.1.
+       An orphan's R beat is accepted and dropped, and no read with an
+       orphan's ID is issued until it has returned.
    * - fabric_rst_n alone
      - axi_arvalid and axi_rready fall at once and stay low until the reset
-       ends. STATUS bit 5 reads 0.
+       ends. STATUS bit 5 reads 0, as Cranefly-PTW Interface, Section 11.2,
+       gives.
      - The core side keeps its ports ready. Every walk that waits for a
        fetch, and every fetch made during the reset, ends with BUS_ERROR. A
        fetch made within 16 core_clk cycles after the release may end with
@@ -533,7 +536,7 @@ in Cranefly-PTW Interface, Section 9.3.
 
 The specification requires no procedure of management after a fabric reset
 alone. The walks that it ended have answered BUS_ERROR, and STATUS bit 5 reads
-1 again once the fabric side is out of reset.
+1 again after the release, as Cranefly-PTW Interface, Section 11.2, gives.
 
 8 AXI4 read master
 ==================

@@ -651,7 +651,8 @@ ignored.
      - READ_DATA with the root pointer
    * - SHOOTDOWN 0x10
      - 2
-     - [17:16] scope, [26:18] context, beat 1 bits 35 to 0 the page number
+     - [17:16] scope, [26:18] context, beat 1 bits 35 to 0 the page number,
+       the other bits ignored
      - SD_DONE at completion, or SD_BUSY at once
 
 An unknown opcode, a shootdown of scope 3, or a packet whose last beat does not
@@ -691,14 +692,16 @@ leave in the order of the requests, except SD_DONE, which leaves when its
 shootdown completes, in shootdown order. Replies are never interleaved, so an
 SD_DONE waits for the end of a READ_DATA already started.
 
-cfg_in_ready is low during a reset and the sweeps after it, while a context-table
-write is pending, and while cfg_out cannot take the reply of the packet. It does
+cfg_in_ready is low during a reset and the sweeps after it, and from the last
+beat of each packet until the last beat of its reply is valid on cfg_out, or
+for an accepted shootdown until the third cycle after its last beat. It does
 not depend on the number of shootdowns held.
 
 The first shootdown after a core reset takes sequence number 0, and every
 accepted shootdown takes the next one, modulo 65,536. A shootdown answered with
 SD_BUSY takes none. A shootdown counts as held from its acceptance until its
-SD_DONE has left on cfg_out.
+SD_DONE is first valid on cfg_out. A SHOOTDOWN is checked against the held
+count in the second cycle after its last beat, in which a REG_READ samples.
 
 9 Registers
 ===========
@@ -733,7 +736,7 @@ to 35.
      - ACK_CLEAR
      - W [35:0]
      - Clears the counter of each named port that is disabled. A named port
-       that is enabled is refused.
+       that is enabled is refused. Reads 0.
    * - 0x003
      - PROTO_ERROR
      - RW1C [35:0]
@@ -908,8 +911,9 @@ When core_rst_n is asserted, req{k}_ready and cfg_in_ready fall at once.
 rsp{k}_valid, inv_valid and cfg_out_valid fall at the first core_clk edge in
 reset, even where a transfer was pending, and stay low until the reset ends.
 Every request accepted before the reset and not yet answered gets no response.
-Every shootdown held gets no SD_DONE, and a reply not yet sent is lost.
-Pulses on ack_valid during the reset are lost.
+Every shootdown held gets no SD_DONE. A reply not yet sent is lost, and so is
+the rest of a reply whose first beat has left. Pulses on ack_valid during the
+reset, and at the first two core_clk edges after its release, are lost.
 
 After the release, the sweeps run for 256 cycles. req{k}_ready and cfg_in_ready
 rise when both sweeps are done, no earlier than 258 core_clk cycles after
@@ -921,19 +925,22 @@ procedure of Section 9.2.
 
 The fabric side keeps running. AR requests not yet issued are dropped. Every
 read issued and not returned becomes an orphan, and its R beat is accepted and
-dropped. An address that axi_arvalid already presents stays presented,
-unchanged, until axi_arready, and that read becomes an orphan too. No read with
-an orphan's ID is issued until the orphan has returned, so a walk after the
-reset can wait for the return of an earlier read with its walker's ID.
+dropped. A read issued in the first four fabric_clk cycles after the assertion
+becomes an orphan too. An address that axi_arvalid already presents stays
+presented, unchanged, until axi_arready, and that read becomes an orphan too.
+No read with an orphan's ID is issued until the orphan has returned, so a
+walk after the reset can wait for the return of an earlier read with its
+walker's ID.
 
 11.2 Fabric reset
 -----------------
 
 When fabric_rst_n is asserted, axi_arvalid and axi_rready fall at once and stay
-low until the reset ends. STATUS bit 5 is 0. The core side keeps running and
-keeps its ports ready. Every walk that waits for a fetch ends with BUS_ERROR,
-and every fetch made during the reset ends with BUS_ERROR too. Hits, context
-faults and configuration go on as usual.
+low until the reset ends. STATUS bit 5 reads 0 from at most four core_clk
+cycles after the assertion until at most 16 core_clk cycles after the release.
+The core side keeps running and keeps its ports ready. Every walk that waits
+for a fetch ends with BUS_ERROR, and every fetch made during the reset ends
+with BUS_ERROR too. Hits, context faults and configuration go on as usual.
 
 After the release, a fetch made within 16 core_clk cycles may end with BUS_ERROR
 or go to AXI4, and every later fetch goes to AXI4. A miss in the first cycle
@@ -962,8 +969,8 @@ following table.
      - Rule
    * - Before inv_valid
      - A response handed over before the cycle in which inv_valid is high for
-       S may hold a translation that S covers, from the tables before or after
-       S.
+       S may hold a translation that S covers, from table entries read before
+       or after the change, mixed where a walk spans it.
    * - After inv_valid
      - A response for a page that S covers, handed over after the cycle in
        which inv_valid is high for S, is computed from a root pointer and
@@ -1025,7 +1032,8 @@ accept every order.
      - A lookup in the slice before the shootdown arrives may return the old
        translation, and its response is handed over before inv_valid. A
        lookup after it arrives, while it is applied or later, misses and
-       walks. Section 12 gives the rule at the pins.
+       walks. Lookups of pages that it does not cover are not affected.
+       Section 12 gives the rule at the pins.
    * - A shootdown and a walk for a page it covers
      - A walk that began before the shootdown is dropped. It never fills and
        restarts once its outstanding read has returned, and its requester and
@@ -1043,8 +1051,8 @@ accept every order.
        change of root pointer with a context or all shootdown.
    * - A context-table write and a later packet
      - The ACK of the write leaves after the write is in the SRAM, and
-       cfg_in takes no later packet before it, so every later shootdown is
-       accepted after the write.
+       cfg_in takes no later packet before that ACK is valid on cfg_out, so
+       every later shootdown is accepted after the write.
    * - Two slices' context reads of one SRAM
      - They are served one at a time, and the order is free.
    * - Two slices' fetches

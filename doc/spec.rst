@@ -108,10 +108,10 @@ table.
        are lost, and no reply is sent for them. The sweeps run again, and every
        acknowledgment port is disabled afterwards.
      - Keeps running. Reads not yet issued are dropped with the FIFO contents.
-       Every issued read that has not returned becomes an orphan. Its R beat is
-       accepted and dropped, and no read with an orphan's ID is issued until
-       that orphan has returned. An address already presented on AR stays
-       presented, unchanged, until axi_arready, and that read becomes an orphan.
+       The reads that become orphans are given in Cranefly-PTW Interface,
+       Section 11.1. An orphan's R beat is accepted and dropped, and no read
+       with an orphan's ID is issued until that orphan has returned. An address
+       already presented on AR stays presented, unchanged, until axi_arready.
    * - fabric_rst_n alone
      - Keeps running. Every walk that waits for a fetch ends with a bus error.
        Every fetch made while the fabric side is in reset, or has just left
@@ -510,10 +510,11 @@ Section 5.
 - A walker that a shootdown dropped keeps its page for the merge. A second miss
   to that page joins it and waits for the restart, rather than starting a
   second walk of the page (no_dropped_merge).
-- A lookup that reads a set after a shootdown arrived and before the
-  shootdown's invalidation write of that set misses. A response on out_valid in
-  the cycle of sd_applied counts as after the shootdown, so a hit from that
-  read would leave a stale translation (no_forced_miss).
+- A lookup of a page that a shootdown covers, which reads a set after the
+  shootdown arrived and before the shootdown's invalidation write of that set,
+  misses. A response on out_valid in the cycle of sd_applied counts as after
+  the shootdown, so a hit from that read would leave a stale translation
+  (no_forced_miss).
 
 The rules for the port enable after a core reset and for ACK_CLEAR in Section
 7.2 come from the same models (case5_as_worded and clear_as_worded).
