@@ -551,7 +551,9 @@ therefore takes the row's width and the height that the area needs, and it is
 123.1 um wide and 117.9 um high. With a margin of 2.16 um on each side, the
 partition is 127.44 um by 122.26 um. The table gives the floorplan's
 estimate, which reads 53.8% over this core. Counted from the placed cells at
-the start of global placement, the utilization is 54.0%.
+the start of global placement, the utilization is 54.0%. The outline is held
+from the RTL freeze, because the top's partition column is built on it, so a
+later RTL change moves the utilization and not the outline.
 
 The four SRAMs stand in R0 in one row along the south edge, on a pitch of about
 30.8 um, with their west edges at 15.98, 46.66, 77.76 and 108.43 um in the

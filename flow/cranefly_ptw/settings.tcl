@@ -105,10 +105,8 @@ set route_setup_margin  10
 # edge crosses them on M6 alone, which keeps its whole capacity; at 0.10 and
 # 0.05 the gcells at their west edge stayed one or two tracks over. M3 keeps
 # a little more for the vertical traffic of the spine's middle, where one
-# edge stayed a track over at 0.20. M2 keeps 0.15, since at 0.20 one edge in
-# the spine, crossed by clock-gate roots, stayed a track over while its
-# physical tracks were free.
-set layer_adjustments   {M2 0.15 M3 0.15 M4 0.10 M5 0.10 M6 0.00 M7 0.10}
+# edge stayed a track over at 0.20.
+set layer_adjustments   {M2 0.20 M3 0.15 M4 0.10 M5 0.10 M6 0.00 M7 0.10}
 set route_slack_floor   -25
 
 # ----------------------------------------------------------------------------

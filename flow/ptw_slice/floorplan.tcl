@@ -40,45 +40,20 @@ proc lay_out_core {width height srams} {
     -halo_width_y   $macro_halo
 }
 
-proc tap_cells {} {
-  set taps {}
+proc tap_area {} {
+  set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $::env(TAP_CELL)} {
-      lappend taps $inst
+      set area [expr {$area + [master_area [$inst getMaster]]}]
     }
   }
-  return $taps
+  return $area
 }
 
-# The core is sized so that cells, taps and SRAMs fill the target share of
-# it once the flops are scan flops. It is square unless the SRAM row, with
-# the narrowest pin slot west of each macro, is wider; the core then takes
-# the row's width and the height that the area needs. The first pass counts the taps, which
-# rise with the row cuts at the macros, and the second sizes the core with
-# them.
-proc core_shape {area row_width} {
-  set side [expr {sqrt($area / $::target_utilization)}]
-  if {$side >= $row_width} {
-    set side [snap $side $::macro_grid]
-    return [list $side $side]
-  }
-  return [list [snap $row_width $::macro_grid] [snap [expr {$area / $::target_utilization / $row_width}] $::macro_grid]]
-}
-
-set srams      [macros_of_master $sram_master]
-set sram_width [um [[[lindex $srams 0] getMaster] getWidth]]
-set row_width  [expr {[llength $srams] * ($sram_slot_minimum + $sram_width)}]
-set used_area  [expr {[standard_cell_area_after_scan] + [macro_area]}]
-
-lay_out_core {*}[core_shape $used_area $row_width] $srams
-set tap_area 0.0
-foreach tap [tap_cells] {
-  set tap_area [expr {$tap_area + [master_area [$tap getMaster]]}]
-  odb::dbInst_destroy $tap
-}
-set shape [core_shape [expr {$used_area + $tap_area}] $row_width]
-lay_out_core {*}$shape $srams
-puts [format "floorplan: core %.2f x %.2f um" {*}$shape]
+set srams [macros_of_master $sram_master]
+lay_out_core {*}$core_outline $srams
+puts [format "floorplan: core %.2f x %.2f um, %.1f%% of it taken by cells, taps and SRAMs after the scan swap" \
+  {*}$core_outline [expr {100.0 * ([standard_cell_area_after_scan] + [macro_area] + [tap_area]) / ([lindex $core_outline 0] * [lindex $core_outline 1])}]]
 
 # ----------------------------------------------------------------------------
 # Pins

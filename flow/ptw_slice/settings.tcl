@@ -5,12 +5,14 @@
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# The core was sized at RTL freeze for 54% starting utilization, and later
+# RTL keeps that outline, since the top's column is built on it
 set target_utilization  0.54
+set core_outline        {123.12 117.936}
 set core_margin         2.16
 set row_height          0.27
 set macro_grid          0.432
 set sram_master         fakeram_256x128
-set sram_slot_minimum   14.04
 set macro_halo          0.54
 set tap_distance        25
 set pin_layers          {M4}
