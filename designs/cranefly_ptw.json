@@ -71,10 +71,10 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=walks +seed=2 +then=faults",
-      "+test=walks +seed=3 +axi_slow=1 +fabric_ns=3.1",
+      "+test=walks +seed=3 +axi_slow=1 +fabric_ns=3.1 +then=queued_misses",
       "+test=shootdown +seed=4 +then=ack_broadcast",
       "+test=shootdown +seed=5 +fabric_ns=0.9",
-      "+test=sd_cases +seed=6",
+      "+test=sd_cases +seed=6 +then=sd_neighbours",
       "+test=acks +seed=7 +then=corner",
       "+test=backpressure +seed=8",
       "+test=core_reset +seed=9",

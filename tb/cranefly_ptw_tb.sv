@@ -1062,6 +1062,7 @@ module cranefly_ptw_tb;
   `include "ptw_tb_fault_tests.svh"
   `include "ptw_tb_corner_tests.svh"
   `include "ptw_tb_order_tests.svh"
+  `include "ptw_tb_slice_tests.svh"
 
   // A run may name a second sequence, which starts where the test ended
   task automatic run_then();
@@ -1073,6 +1074,8 @@ module cranefly_ptw_tb;
       "corner":        corner_steps();
       "fill_order":    test_fill_order();
       "ack_broadcast": test_ack_broadcast();
+      "queued_misses": test_queued_misses();
+      "sd_neighbours": test_sd_neighbours();
       default:         bench_log::fail($sformatf("unknown sequence %s", then_name));
     endcase
   endtask
@@ -1099,6 +1102,8 @@ module cranefly_ptw_tb;
       "corner":        test_corner();
       "fill_order":    test_fill_order();
       "ack_broadcast": test_ack_broadcast();
+      "queued_misses": test_queued_misses();
+      "sd_neighbours": test_sd_neighbours();
       default:         bench_log::fail($sformatf("unknown test %s", test_name));
     endcase
     run_then();

@@ -6,7 +6,8 @@ TB_BUILD   := $(BUILD)/tb
 TB_DESIGN  := designs/cranefly_ptw.json
 TB_RTL      = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TB_DESIGN)'))['files']))")
 TB_SOURCES := tb/ptw_tb_pkg.sv tb/ptw_ref_model.sv tb/ptw_axi_subordinate.sv tb/cranefly_ptw_tb.sv
-TB_HEADERS := tb/ptw_tb_tests.svh tb/ptw_tb_fault_tests.svh tb/ptw_tb_corner_tests.svh tb/ptw_tb_order_tests.svh
+TB_HEADERS := tb/ptw_tb_tests.svh tb/ptw_tb_fault_tests.svh tb/ptw_tb_corner_tests.svh tb/ptw_tb_order_tests.svh \
+              tb/ptw_tb_slice_tests.svh
 TB_MODELS  := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv \
               tb/models/INVx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv
 TB_RUNS    := tb/runs.txt

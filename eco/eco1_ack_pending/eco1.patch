@@ -117,7 +117,7 @@ index fc99dcc..05494a5 100644
    // --------------------------------------------------------------------------
    // Slice number of a page: vpn[1:0] folded with every higher bit pair
 diff --git a/tb/cranefly_ptw_tb.sv b/tb/cranefly_ptw_tb.sv
-index e3effe5..6604b71 100644
+index df9ecc9..09154ff 100644
 --- a/tb/cranefly_ptw_tb.sv
 +++ b/tb/cranefly_ptw_tb.sv
 @@ -223,6 +223,23 @@ module cranefly_ptw_tb;
@@ -261,26 +261,26 @@ index e3effe5..6604b71 100644
      end
      if (cfg_current == null && cfg_queue.size() > 0) begin
        cfg_current = cfg_queue.pop_front();
-@@ -1062,6 +1134,7 @@ module cranefly_ptw_tb;
-   `include "ptw_tb_fault_tests.svh"
+@@ -1063,6 +1135,7 @@ module cranefly_ptw_tb;
    `include "ptw_tb_corner_tests.svh"
    `include "ptw_tb_order_tests.svh"
+   `include "ptw_tb_slice_tests.svh"
 +  `include "ptw_tb_ack_pending_tests.svh"
  
    // A run may name a second sequence, which starts where the test ended
    task automatic run_then();
-@@ -1073,6 +1146,7 @@ module cranefly_ptw_tb;
-       "corner":        corner_steps();
-       "fill_order":    test_fill_order();
+@@ -1076,6 +1149,7 @@ module cranefly_ptw_tb;
        "ack_broadcast": test_ack_broadcast();
+       "queued_misses": test_queued_misses();
+       "sd_neighbours": test_sd_neighbours();
 +      "ack_pending":   ack_pending_steps();
        default:         bench_log::fail($sformatf("unknown sequence %s", then_name));
      endcase
    endtask
-@@ -1099,6 +1173,7 @@ module cranefly_ptw_tb;
-       "corner":        test_corner();
-       "fill_order":    test_fill_order();
+@@ -1104,6 +1178,7 @@ module cranefly_ptw_tb;
        "ack_broadcast": test_ack_broadcast();
+       "queued_misses": test_queued_misses();
+       "sd_neighbours": test_sd_neighbours();
 +      "ack_pending":   test_ack_pending();
        default:         bench_log::fail($sformatf("unknown test %s", test_name));
      endcase
@@ -861,12 +861,12 @@ index c3a1f77..7b5f52b 100644
      endfunction
    endclass
 diff --git a/tb/runs.txt b/tb/runs.txt
-index 275ae46..cfe3402 100644
+index 95be4cd..426d00b 100644
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
 @@ -5,8 +5,8 @@
  +test=shootdown +seed=5 +fabric_ns=0.9
- +test=sd_cases +seed=6
+ +test=sd_cases +seed=6 +then=sd_neighbours
  +test=acks +seed=7 +then=corner
 -+test=backpressure +seed=8
 ++test=backpressure +seed=8 +then=ack_pending
@@ -876,15 +876,15 @@ index 275ae46..cfe3402 100644
 ++test=core_reset_ar +seed=11 +then=ack_pending
  +test=storm +seed=12 +then=fill_order
 diff --git a/tb/tb.mk b/tb/tb.mk
-index f7d16f8..6f2dbc8 100644
+index 6c6cf67..f713463 100644
 --- a/tb/tb.mk
 +++ b/tb/tb.mk
-@@ -6,7 +6,7 @@ TB_BUILD   := $(BUILD)/tb
- TB_DESIGN  := designs/cranefly_ptw.json
+@@ -7,7 +7,7 @@ TB_DESIGN  := designs/cranefly_ptw.json
  TB_RTL      = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TB_DESIGN)'))['files']))")
  TB_SOURCES := tb/ptw_tb_pkg.sv tb/ptw_ref_model.sv tb/ptw_axi_subordinate.sv tb/cranefly_ptw_tb.sv
--TB_HEADERS := tb/ptw_tb_tests.svh tb/ptw_tb_fault_tests.svh tb/ptw_tb_corner_tests.svh tb/ptw_tb_order_tests.svh
-+TB_HEADERS := tb/ptw_tb_tests.svh tb/ptw_tb_fault_tests.svh tb/ptw_tb_corner_tests.svh tb/ptw_tb_order_tests.svh tb/ptw_tb_ack_pending_tests.svh
+ TB_HEADERS := tb/ptw_tb_tests.svh tb/ptw_tb_fault_tests.svh tb/ptw_tb_corner_tests.svh tb/ptw_tb_order_tests.svh \
+-              tb/ptw_tb_slice_tests.svh
++              tb/ptw_tb_slice_tests.svh tb/ptw_tb_ack_pending_tests.svh
  TB_MODELS  := tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx1_ASAP7_75t_L.sv \
                tb/models/INVx1_ASAP7_75t_R.sv tb/models/AO22x1_ASAP7_75t_R.sv
  TB_RUNS    := tb/runs.txt
