@@ -392,6 +392,33 @@ global router's; area is the standard-cell area in um2.
      - 0
      - 0
      - 11,983
+   * - 24
+     - cranefly_ptw
+     - mends' layout, global route: 1 M2 edge over at 0.20, none at 0.15
+     - +78.1
+     - \-
+     - +11.4
+     - 1, 0
+     - \-
+     - \-
+   * - 24
+     - ptw_slice, cranefly_ptw, cranefly_ptw_eco1
+     - mends' layout, sign-off slack and electrical checks with --only, all pass
+     - +56.4, +97.2, +96.9
+     - 0
+     - +15.1, +6.7, +7.0
+     - 0
+     - \-
+     - \-
+   * - 25
+     - ptw_slice
+     - release run of the mends: FAIL (mutants 83.3%, die area 15,635 um2), stopped
+     - +56.4
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 2,335
 
 Area is the sign-off command's cell area figure. ``signoff.csv`` holds the
 figures of run 23 as the sign-off command wrote them with ``--record``: those
