@@ -419,6 +419,24 @@ global router's; area is the standard-cell area in um2.
      - 0
      - 0
      - 2,335
+   * - 26
+     - ptw_slice
+     - sign-off of the main line, held outline: PASS
+     - +73.6
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - 2,349
+   * - 26
+     - cranefly_ptw_eco1, cranefly_ptw
+     - sign-off of the main line: ECO top PASS; base top's run ended for want of memory
+     - +53.6, \-
+     - 0
+     - +11.3, \-
+     - 0
+     - 0, \-
+     - 12,144, \-
 
 Area is the sign-off command's cell area figure. ``signoff.csv`` holds the
 figures of run 23 as the sign-off command wrote them with ``--record``: those
@@ -437,6 +455,8 @@ an earlier run, since the release run does not write it.
 ``run21_cranefly_ptw_eco1_final.png`` is the ECO top of run 21, release
 1.4's first release run, whose tops failed sign-off; run 22's tops differ
 from run 23's only in the port buffer's name.
+``run26_cranefly_ptw_eco1_final.png`` is the ECO top of the main line's
+design, which run 26 signed off (``make picture-eco1`` on its layout).
 
 2 Releases
 ==========
