@@ -6,23 +6,23 @@ The flow library takes both levels of Cranefly-PTW from RTL to GDS on the
 installed ASAP7 kit. It consists of a technology set-up that a script
 generates from the kit at build time, and of the setup, floorplan, power grid,
 placement, clock tree, routing, finishing and ECO scripts of each level under
-``flow/``, driven by make. Release 1.4 keeps the partition's layout of
-releases 1.1 to 1.3, builds a new top from a netlist that a bound on the Gray
-pointers' crossing paths changed (Section 5), and carries ECO 1 onto it
-(Section 4). Sections 1 to 3 describe the two layouts that ``make`` builds,
-and their figures come from release 1.2's release run, run 17, which built
-both levels from a clean checkout of the repository at commit 348e90b, unless
-the text names another run. Release 1.3's release run, run 19, built them
-again from commit 7615315 with the same sign-off figures. Release 1.4's
-release run, run 23, built them from commit a7e5502: the partition again with
-the same figures, and the top anew, whose figures the text names run 23 where
-it gives them (``runs/signoff.csv``). Section 4 gives ECO 1's figures from
-runs 19 and 23, and Section 4.4 the repair of port buffers that release 1.4's
-first two release runs, runs 21 and 22, called for. The records are in
+``flow/``, driven by make. Release 1.5 lays out both levels anew from the
+netlists of two RTL mends, the partition on the freeze outline that
+``flow/ptw_slice/settings.tcl`` holds, and carries ECO 1 onto the new top
+with the same stage (Section 4). Sections 1 to 3 describe the two layouts
+that ``make`` builds, and their figures come from release 1.2's release run,
+run 17, which built both levels from a clean checkout of the repository at
+commit 348e90b, unless the text names another run. Release 1.4's release
+run, run 23, built them from commit a7e5502, and release 1.5's, run 27, from
+commit 443d149; the text names those runs where it gives their figures
+(``runs/signoff.csv`` holds run 27's). Section 4 gives ECO 1's figures from
+runs 19, 23 and 27, and Section 4.4 the repair of port buffers that release
+1.4's first two release runs, runs 21 and 22, called for. The records are in
 ``runs/``. A figure of an earlier run is kept only where a table compares it
 or records how a value was derived, and the text names that run. Section 5
-gives the clock plan of release 1.4, its derivation, the structures tried in
-run 20 and the clock figures of run 23.
+gives the clock plan of release 1.4, which release 1.5 keeps, its
+derivation, the structures tried in run 20 and the clock figures of runs 23
+and 27.
 
 1 Set-up
 ========
@@ -842,8 +842,8 @@ the buffer costs the path 11.8 ps against the base top of run 21. In
 release 1.4's release run, run 23, the stage again buffered req2_data[40]
 alone, and the whole sign-off of both tops gave SIGNOFF PASS.
 
-4.5 ECO 1 on release 1.4's top
-------------------------------
+4.5 ECO 1 on the tops of releases 1.4 and 1.5
+---------------------------------------------
 
 Release 1.4's base top is a new layout, since synthesis reads the pointer
 bound (Section 5). The same patch and the same stage ran on it unchanged: the
@@ -852,25 +852,31 @@ netlist, whichever start it is given, so the new base needed no change of
 the stage, and only the list of removed start cells was written again by
 ``scripts/eco_removed.py`` from the stage's record. Its figures in the
 release run, run 23, are given in the following table against the plan and
-run 19.
+run 19. Release 1.5's base top is a new layout again, from the mended RTL,
+and the patch carries the mended acknowledgment counter. The stage ran
+unchanged, and ``make eco1-removed`` wrote the list of removed start cells
+from the stage's record on the new top; its figures in run 27 stand in the
+last column.
 
-==========================  =============  ==============================  ==============================
-Figure                      Plan           Run 19                          Run 23
-==========================  =============  ==============================  ==============================
-Cone cells                  603            603                             576
-Cells added                 at most 640    614                             586
-Cells removed               209            209                             203
-Cells resized or moved      0              0 and 0                         0 and 0
-Nets rerouted               at most 2,000  1,789                           1,525
-Setup of the register read  +200 ps, SS    +220.9 ps, all paths +148.3 ps  +293.4 ps, all paths +206.2 ps
-Hold of the register read   +40 ps, FF     +50.5 ps, all paths +43.2 ps    +46.1 ps, all paths +28.9 ps
-Worst setup and hold        unchanged      +67.5 ps and +12.1 ps           +48.0 ps and +11.3 ps
-==========================  =============  ==============================  ==============================
+==========================  =============  ==============================  ==============================  ==============================
+Figure                      Plan           Run 19                          Run 23                          Run 27
+==========================  =============  ==============================  ==============================  ==============================
+Cone cells                  603            603                             576                             627
+Cells added                 at most 640    614                             586                             638
+Cells removed               209            209                             203                             201
+Cells resized or moved      0              0 and 0                         0 and 0                         0 and 0
+Nets rerouted               at most 2,000  1,789                           1,525                           1,541
+Setup of the register read  +200 ps, SS    +220.9 ps, all paths +148.3 ps  +293.4 ps, all paths +206.2 ps  +254.8 ps, all paths +175.5 ps
+Hold of the register read   +40 ps, FF     +50.5 ps, all paths +43.2 ps    +46.1 ps, all paths +28.9 ps    +56.1 ps, all paths +42.1 ps
+Worst setup and hold        unchanged      +67.5 ps and +12.1 ps           +48.0 ps and +11.3 ps           +53.6 ps and +11.3 ps
+==========================  =============  ==============================  ==============================  ==============================
 
 The counts are the sign-off command's frozen figures and the slacks those of
 the ECO top's sign-off; the register read is ``make measure-read-path`` on
 the ECO top's sign-off netlist and parasitics. The patched top's synthesis
 also reads the pointer bound, so its cones are smaller than release 1.3's.
+On release 1.5's top the mended counter's logic enlarges the cones of the
+read multiplexer, and the stage adds 638 cells against the plan's 640.
 
 
 5 Clock structure
@@ -945,39 +951,50 @@ south pair as much farther, so the longest path falls from 397.2 to
 layout the partition lost more: with the pin at y = 61.12 um its view read
 179.8 to 210.5 ps, a midpoint 34.5 ps later, since the builder's tree then
 starts with a 40 um climb beside the first SRAM's pins, where its first
-levels were placed west of the macro. The pin therefore stays at
-y = 101.0 um.
+levels were placed west of the macro. The pin therefore stays in the
+register band: at y = 101.0 um on release 1.4's layout, and at 97.55 um
+where the pin placer put it on release 1.5's.
 
 5.3 Targets
 -----------
 
 The targets of release 1.4's clock work are given in the following table
-with release 1.3's figures (run 19), those of release 1.4's first release run
-(run 21, from commit b918e99), whose tops failed one sign-off item on a port
-buffer (Section 4.4), and those of its release run (run 23, from commit
-a7e5502). The adopted structure is release 1.3's builder trees (Section
-5.4), on the top that the pointer bound of the Specification, Section 9.4,
-gives; the port buffer repair touches no clock net.
+with release 1.3's figures (run 19), those of release 1.4's release run (run
+23, from commit a7e5502) and those of release 1.5's (run 27, from commit
+443d149). Release 1.4's first release run, run 21, gave run 23's clock
+figures, with ECO top slack of +59.8 and +11.3 ps before the port buffer
+repair (Section 4.4). The adopted structure is release 1.3's builder trees
+(Section 5.4), on the top that the pointer bound of the Specification,
+Section 9.4, gives; the port buffer repair touches no clock net.
 
 =============================================  ================  ================  ================  ================
-Figure                                         Release 1.3, run  Target            Run 21            Run 23
+Figure                                         Release 1.3, run  Target            Run 23            Run 27
                                                19
 =============================================  ================  ================  ================  ================
-Partition clock pin                            y = 101.0 um      the plan's place  y = 101.0 um      y = 101.0 um
-core_clk mean arrival, top port registers, SS  394.1 ps          at most 343.8     360.8 ps          360.8 ps
+Partition clock pin                            y = 101.0 um      the plan's place  y = 101.0 um      y = 97.55 um,
+                                                                                                     the pin placer's
+core_clk mean arrival, top port registers, SS  394.1 ps          at most 343.8     360.8 ps          376.8 ps
                                                                  ps, and below
                                                                  391.0 ps
-Skew of the top's own core_clk registers, SS   29.7 ps, derated  30 ps or less     45.5 ps, derated  45.5 ps, derated
-                                               84.1 ps                             95.1 ps           95.1 ps
-fabric_clk delay cells at its root             8 and the root    fewer, or the     8 and the root    8 and the root
+Skew of the top's own core_clk registers, SS   29.7 ps, derated  30 ps or less     45.5 ps, derated  27.6 ps, derated
+                                               84.1 ps                             95.1 ps           81.5 ps
+fabric_clk delay cells at its root             8 and the root    fewer, or the     8 and the root    9 and the root
                                                cell              plan's reason     cell              cell
 Setup and hold slack, each level               slice             not lower         slice             slice
-                                               +74.4/+12.9, ECO                    +74.4/+12.9, ECO  +74.4/+12.9, ECO
-                                               top +67.5/+12.1                     top +59.8/+11.3   top +48.0/+11.3
-Hold buffers                                   top 1,203, slice  not more          ECO top 1,351,    ECO top 1,351,
-                                               356                                 slice 356         slice 356
-Longest core_clk scan chain                    1,510 flops       unchanged         1,510 flops       1,510 flops
+                                               +74.4/+12.9, ECO                    +74.4/+12.9, ECO  +73.6/+13.5, ECO
+                                               top +67.5/+12.1                     top +48.0/+11.3   top +53.6/+11.3
+Hold buffers                                   top 1,203, slice  not more          ECO top 1,351,    ECO top 1,302,
+                                               356                                 slice 356         slice 440
+Longest core_clk scan chain                    1,510 flops       unchanged         1,510 flops       1,511 flops
 =============================================  ================  ================  ================  ================
+
+On release 1.5's top, a new layout of the mended netlist with the same
+structure, the port registers are reached 16.0 ps later than on release
+1.4's and the skew is 17.9 ps narrower, within its target. The partition's
+pin stands 3.45 um lower, and its registers are reached 7.2 ps later at the
+slow corner; it needs 84 more hold buffers, 359 of its 440 on paths from its
+ports. The mends move no clock structure, so these figures are the spread
+that a new netlist gives the builder's trees, as run 20 found for the top.
 
 On the pointer bound's top the builder's tree reaches the port registers about
 33 ps sooner than on release 1.3's at the slow corner, with no change of

@@ -19,46 +19,49 @@ that measured it.
 ============================  ===========================  ==========================
 Figure                        Value                        Source
 ============================  ===========================  ==========================
-Outline                       275.184 um by 550.368 um     LEF view, run 17
-Signal pins                   1,377                        LEF view, run 17
-Supply nets                   VDD and VSS, pins on M9      LEF view, run 17
-Routing layers used           M2 to M7 signals, M8 and M9  layout, run 17
+Outline                       275.184 um by 550.368 um     LEF view, run 27
+Signal pins                   1,377                        LEF view, run 27
+Supply nets                   VDD and VSS, pins on M9      LEF view, run 27
+Routing layers used           M2 to M7 signals, M8 and M9  layout, run 27
                               supply
 core_clk, mode func           1.111 ns (900 MHz)           specification
 fabric_clk, mode func         1.333 ns (750 MHz)           specification
-Logic cells, top level's own  44,728 in the ECO's netlist  ECO top's sign-off, run 23
-                              (43,507 before the ECO)
-Worst slack, all modes        setup +48.0 ps (slow), hold  ECO top's sign-off, run 23
+Logic cells, top level's own  45,270 in the ECO's netlist  ECO top's sign-off, run 27
+                              (base top: 46,766)
+Worst slack, all modes        setup +53.6 ps (slow), hold  ECO top's sign-off, run 27
                               +11.3 ps (fast)
-Power, workload run, TT       121.9 mW, estimate           ECO top's sign-off, run 23
+Power, workload run, TT       121.6 mW, estimate           ECO top's sign-off, run 27
 ID register                   0x0000_0002_5054_5743        Cranefly-PTW Interface,
                               (revision 2)                 Section 9.1
 ============================  ===========================  ==========================
 
-Release 1.4 hands off the top of ECO 1, which adds the register ACK_PENDING
-and revision 2 of the ID (Sections 7.3 and 12.1), made on release 1.4's
-routed base top. Release 1.4's base top differs from release 1.3's by a
-bound on the Gray pointers' crossing paths (Cranefly-PTW Specification,
-Section 9.4), which synthesis reads, so its netlist and layout are new; the
-floorplan, pins, partition, grid, corridor and clock structure are those of
-release 1.3. The ECO changes no pin, port budget, clock tree, scan chain or
-supply, and no cell of the partition. Its release run is run 23, in which
-the ECO top passes 30 checks of its own sign-off configuration, the
-frozen check among them, with a worst slack of +48.0 ps setup at the slow
+Release 1.5 hands off the top of ECO 1, which adds the register ACK_PENDING
+and revision 2 of the ID (Sections 7.3 and 12.1), made on release 1.5's
+routed base top. Release 1.5 mends two defects of release 1.4. In the
+partition, a walk's waiters ask for their response slots only once the walk's
+cache fill is written, so a request made after a walk response hits on its
+own lookup (Cranefly-PTW Specification, Section 6). At the top, an
+acknowledgment pulse in the cycle of a broadcast is judged against the
+counter's value before that broadcast (Cranefly-PTW Interface, Section 13).
+Both levels are laid out anew from the mended netlists, the partition on the
+freeze outline; the floorplan, grid, corridor and clock structure are those
+of release 1.4, but the pins stand where the pin placer put them for the new
+netlists (Section 2.2). The ECO changes no pin, port budget, clock tree, scan
+chain or supply, and no cell of the partition. Its release run is run 27, in
+which the ECO top passes 30 checks of its own sign-off configuration, the
+frozen check among them, with a worst slack of +53.6 ps setup at the slow
 corner and +11.3 ps hold at the fast corner, and the partition passes every
-check of its sign-off with a worst slack of +74.4 ps setup and +12.9 ps hold,
-as in releases 1.1 to 1.3. Five checks do not apply to the base top, because
-the kit has no antenna rules, the configuration freezes nothing and lists no
-rebuilt view and no fault, and the run records its figures without
-comparing them.
+check of its sign-off with a worst slack of +73.6 ps setup and +13.5 ps hold.
+Five checks do not apply to the base top, because the kit has no antenna
+rules, the configuration freezes nothing and lists no rebuilt view and no
+fault, and the run records its figures without comparing them.
 
-Figures that name run 23 are release 1.4's. Figures that name run 17 are
-release 1.2's, whose partition, floorplan, pins, grid and corridor release
-1.4 keeps; those of the top's own cells, wires and timing in sections that
-name run 17 were not measured again on release 1.4's layout unless a
-sentence names run 23. Figures that name run 11 are release 1.0's and are
-given for comparison. The hand-off views' port timing is within its allowed
-band at both levels (Section 12.3).
+Figures that name run 27 are release 1.5's. Figures that name run 23 are
+release 1.4's, and those that name run 17 release 1.2's; a section that
+names them gives a figure that was not measured again on release 1.5's
+layouts, unless a sentence names run 27. Figures that name run 11 are release
+1.0's and are given for comparison. The hand-off views' port timing is within
+its allowed band at both levels (Section 12.3).
 
 2 Pins
 ======
@@ -70,7 +73,7 @@ Every signal pin stands on the edge that the pin plan of Cranefly-PTW
 Specification, Section 8.5 gives it. Pins on the west edge are on the
 horizontal layers M4 and M6, and pins on the north and south edges on the
 vertical layers M5 and M7. The pins of each edge are given in the following
-table (LEF view, run 17).
+table (LEF view, run 27).
 
 =====  ==============================================  ====  ======
 Edge   Groups                                          Pins  Layers
@@ -89,48 +92,59 @@ The east edge abuts the partition column and holds no pin.
 The pins of one group are interleaved with those of its neighbours within the
 span that the following table gives, measured from the die's lower-left corner
 along the edge (x on the north and south edges, y on the west edge). The exact
-place and layer of every pin is in the LEF view (run 17).
+place and layer of every pin is in the LEF view (run 27, release 1.5).
+
+The pin placer puts each pin inside its group's span from the netlist's
+connections, and only core_clk has a fixed place. Release 1.5's netlists
+differ from release 1.4's, so its pins stand elsewhere: against a floorplan
+of release 1.4's commit built again in run 27, 121 of the 1,377 pins kept
+their place and layer, and a pin moved 8.1 um along its edge on average and
+134.7 um at most (Cranefly-PTW Runs, run 27, Section 2). Every pin keeps its
+edge, its layers and its group's region. A chip that was routed to release
+1.4's view must take the new places from the view.
 
 =====  ==========================  ====  ======  ================
 Edge   Group                       Pins  Layers  Span, um
 =====  ==========================  ====  ======  ================
-south  req0_data                   96    M5, M7  2.19 to 107.92
-south  req1_data                   96    M5, M7  3.98 to 109.33
-south  req2_data                   96    M5, M7  5.78 to 142.96
-south  req3_data                   96    M5, M7  89.10 to 145.55
-south  req{k}_valid, req{k}_ready  8     M5, M7  92.94 to 102.54
-south  rsp0_data, valid, ready     82    M5, M7  115.98 to 140.30
-south  rsp1_data, valid, ready     82    M5, M7  110.99 to 142.48
-south  rsp2_data, valid, ready     82    M5, M7  112.04 to 138.44
-south  rsp3_data, valid, ready     82    M5, M7  110.35 to 144.78
-north  inv_data                    96    M5, M7  77.96 to 144.78
-north  inv_valid                   1     M7      63.38
-north  ack_valid                   36    M5, M7  55.40 to 68.75
+south  req0_data                   96    M5, M7  2.19 to 109.71
+south  req1_data                   96    M5, M7  3.98 to 113.29
+south  req2_data                   96    M5, M7  5.78 to 142.19
+south  req3_data                   96    M5, M7  94.28 to 145.55
+south  req{k}_valid, req{k}_ready  8     M5, M7  94.00 to 107.44
+south  rsp0_data, valid, ready     82    M5, M7  117.42 to 142.76
+south  rsp1_data, valid, ready     82    M5, M7  113.58 to 139.31
+south  rsp2_data, valid, ready     82    M5, M7  115.86 to 141.20
+south  rsp3_data, valid, ready     82    M5, M7  113.39 to 144.97
+north  inv_data                    96    M5, M7  79.60 to 145.36
+north  inv_valid                   1     M5      59.92
+north  ack_valid                   36    M5, M7  54.42 to 72.49
 west   scan_in, scan_out           48    M4, M6  0.78 to 549.52
-west   scan_en                     1     M4      171.76
+west   scan_en                     1     M4      189.90
 west   core_clk                    1     M4      275.20
-west   fabric_clk                  1     M4      310.48
-west   core_rst_n, fabric_rst_n    2     M6, M4  307.60, 308.75
-west   scan_mode                   1     M4      307.88
-west   cfg_in and cfg_out          134   M4, M6  280.34 to 305.68
-west   axi_r channel               267   M4, M6  183.47 to 314.03
-west   axi_ar channel              69    M4, M6  289.55 to 332.05
+west   fabric_clk                  1     M4      317.29
+west   core_rst_n, fabric_rst_n    2     M6, M4  307.22, 308.08
+west   scan_mode                   1     M4      307.60
+west   cfg_in and cfg_out          134   M4, M6  283.79 to 309.23
+west   axi_r channel               267   M4, M6  183.47 to 319.63
+west   axi_ar channel              69    M4, M6  283.98 to 335.53
 =====  ==========================  ====  ======  ================
 
 All pins of the north and south edges stand within the spine, west of x =
 145.58 um. The partition's own pins, 355 of them, are all on its west edge on
-M4, where they abut the spine (``ptw_slice`` LEF view, run 17).
+M4, where they abut the spine (``ptw_slice`` LEF view, run 27).
 
 2.3 Partition clock pin
 -----------------------
 
-The partition's clock pin core_clk stands on its west edge at y = 101.00 um of
-its 122.256 um height, on M4, 39.9 um north of the middle (``ptw_slice`` LEF
-view, run 17). The first plan put it at the middle of the edge. Release 1.4's
-clock plan keeps it in the partition's register band, since a trial with the
-pin at the middle raised the partition's insertion by 34.5 ps and saved only
-14.8 ps at the top (Cranefly-PTW Specification, Section 9.1). In the mirrored
-copy u_slice1 the pin stands 21.25 um above the copy's south edge. The top's
+The partition's clock pin core_clk stands on its west edge at y = 97.55 um of
+its 122.256 um height, on M4, 36.4 um north of the middle (``ptw_slice`` LEF
+view, run 27; 101.00 um in releases 1.1 to 1.4). The pin placer puts it
+there, as it puts the partition's other pins. The first plan put it at the
+middle of the edge. Release 1.4's clock plan keeps it in the partition's
+register band, since a trial with the pin at the middle raised the
+partition's insertion by 34.5 ps and saved only 14.8 ps at the top
+(Cranefly-PTW Specification, Section 9.1). In the mirrored copy u_slice1 the
+pin stands 24.71 um above the copy's south edge. The top's
 clock tree is built to the pin where it stands, and both levels' clock checks
 pass with it.
 
@@ -263,26 +277,27 @@ partition's drop is counted from its own M6 supply pins, as if they were
 ideal, and the top's drop from the bumps to the partition copies' supply pins,
 where the top's analysis draws each copy's current. The drop at a partition's
 cell is therefore the top's drop at that copy plus the partition's own, and
-the sum of the two levels' worst points is an upper bound. In run 17 the top's
+the sum of the two levels' worst points is an upper bound. In run 27 the top's
 worst point on VDD is at x = 209.304 um, y = 330.204 um in u_slice1, and on
-VSS at x = 209.304 um, y = 62.22 um in u_slice3. The partition's worst point
-is by the clock buffer of an SRAM, at x = 75.06 um, y = 85.59 um (VDD) and
-85.86 um (VSS) in its own coordinates. The measured figures are given in the
+VSS at x = 209.304 um, y = 62.22 um in u_slice3, as in run 17. The
+partition's worst point is by the clock buffer of an SRAM, at x = 107.46 um,
+y = 86.13 um (VDD) and 85.86 um (VSS) in its own coordinates. The measured figures are given in the
 following table, at a supply of 0.7 V. They rest on the SRAMs' stated power
 and are estimates.
 
 ====================  =====  ===============  ===============  ==========================
 Drop                  Limit  VDD              VSS              Source
 ====================  =====  ===============  ===============  ==========================
-Partition, own        1%     0.195%, 1.36 mV  0.218%, 1.53 mV  partition sign-off, run 17
-Top, worst point      2%     0.813%, 5.69 mV  0.902%, 6.31 mV  top sign-off, ir, run 17
-Both levels, at most  3%     1.008%, 7.06 mV  1.119%, 7.84 mV  sum of the two rows
+Partition, own        1%     0.188%, 1.31 mV  0.204%, 1.43 mV  partition sign-off, run 27
+Top, worst point      2%     0.812%, 5.68 mV  0.900%, 6.30 mV  ECO top sign-off, ir, run 27
+Both levels, at most  3%     1.000%, 6.99 mV  1.104%, 7.73 mV  sum of the two rows
 ====================  =====  ===============  ===============  ==========================
 
-Both levels meet their shares on both rails in run 17, and the sum is 1.12%
-on the worse rail, VSS. The drop map of the run (``make drop-map``) reads the
-same worst points, and outside the partitions its worst node is at the context
-table's SRAM bank 0, with 0.537% on VDD and 0.515% on VSS. With the corridor
+Both levels meet their shares on both rails in run 27, and the sum is 1.10%
+on the worse rail, VSS (1.12% in run 17). The drop map of run 27 (``make
+drop-map``) reads the same worst points at the top, and outside the
+partitions its worst node is at the context table's SRAM bank 0, with
+0.535% on VDD and 0.513% on VSS. With the corridor
 and the site left out for it, the top's drop differs from that of run 11
 (0.812% on VDD and 0.902% on VSS) by 0.001% of the supply or less on both
 rails. The drop of the chip's package, bumps and its own grid above the block
@@ -295,19 +310,22 @@ comes on top and belongs to the chip's budget.
 ----------------
 
 The block takes the two clocks of the following table, at the pins that the
-LEF view of run 23 places, as in every release since 1.0. They are
+LEF view of run 27 places. core_clk's pin has a fixed place, the same in
+every release since 1.0. fabric_clk's pin stands where the pin placer puts
+it, which moves with the netlist: a floorplan of release 1.4's commit, built
+again in run 27, has it at y = 310.16 um on M6 (Section 2.2). They are
 asynchronous to each other, and the chip needs no phase relation between them.
 
 ==========  ============================  =========  ==========
 Clock       Pin                           Mode func  Mode shift
 ==========  ============================  =========  ==========
 core_clk    west edge, y = 275.20 um, M4  900 MHz    100 MHz
-fabric_clk  west edge, y = 310.48 um, M4  750 MHz    100 MHz
+fabric_clk  west edge, y = 317.29 um, M4  750 MHz    100 MHz
 ==========  ============================  =========  ==========
 
 core_clk reaches each partition copy at its clock pin, which stands on the
-partition's west edge at y = 101.00 um of its 122.256 um, on M4 (``ptw_slice``
-LEF view, run 23, unchanged since run 17, and Section 2.3). fabric_clk serves
+partition's west edge at y = 97.55 um of its 122.256 um, on M4 (``ptw_slice``
+LEF view, run 27, and Section 2.3). fabric_clk serves
 only the AXI4 read master.
 
 5.2 Insertion delay and skew
@@ -325,52 +343,63 @@ clocks its own port logic that much after the block's clock pin, at each
 corner. The following table gives that mean, the mean over the port
 registers alone, and the sign-off command's port skew, the largest distance
 of a port register from the all-register mean, for the handed-off ECO top
-(``make measure-clocks`` and the ECO top's sign-off, run 23). Arrivals are
+(``make measure-clocks`` and the ECO top's sign-off, run 27). Arrivals are
 midway between early and late, as the budgets take them.
 
 ==========  ======  ==============  ================  ====================  =======
 Clock       Corner  All registers   Port registers    Port registers' skew  Limit
 ==========  ======  ==============  ================  ====================  =======
-core_clk    SS      360.1 ps        360.8 ps          27.7 ps               55.6 ps
-core_clk    TT      271.1 ps        273.4 ps          17.8 ps               55.6 ps
-core_clk    FF      219.7 ps        222.8 ps          14.1 ps               55.6 ps
-fabric_clk  SS      376.5 ps        373.3 ps          8.1 ps                66.7 ps
-fabric_clk  TT      277.1 ps        275.6 ps          7.2 ps                66.7 ps
-fabric_clk  FF      218.8 ps        218.2 ps          6.7 ps                66.7 ps
+core_clk    SS      377.3 ps        376.8 ps          16.1 ps               55.6 ps
+core_clk    TT      280.0 ps        280.5 ps          13.6 ps               55.6 ps
+core_clk    FF      224.8 ps        225.8 ps          12.2 ps               55.6 ps
+fabric_clk  SS      394.3 ps        393.2 ps          8.6 ps                66.7 ps
+fabric_clk  TT      288.9 ps        288.7 ps          8.7 ps                66.7 ps
+fabric_clk  FF      227.2 ps        227.4 ps          8.8 ps                66.7 ps
 ==========  ======  ==============  ================  ====================  =======
 
-fabric_clk keeps the 8 delay cells at its root that meet the core tree's mean
-arrival in mode shift, the clock plan's reason (Cranefly-PTW Specification,
-Section 9.2). The skew of the top's own core_clk registers is 45.5 ps without
-derates and 95.1 ps with them at the slow corner (``make measure-clocks``, run
-23), against the clock plan's 30 ps (Cranefly-PTW Specification, Section 9).
+fabric_clk keeps delay cells at its root, 9 in run 27 (8 in release 1.4),
+that bring it near the core tree's mean arrival in mode shift, the clock
+plan's reason (Cranefly-PTW Specification, Section 9.2). The skew of the
+top's own core_clk registers is 27.6 ps without derates and 81.5 ps with them
+at the slow corner (``make measure-clocks``, run 27; 45.5 and 95.1 ps in
+release 1.4), against the clock plan's 30 ps (Cranefly-PTW Specification,
+Section 9).
 
 The block's Liberty views give the insertion delay from each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``. The partition's views give
 its internal insertion, to which the block's tree is balanced. Both are given
 in the following table in ps, for a rising clock at zero slew (views of run
-23, written from the ECO top's database, one corner a session).
+27, written from the ECO top's database, one corner a session).
 
 ============  ==========  ==============  ==============  ==============
 View          Clock       Slow            Typical         Fast
 ============  ==========  ==============  ==============  ==============
-cranefly_ptw  core_clk    324.9 to 390.9  246.8 to 290.6  200.2 to 233.3
-cranefly_ptw  fabric_clk  359.6 to 386.4  264.0 to 283.9  207.8 to 224.2
-ptw_slice     core_clk    145.9 to 175.4  107.4 to 127.7  85.4 to 100.8
+cranefly_ptw  core_clk    347.3 to 400.9  257.0 to 296.9  206.5 to 238.0
+cranefly_ptw  fabric_clk  354.3 to 378.4  261.6 to 282.0  206.7 to 225.3
+ptw_slice     core_clk    150.5 to 181.5  110.6 to 132.2  87.8 to 106.0
 ============  ==========  ==============  ==============  ==============
 
 A timing tool that reads the views with ideal clocks puts the block's clock
 pin at this insertion, negated, taking the early time from the minimum and the
 late time from the maximum. The check of Section 12.3 found the early time
 taken at the clock's transition and the late time at zero transition.
-With the arrivals of run 23, the port registers' mean of the first table lies
-inside that range at every corner for both clocks.
+With the arrivals of run 27, the port registers' mean of the first table lies
+inside that range at every corner for core_clk. For fabric_clk it lies above
+the range, by 14.8, 6.7 and 2.1 ps at the slow, typical and fast corners:
+the view's fabric_clk insertion at zero slew reads up to 378.4 ps at the slow
+corner, against a mean arrival of 393.2 ps at the port registers and 394.3 ps
+over all fabric_clk registers, where release 1.4's lay inside its range. The
+views' port arcs still agree with the routed block within their band
+(Section 12.3), so the difference lies in the insertion figures alone. Its
+cause is not known.
 
-The partition's own sign-off reads a mean arrival at its port registers of
-184.2 ps at the slow corner, 132.7 ps at the typical and 103.6 ps at the fast
-corner (run 23, as in run 19), and a mean over all its registers of 184.0,
-133.5 and 105.0 ps. These lie 8.6, 5.8 and 4.2 ps above the maximum of its
-view at zero slew.
+The partition's port registers have a mean arrival of 193.6 ps at the slow
+corner, 139.7 ps at the typical and 109.1 ps at the fast corner (``make
+measure-clocks``, run 27), and all its registers a mean of 191.2, 138.2 and
+108.1 ps. These lie 9.7, 6.0 and 2.1 ps above the maximum of its view at
+zero slew. The partition's insertion is 7.2 ps later at the slow corner than
+in release 1.4 (184.0 ps over all registers), with its clock pin 3.45 um
+lower.
 
 6 Port budgets
 ==============
@@ -383,33 +412,33 @@ external delay is 0. The budgets of mode func, the register that each port
 meets inside the block, and the worst slack of each group on the routed
 database with its extracted parasitics are given in the following table. Setup
 slack is at the slow corner and hold slack at the fast corner, measured by
-``make handoff-model`` on the databases of run 17. No port path passes
+``make handoff-model`` on the databases of run 27. No port path passes
 through an SRAM.
 
-=============================  ======  =======  ==========================================  =====  ====
+=============================  ======  =======  ==========================================  =====  =====
 Group                          In, ps  Out, ps  Register behind the pin                     Setup  Hold
-=============================  ======  =======  ==========================================  =====  ====
-req{k}_valid                   600              ``gen_req_port[k].u_req_port.arrive_q``     125.8  31.9
-req{k}_data                    600              ``gen_req_port[k].u_req_port.port_data_q``  71.0   23.1
-req{k}_ready                           580      ``ready_q`` and ``u_core_ready_reset``      78.6   88.9
-rsp{k}_valid                           580      ``gen_rsp_port[k].u_rsp_port.rsp_valid``    119.1  82.7
-rsp{k}_data                            580      ``gen_rsp_port[k].u_rsp_port.rsp_data``     106.4  22.8
-rsp{k}_ready                   600              ``u_rsp_xbar`` and ``u_sd_tracker``, logic  88.3   28.2
-inv_valid                              610      ``u_sd_tracker.inv_valid_q``                178.3  81.8
-inv_data                               610      ``u_sd_tracker.inv_entry_q``                95.7   18.0
-ack_valid                      600              ``u_ack_count.pulse_q``                     126.6  38.2
-cfg_in_valid, cfg_in_last      450              ``u_cfg.ready_q``, ``u_cfg.in_last_q``      303.5  41.9
-cfg_in_data                    450              ``u_cfg.in_data_q``                         290.8  31.4
-cfg_in_ready                           450      ``u_core_ready_reset.stage2_n``             158.1  67.6
-cfg_out_valid, last, data              450      ``u_cfg.cfg_out_*``                         219.9  26.4
-cfg_out_ready                  450              ``u_sd_tracker.awaiting_q``, logic first    92.4   48.5
-axi_arvalid, axi_rready                530      ``u_fabric_reset.stage2_n``                 300.0  78.2
-axi_araddr, axi_arid                   530      ``u_axi_rd.axi_araddr``, ``axi_arid``       310.9  62.6
-axi_arready                    500              ``u_axi_rd.u_address_gate``, clock gate     318.7  30.3
-axi_rvalid                     500              ``u_axi_rd.rready_q``                       442.9  29.7
-axi_rid, axi_rdata, axi_rresp  500              ``u_axi_rd.capture_word_q``, ``_error_q``   192.9  16.1
-scan_in, scan_out              555     555      first and last flop of each chain           60.5   26.9
-=============================  ======  =======  ==========================================  =====  ====
+=============================  ======  =======  ==========================================  =====  =====
+req{k}_valid                   600              ``gen_req_port[k].u_req_port.arrive_q``     169.3  28.8
+req{k}_data                    600              ``gen_req_port[k].u_req_port.port_data_q``  54.0   24.5
+req{k}_ready                           580      ``ready_q`` and ``u_core_ready_reset``      121.7  119.9
+rsp{k}_valid                           580      ``gen_rsp_port[k].u_rsp_port.rsp_valid``    168.8  113.5
+rsp{k}_data                            580      ``gen_rsp_port[k].u_rsp_port.rsp_data``     181.3  49.3
+rsp{k}_ready                   600              ``u_rsp_xbar`` and ``u_sd_tracker``, logic  56.1   22.4
+inv_valid                              610      ``u_sd_tracker.inv_valid_q``                251.2  110.5
+inv_data                               610      ``u_sd_tracker.inv_entry_q``                137.8  51.5
+ack_valid                      600              ``u_ack_count.pulse_q``                     142.6  25.9
+cfg_in_valid, cfg_in_last      450              ``u_cfg.ready_q``, ``u_cfg.in_last_q``      300.8  33.5
+cfg_in_data                    450              ``u_cfg.in_data_q``                         309.1  35.9
+cfg_in_ready                           450      ``u_core_ready_reset.stage2_n``             237.5  118.7
+cfg_out_valid, last, data              450      ``u_cfg.cfg_out_*``                         308.6  91.6
+cfg_out_ready                  450              ``u_sd_tracker.awaiting_q``, logic first    106.1  48.0
+axi_arvalid, axi_rready                530      ``u_fabric_reset.stage2_n``                 384.8  92.4
+axi_araddr, axi_arid                   530      ``u_axi_rd.axi_araddr``, ``axi_arid``       316.9  97.0
+axi_arready                    500              ``u_axi_rd.u_address_gate``, clock gate     277.4  32.7
+axi_rvalid                     500              ``u_axi_rd.rready_q``                       451.8  23.4
+axi_rid, axi_rdata, axi_rresp  500              ``u_axi_rd.capture_word_q``, ``_error_q``   159.6  14.7
+scan_in, scan_out              555     555      first and last flop of each chain           73.7   28.4
+=============================  ======  =======  ==========================================  =====  =====
 
 The ready outputs req{k}_ready, cfg_in_ready and axi_rready, and axi_arvalid,
 are the AND of their register and the reset synchronizer of their domain, so
@@ -427,9 +456,9 @@ synchronizers are held to one core_clk period.
 
 Every partition port is registered inside the partition, and its budget is
 667 ps in both directions, 60% of the core_clk period taken by the top. On the
-partition's routed database the worst boundary slack is 92.2 ps setup at the
-slow corner and 12.8 ps hold at the fast corner (``make handoff-model``, run
-17).
+partition's routed database the worst boundary slack is 138.8 ps setup at the
+slow corner and 15.7 ps hold at the fast corner (``make handoff-model``, run
+27).
 
 7 Resets
 ========
@@ -583,24 +612,24 @@ starts at the scan_in bit of the same index. A chain of bits [15:0] enters
 partition copy k at its own scan input, runs through that partition's chain
 and leaves it on the top's own core_clk flops before it reaches its scan
 output. The chains are given in the following table (``make scan-shift``,
-run 17).
+run 27).
 
 =========  ==========  =========================================  =================
 Bits       Clock       Chains                                     Flops a chain
 =========  ==========  =========================================  =================
-[4k+3:4k]  core_clk    copy k's four chains, each then top flops  1,508 (855 + 653,
-                                                                  854 + 654)
-[21:16]    core_clk    the top's own                              1,509 to 1,510
+[4k+3:4k]  core_clk    copy k's four chains, each then top flops  1,510 (855 + 655,
+                                                                  854 + 656)
+[21:16]    core_clk    the top's own                              1,510 to 1,511
 [23:22]    fabric_clk  the top's own                              501
 =========  ==========  =========================================  =================
 
-A pattern takes 1,510 shift cycles, set by the longest chain, against 3,252
-in release 1.0. The longest core_clk chain lies 0.1% above the mean of the 22
-core_clk chains, 1,508.5 flops, and the floorplan and scan check holds it
+A pattern takes 1,511 shift cycles, set by the longest chain, against 3,252
+in release 1.0. The longest core_clk chain lies 0.06% above the mean of the
+22 core_clk chains, 1,510.1 flops, and the floorplan and scan check holds it
 within 10% of that mean. The two fabric_clk chains are shorter, since the
 fabric domain holds 1,002 scan flops.
 
-The block holds 20,512 scan flops of its own and 3,419 in each partition copy,
+The block holds 20,549 scan flops of its own and 3,419 in each partition copy,
 none outside a chain. The scan flops (SDFHx1) have an inverting output only,
 so data inverts along a chain, and the scan check's report gives each chain's
 count of inversions. No chain crosses a clock domain or ends on the first
@@ -622,8 +651,8 @@ table.
 =======================  ==================  ==========================
 Figure                   Value               Source
 =======================  ==================  ==========================
-Block, workload run, TT  121.7 mW, estimate  top sign-off, run 17
-Each partition copy      24.61 mW, estimate  partition sign-off, run 17
+Block, workload run, TT  121.6 mW, estimate  ECO top sign-off, run 27
+Each partition copy      24.57 mW, estimate  partition sign-off, run 27
 SRAMs, whole block       51 mW, assumed      Cranefly-PTW Specification
 =======================  ==================  ==========================
 
@@ -631,16 +660,16 @@ SRAMs, whole block       51 mW, assumed      Cranefly-PTW Specification
 =============================
 
 The following figures and properties are estimated, or were not measured in
-run 17.
+run 27.
 
 - Every timing and power figure that rests on the SRAMs' typical view, as
   Section 10 gives. This includes the worst slack inside each level and the
   drop figures of Section 4.3.
 - Dynamic drop, electromigration and the package, none of which was analysed.
 - DRC outside the windows that the sign-off command draws, 314 of the die's
-  1,568 at the top and 36 of 169 in the partition in run 17. Within them,
+  1,568 at the top and 36 of 169 in the partition in run 27. Within them,
   DRC does not judge the rules that the kit's own blocks also break, which
-  hold 301,483 markers in 16 rules at the top and 15,832 in 11 rules in the
+  hold 305,852 markers in 16 rules at the top and 16,873 in 12 rules in the
   partition.
 - Devices in LVS, since the kit has no LVS deck. The GDS's metal and vias are
   traced to the cells' pins, and the top traces the partition copies to their
@@ -665,9 +694,9 @@ Each level's views are written from its signed-off database into
 views are those of ECO 1, whose database ``make eco1`` writes into
 ``build/eco1/layout/cranefly_ptw`` from the release's routed base top
 (Cranefly-PTW Flow Library, Section 4), and which the sign-off configuration
-``cranefly_ptw_eco1`` signs off. The partition's views are unchanged since
-release 1.1. In run 23, the release run of release 1.4, ``make handoff`` took
-83 s beside the base top's sign-off run. ``make handoff`` reads the routed
+``cranefly_ptw_eco1`` signs off. Both levels' views are new in release 1.5,
+whose partition and base top are new layouts. In run 27, the release run of
+release 1.5, ``make handoff`` took 129 s beside the base top's sign-off run. ``make handoff`` reads the routed
 layout of the partition under ``build/layout`` and of the top under
 ``build/eco1/layout``
 (``6_final.odb``, ``.def``, ``.gds``, ``.spef`` and ``.v``) and the
@@ -730,7 +759,7 @@ whole sign-off run, which the sign-off command leaves in
 folder's ``signoff/LEVEL/`` is read, or the folder that
 ``HANDOFF_SIGNOFF_DIR`` names; for the top, that is the run of
 ``cranefly_ptw_eco1``. Their results on the partition's database and the ECO
-top's database of run 23 are given in the following table.
+top's database of run 27 are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -738,7 +767,7 @@ top's database of run 23 are given in the following table.
 
    * - Target
      - What it compares
-     - Result, run 23
+     - Result, run 27
    * - ``handoff-pins``
      - Every LEF pin against the netlist's ports by name and direction, and
        its edge and layer against Section 2.1, and the partition's pins
@@ -756,7 +785,7 @@ top's database of run 23 are given in the following table.
        netlist that stand in the build, by their SHA-256, and the hand-off
        netlist's statements equal those of the run's export of that DEF. The
        GDS and the partition's views are the files that the runs read
-     - pass at both levels: 26,971 statements in the partition and 126,105 statements in the ECO top equal the runs' export, and every file's SHA-256 matches
+     - pass at both levels: 27,585 statements in the partition and 130,619 statements in the ECO top equal the runs' export, and every file's SHA-256 matches
    * - ``handoff-sdc``
      - Each mode's written SDC against the committed one on the routed
        database with its SPEF at the slow corner: worst and total negative
@@ -819,8 +848,9 @@ keep that difference.
 
 The widest difference over all groups and the three corners is given in the
 following table, before the fix in release 1.1 (run 15), after it in release
-1.2 (run 17), and on the views of releases 1.3 (run 19) and 1.4 (run 23),
-whose top views come from ECO 1's database. Runs 15 and 17 timed the routed
+1.2 (run 17), and on the views of releases 1.4 (run 23) and 1.5 (run 27),
+whose top views come from ECO 1's database. Release 1.3's views (run 19)
+read +4.3 and -2.2 ps in the partition and +6.4 and -11.2 ps at the top. Runs 15 and 17 timed the routed
 side on the layout tool. Since release 1.3 both sides are timed on
 OpenROAD's timer, as sign-off times them (Cranefly-PTW Flow Library, Section
 3.4), which on release 1.2's databases read +4.3 and -2.2 ps in the partition
@@ -828,24 +858,27 @@ and +6.4 and -10.7 ps at the top. A positive difference means that the view
 reads more slack than the routed database.
 
 ============  ==========================  ========================  ========================  ========================
-Level         Before the fix, run 15      After the fix, run 17     Release 1.3, run 19       Release 1.4, run 23
+Level         Before the fix, run 15      After the fix, run 17     Release 1.4, run 23       Release 1.5, run 27
 ============  ==========================  ========================  ========================  ========================
-ptw_slice     +11.8 ps (in_valid and 13   +1.5 ps (fetch_addr,      +4.3 ps (sweep_done,      +4.3 ps (sweep_done,
-              more input groups, hold,    output hold, slow), -2.2  output hold, slow), -2.2  output hold, slow), -2.2
-              slow), -13.5 ps             ps (fetch_walker, output  ps (fetch_credit, input   ps (fetch_credit, input
+ptw_slice     +11.8 ps (in_valid and 13   +1.5 ps (fetch_addr,      +4.3 ps (sweep_done,      +5.2 ps (scan_out,
+              more input groups, hold,    output hold, slow), -2.2  output hold, slow), -2.2  output hold, slow), -2.8
+              slow), -13.5 ps             ps (fetch_walker, output  ps (fetch_credit, input   ps (core_rst_n, input
               (fetch_valid, output hold,  setup, typical), pass     hold, slow), pass         hold, slow), pass
               slow), 14 groups fail
-cranefly_ptw  +13.2 ps (axi_rresp, input  +3.2 ps (axi_arvalid,     +6.4 ps (axi_rready,      +1.9 ps (cfg_out_last,
-              hold, slow), -38.1 ps       output hold, slow),       output hold, slow),       output hold, slow), -7.7
-              (axi_arid, output hold,     -14.7 ps (cfg_in_valid,   -11.2 ps (cfg_out_ready,  ps (rsp*_ready, input
-              slow), 11 groups fail       input setup, slow), pass  input setup, slow), pass  hold, slow), pass
+cranefly_ptw  +13.2 ps (axi_rresp, input  +3.2 ps (axi_arvalid,     +1.9 ps (cfg_out_last,    +4.6 ps (axi_arid,
+              hold, slow), -38.1 ps       output hold, slow),       output hold, slow), -7.7  output hold, slow),
+              (axi_arid, output hold,     -14.7 ps (cfg_in_valid,   ps (rsp*_ready, input     -10.9 ps (cfg_out_ready,
+              slow), 11 groups fail       input setup, slow), pass  hold, slow), pass         input setup, slow), pass
 ============  ==========================  ========================  ========================  ========================
 
 On the ECO's views of release 1.3 the top's pessimistic end was 0.5 ps wider
 than on release 1.2's, at cfg_out_ready, the ready input of the
 configuration reply, which the ECO's new cone of the reply register reads.
-Release 1.4's top is a new layout, whose widest differences are
-+1.9 ps and -7.7 ps. The partition's views are unchanged.
+Release 1.4's top was a new layout, whose widest differences were
++1.9 ps and -7.7 ps. Release 1.5's partition and top are new layouts again,
+and the top's pessimistic end is at cfg_out_ready once more, at -10.9 ps.
+Within a group the widest single port reads -16.5 ps (axi_rdata[14], input
+hold, slow), inside the band.
 
 The optimistic bound of 10 ps is the hold margin that the top's layout keeps
 at the fast corner, so a hold miss that the views hide is smaller than that

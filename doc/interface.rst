@@ -306,7 +306,7 @@ shift.
    * - core_clk
      - 1
      - in
-     - Clock, at y = 101.00 um of the 122.26 um west edge
+     - Clock, on the 122.26 um west edge, at y = 97.55 um in release 1.5
    * - core_rst_n
      - 1
      - in

@@ -706,13 +706,17 @@ hit path is the wire from them up the spine to the slice.
 ----------------------------------
 
 core_clk enters at the middle of the west edge (y = 275.20 um) on M4, and
-fabric_clk 35.28 um north of it. fabric_clk serves only the AXI4 side of the
+fabric_clk north of it (42.09 um north in release 1.5). fabric_clk serves only the AXI4 side of the
 read master. Each partition takes core_clk at one pin on its west edge on M4,
-at y = 101.00 um of its 122.26 um.
+which the pin placer puts inside the partition's band of registers: at
+y = 97.55 um of its 122.26 um in release 1.5, and at 101.00 um in releases
+1.1 to 1.4. The top's fabric_clk pin and every other pin but core_clk's are
+also placed by the pin placer within their groups' spans, so they move when a
+netlist changes (Cranefly-PTW Integration Notes, Section 2.2).
 
 The partition's registers lie north of its SRAM row, whose macros reach
-y = 86.16 um, and in the slots between the macros. The pin stands inside the
-band of registers, 18.8 um below the latest of them. A pin at the middle of
+y = 86.16 um, and in the slots between the macros. On release 1.4's layout
+the pin stood inside the band of registers, 18.8 um below the latest of them. A pin at the middle of
 the west edge would move the north pair of partition pins 39.9 um nearer to
 the top's clock pin and the south pair as much farther, which shortens the
 longest path from 397.2 to 357.5 um, 14.8 ps at the slow corner. Inside the

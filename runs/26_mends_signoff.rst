@@ -71,8 +71,8 @@ Hit throughput and latency, workload run       3.9688, 8 cycles        3.9688, 8
 =============================================  ======================  ======================
 
 The ECO top's layout picture is ``pictures/run26_cranefly_ptw_eco1_final.png``.
-The partition's worst setup path is as in run 24's trial, from the fetch
-arbiter's last-grant register to a fetch address register. The ECO top's
+The partition's worst setup path runs between two entry state registers of
+the input stage (run 27's worst-path record on the same layout). The ECO top's
 setup slack is 5.6 ps above release 1.4's, whose worst path ran through the
 finish stage's port buffer. On the main line's top no port needed one.
 

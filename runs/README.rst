@@ -437,26 +437,41 @@ global router's; area is the standard-cell area in um2.
      - 0
      - 0, \-
      - 12,144, \-
+   * - 27
+     - ptw_slice, cranefly_ptw
+     - release 1.5 run: PASS, PASS
+     - +73.6, +53.8
+     - 0
+     - +13.5, +11.3
+     - 0
+     - 0
+     - 2,349, 12,104
+   * - 27
+     - cranefly_ptw_eco1
+     - release 1.5 run: ECO top PASS
+     - +53.6
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 12,144
 
 Area is the sign-off command's cell area figure. ``signoff.csv`` holds the
-figures of run 23 as the sign-off command wrote them with ``--record``: those
-of ``ptw_slice`` equal runs 17, 19, 21 and 22's, and those of the two tops are
-release 1.4's layouts.
+figures of run 27 as the sign-off command wrote them with ``--record``: those
+of release 1.5's partition and two tops, whose layouts equal run 26's.
 The pictures in ``pictures/`` are written by ``make picture-slice``, ``make
 picture-top``, ``make power-map-top``, ``make power-map-workload`` and ``make
 drop-map`` from the layouts and sign-off runs named in the records, and are
 copied here by hand, the partition's with PICTURE_RESOLUTION=0.32. The
-layout picture of the partition is that of run 17, whose layout runs 19 and
-21 to 23 built again. The top's layout picture, the ECO top's layout picture
-and the picture of its new cells (``make picture-top``, ``make
+layout pictures of the partition, the top and the ECO top and the picture of
+the ECO's new cells (``make picture-slice``, ``make picture-top``, ``make
 picture-eco1`` and ``make picture-eco1-cells``), the workload power map and
-the drop map are those of run 23. The power map of the placement is that of
+the drop map are those of run 27. The power map of the placement is that of
 an earlier run, since the release run does not write it.
 ``run21_cranefly_ptw_eco1_final.png`` is the ECO top of run 21, release
-1.4's first release run, whose tops failed sign-off; run 22's tops differ
-from run 23's only in the port buffer's name.
-``run26_cranefly_ptw_eco1_final.png`` is the ECO top of the main line's
-design, which run 26 signed off (``make picture-eco1`` on its layout).
+1.4's first release run, whose tops failed sign-off.
+``run26_cranefly_ptw_eco1_final.png`` is the ECO top that run 26 signed
+off, whose layout run 27 built again.
 
 2 Releases
 ==========
@@ -475,6 +490,8 @@ Release  Commit   Run  Sign-off verdicts, checks passed                Own check
 1.3      7615315  19   ptw_slice PASS (28), cranefly_ptw PASS (29),    wire RC, equivalence proof of the
                        cranefly_ptw_eco1 PASS (30)                     ECO netlist
 1.4      a7e5502  23   ptw_slice PASS (28), cranefly_ptw PASS (29),    wire RC, wrong ECO netlists of the
+                       cranefly_ptw_eco1 PASS (30)                     equivalence proof
+1.5      443d149  27   ptw_slice PASS (28), cranefly_ptw PASS (29),    wire RC, wrong ECO netlists of the
                        cranefly_ptw_eco1 PASS (30)                     equivalence proof
 =======  =======  ===  ==============================================  ===================================
 
@@ -674,4 +691,55 @@ Power in the workload                     121.7 mW              121.9 mW
 ECO cells added, nets rerouted            614, 1,789            586, 1,525
 Views' port slack, top                    +6.4, -11.2 ps        +1.9 ps, -7.7 ps
 Partition                                 unchanged             unchanged
+========================================  ====================  ====================
+
+2.7 Release 1.5
+---------------
+
+Release 1.5 is run 27, from commit 443d149. It mends two defects of release
+1.4: a walk's response no longer leaves its partition before the walk's cache
+fill is written (Cranefly-PTW Specification, Section 6), and an
+acknowledgment pulse in the cycle of a broadcast is judged against the count
+before that broadcast (Cranefly-PTW Interface, Section 13). The testbench
+gained four sequences: fill_order and ack_broadcast, which fail on release
+1.4's RTL with 56 and 5 errors, and queued_misses and sd_neighbours, which
+catch two partition mutants of the mends' draw. Both levels are laid out
+anew. Run 24 built the mends' layouts and judged their global route and
+slack. The first release run, run 25 from commit 62d2d97, failed the
+partition on two goals: the mends' cells had grown its core by one grid step,
+to a die of 15,635 um2 against 15,600 um2, and five mutants of the new draw
+survived (83.3% against 85%). The partition's floorplan now lays out the
+freeze outline's core, and the bench caught two of the survivors. Run 26
+judged commit 47ac492 on layouts built in another checkout, with the two tops
+side by side: the partition and the ECO top passed, and the system ended the
+base top's run for want of memory. Run 27, from a clean checkout of commit
+443d149 with the tops one after the other, built the same three layouts byte
+for byte, and gave SIGNOFF PASS for all three configurations in 305
+minutes, the frozen check among the ECO top's. The equivalence proof of the
+ECO netlist passes (EQUIVALENT in 31 s). Besides the wire RC correlation, the
+two wrong ECO netlists inside the ECO's cone got no answer from the
+equivalence tool and fail, as in release 1.4. The clock work misses its
+arrival target by more than release 1.4 and meets its skew target, and the
+partition needs 84 more hold buffers (``signoff/pending``, clock_targets).
+The pins moved with the new netlists (run 27, Section 2). The following table compares the release with release
+1.4; run 27's record gives the whole comparison and the clock figures
+against the targets.
+
+========================================  ====================  ====================
+Figure                                    Release 1.4, run 23   Release 1.5, run 27
+========================================  ====================  ====================
+Hit throughput and latency                3.9688, 8 cycles      3.9688, 8 cycles
+Partition setup and hold slack            +74.4, +12.9 ps       +73.6, +13.5 ps
+Partition cells placed, hold buffers      13,280, 356           13,587, 440
+Top setup and hold slack                  +48.0, +11.3 ps       +53.6, +11.3 ps
+Flat timing, setup and hold               +51.0 ps, +11.6 ps    +56.5 ps, +11.5 ps
+core_clk at the port registers, SS        360.8 ps              376.8 ps
+Skew of the top's core_clk registers, SS  45.5 ps               27.6 ps
+Placed cells, top                         62,933                65,190
+Hold buffers, top                         1,351                 1,302
+Wire length, top                          840,848 um            842,419 um
+Vias, top                                 749,968               750,602
+Power in the workload                     121.9 mW              121.6 mW
+ECO cells added, nets rerouted            586, 1,525            638, 1,541
+Views' port slack, top                    +1.9 ps, -7.7 ps      +4.6 ps, -10.9 ps
 ========================================  ====================  ====================
