@@ -6,7 +6,7 @@
 
 module cranefly_ptw_tb;
 
-  import ptw_pkg::*;
+  // Port encodings come from ptw_tb_pkg, not from the RTL's package.
   import ptw_tb_pkg::*;
   import ptw_ref_model::*;
 

@@ -6,7 +6,7 @@
 
 package ptw_ref_model;
 
-  import ptw_pkg::*;
+  // Port encodings come from ptw_tb_pkg, not from the RTL's package.
   import ptw_tb_pkg::*;
 
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;

@@ -1,5 +1,5 @@
 // ============================================================================
-// ptw_tb_pkg.sv : testbench random source, error log and agent settings
+// ptw_tb_pkg.sv : the bench's port encodings, random source, error log, agents
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -138,5 +138,86 @@ package ptw_tb_pkg;
   int rsp_ready_pct [4] = '{100, 100, 100, 100};
   bit rsp_hold      [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   int cfg_out_ready_pct = 100;
+
+  // --------------------------------------------------------------------------
+  // Port encodings and sizes
+  // --------------------------------------------------------------------------
+  // Written from the Cranefly-PTW Interface and Specification documents, at
+  // the sections named. The bench takes none of them from the RTL's package,
+  // so a wrong field position, code, opcode, index or value there shows at the
+  // ports as a mismatch against these.
+
+  // Interface, Section 3.1: request word on req{k}_data
+  localparam int REQ_VA_LSB  = 0;     // [47:0]  va
+  localparam int REQ_CTX_LSB = 48;    // [56:48] ctx
+  localparam int REQ_TAG_LSB = 57;    // [72:57] tag
+  localparam int REQ_ACC_LSB = 73;    // [74:73] access
+  localparam int VA_W        = 48;
+  localparam int VPN_W       = 36;    // va bits 47 to 12
+  localparam int CTX_W       = 9;     // one of 512 contexts
+  localparam int TAG_W       = 16;
+  localparam int ACC_W       = 2;
+
+  // Interface, Section 4: response word on rsp{k}_data and its status codes
+  localparam int RSP_TAG_LSB    = 0;  // [15:0]
+  localparam int RSP_PPN_LSB    = 16; // [51:16]
+  localparam int RSP_ATTR_LSB   = 52; // [63:52]
+  localparam int RSP_STATUS_LSB = 64; // [65:64]
+  localparam int RSP_HIT_LSB    = 66; // [66]
+  localparam int RSP_SLICE_LSB  = 67; // [68:67]
+  localparam int RSP_ACC_LSB    = 69; // [70:69]
+  localparam int RSP_CTX_LSB    = 71; // [79:71]
+
+  localparam logic [1:0] ST_OK          = 2'd0;
+  localparam logic [1:0] ST_XLATE_FAULT = 2'd1;
+  localparam logic [1:0] ST_BUS_ERROR   = 2'd2;
+  localparam logic [1:0] ST_CTX_FAULT   = 2'd3;
+
+  // Interface, Section 5: invalidation word on inv_data
+  localparam int INV_VPN_LSB   = 0;   // [35:0]
+  localparam int INV_CTX_LSB   = 36;  // [44:36]
+  localparam int INV_SCOPE_LSB = 45;  // [46:45]
+  localparam int INV_SEQ_LSB   = 47;  // [62:47]
+  localparam int INV_ID_LSB    = 63;  // [70:63]
+  localparam int SEQ_W         = 16;
+
+  localparam logic [1:0] SCOPE_PAGE = 2'd0;
+  localparam logic [1:0] SCOPE_CTX  = 2'd1;
+  localparam logic [1:0] SCOPE_ALL  = 2'd2;
+
+  // Interface, Section 8.1: request packet opcodes on cfg_in
+  localparam logic [7:0] OP_REG_WRITE = 8'h01;
+  localparam logic [7:0] OP_REG_READ  = 8'h02;
+  localparam logic [7:0] OP_CTX_WRITE = 8'h03;
+  localparam logic [7:0] OP_CTX_READ  = 8'h04;
+  localparam logic [7:0] OP_SHOOTDOWN = 8'h10;
+
+  // Interface, Section 8.2: reply opcodes on cfg_out and their result codes
+  localparam logic [7:0] OP_ACK       = 8'h81;
+  localparam logic [7:0] OP_READ_DATA = 8'h82;
+  localparam logic [7:0] OP_SD_DONE   = 8'h90;
+  localparam logic [7:0] OP_SD_BUSY   = 8'h91;
+
+  localparam logic [1:0] RES_OK      = 2'd0;
+  localparam logic [1:0] RES_REFUSED = 2'd1;
+  localparam logic [1:0] RES_ERROR   = 2'd2;
+
+  // Interface, Section 9.1: register indices, and the ID value before ECO 1
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_PORT_ENABLE = 12'h001;
+  localparam logic [11:0] REG_ACK_CLEAR   = 12'h002;
+  localparam logic [11:0] REG_PROTO_ERROR = 12'h003;
+  localparam logic [11:0] REG_ACK_COUNT0  = 12'h004;
+  localparam logic [11:0] REG_ACK_COUNT1  = 12'h005;
+  localparam logic [11:0] REG_ACK_COUNT2  = 12'h006;
+  localparam logic [11:0] REG_STATUS      = 12'h007;
+
+  localparam logic [63:0] ID_VALUE = 64'h0000_0001_5054_5743;
+
+  // Specification, Section 7.1: the tracker holds up to eight shootdowns
+  localparam int SD_SLOTS = 8;
+
+  // Specification, Section 2: walk engines in each slice, WALKERS = 12
+  localparam int MAX_WALKERS = 12;
 
 endpackage
