@@ -455,6 +455,15 @@ global router's; area is the standard-cell area in um2.
      - 0
      - 0
      - 12,144
+   * - 28
+     - cranefly_ptw bench
+     - the bench on 43 faults of the RTL's package: 43 killed; function checks of the three configurations pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Area is the sign-off command's cell area figure. ``signoff.csv`` holds the
 figures of run 27 as the sign-off command wrote them with ``--record``: those
